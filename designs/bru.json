@@ -70,9 +70,11 @@
       "+test=replay_load",
       "+test=framing",
       "+test=limits",
-      "+test=resets",
+      "+test=resets,axi_reset_release",
       "+test=backpressure",
-      "+test=fields"
+      "+test=fields",
+      "+test=clear_stale_start,reset_clear_event",
+      "+test=replay_tomb"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,9 @@
       "+test=limits",
       "+test=resets",
       "+test=backpressure",
-      "+test=fields"
+      "+test=fields",
+      "+test=reset_clear_event",
+      "+test=replay_tomb"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0"

@@ -119,5 +119,48 @@ counterexamples`` checks that C1 to C3 still fail with their messages.
    * - C5
      - In REPLAY a replace empties a way of a full set, whose entry becomes a TOMB removed after S. Its add half may not take that TOMB, is refused with SET_FULL, and the episode is flagged incomplete, although no snapshot record can need the TOMB after END.
      - medium
-     - None. The plan's rule is kept as a known limitation (BRU specification, section 11). The drop is reported by its event and the incomplete flag, so the host can recover.
-     - Message model, as a cover. ``test=limits``
+     - Fixed after the second review (R15). In REPLAY an insert may take any TOMB, and a removal of a LIVE order writes FREE (BRU interface, section 7.3).
+     - Message model, with covers for both rules. ``test=limits``, ``test=replay_tomb``
+
+3 Second review of the plan
+===========================
+
+A second review of the plan, under the same rules as the first, worked five
+cases through the design as built. Two were handled already, two were faults
+that are now fixed, and one was fixed for the reset sweep and was handled
+already for CLEAR. Each is listed below with its outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - R11
+     - Messages up to 5100 are accepted in NORMAL, a join broadcasts CLEAR, and START(S = 5050) arrives before the next message. If R were taken only from the next message, the START would be accepted and orders changed by 5051 to 5100 would be lost. After reset R does not exist at all.
+     - none
+     - Handled already. A join or a restart sets R to E at once, so the START is found stale against R minus 1 = 5100 (case C3). After a gap the message that found it is kept and checked after the START, so it matches, is a duplicate, or opens a new gap. After reset E is invalid, and an accepted START sets E to S+1 (BRU interface, section 6.1).
+     - ``test=clear_stale_start``, which also checks that after reset START(S) and message S+1 are accepted and message S+3 opens a gap
+   * - R12
+     - A consumer that keeps its own book sees no mark when the unit's book is emptied. After a CLEAR this is case C4. After a core reset the event stream carries nothing.
+     - medium
+     - Fixed for reset and handled already for CLEAR. The reset sweep ends with one CLEARED event, the first event after every core reset, and the inputs stay closed until the head has merged it, as for a CLEAR (BRU interface, section 6.2).
+     - ``test=reset_clear_event``. The bench's reference model checks every CLEARED event in every run
+   * - R13
+     - Both resets are released together. The AXI synchronizer, clocked by the open gate, can release the AXI domain at the edge at which the gate stops passing every edge, and the gate still passes the next one, so the first paths of the released AXI registers get one ``clk`` period where timing assumes two.
+     - high
+     - Fixed. The AXI synchronizer's input comes from three ``clk`` flops behind the divider's synchronized reset, which rise only after the gate has divided for one full ``axi_clk`` cycle (BRU specification, section 7).
+     - ``test=axi_reset_release``, with both resets released together at several offsets and a bench assertion that from the release of the AXI domain consecutive ``axi_clk`` edges are two ``clk`` periods apart
+   * - R14
+     - The top's static IR analysis loads the grid only with the top's own cells, so the drop at the partitions' pins leaves out the four partitions and their macros.
+     - high
+     - Handled in the physical design. The sign-off power figure of a level adds to each hardened partition the power of that partition's own run, and the top's grid is fed at the bump pads.
+     - Sign-off IR check of the top, which comes with the routed flow
+   * - R15
+     - The case of C5, found again. In REPLAY an insert into a full set is refused although the only TOMB in the set was removed after S and no snapshot record can need it.
+     - medium
+     - Fixed. In REPLAY an insert may take any TOMB, after the FREE ways and lowest way first, and a removal that empties a LIVE order writes FREE. LOADING keeps the plan's rules (BRU interface, sections 7.2 and 7.3).
+     - ``test=replay_tomb``. Message model, with covers for both rules

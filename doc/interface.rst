@@ -406,7 +406,7 @@ The outcome codes in status bits [2:0] are listed below.
      - Snapshot older than the recovery point
    * - 7
      - CLEARED
-     - The spine has broadcast a CLEAR (section 6.2)
+     - The book has been emptied by a CLEAR or by the sweep after a core reset (section 6.2)
 
 4.4 Request bus
 ---------------
@@ -616,7 +616,7 @@ event is of type SNAPSHOT and carries the fields of the record that caused it.
    * - CLEARING
      - any
      - Waits (``snap_ready`` = 0)
-     - RECOVERING once the CLEAR has finished
+     - RECOVERING once the CLEAR has finished, NORMAL once the reset sweep has finished
    * - RECOVERING
      - START(S), R valid and above 0, S < R-1
      - Stale. The snapshot is skipped up to and including its END. One STALE event, CNT_STALE counts one, EPISODE bit 1 is set
@@ -672,9 +672,15 @@ skip adds nothing to CNT_FRAMING. Every FRAMING event sets EPISODE bit 2. A
 START that restarts recovery from LOADING or REPLAY is not dropped, gives no
 FRAMING event and adds to no counter.
 
-After core reset the spine is CLEARING while the banks sweep. The banks end
-that sweep in NORMAL, and the spine then goes to NORMAL with E, R and S
-invalid. The reset sweep gives no CLEARED event.
+After core reset the spine is CLEARING while the banks sweep, and the sweep
+gives one CLEARED event, like a CLEAR. The spine raises it once every bank has
+been seen in CLEARING and then reports NORMAL, the head merges it when the
+merge FIFOs are empty, and the sweep has finished when the head has merged
+it. The spine then goes to NORMAL with E, R and S invalid, so both inputs
+stay closed until then. The CLEARED event is therefore the first event after
+every core reset, and every event of an operation accepted after the reset
+follows it. A join command written during the sweep starts a CLEAR once the
+sweep has finished, with its own CLEARED event.
 
 6.3 Inputs, arbitration, credits and merge
 ------------------------------------------
@@ -779,16 +785,19 @@ An operation that applies removes ``min(shares, remaining)`` for EXECUTE and
 CANCEL, and every remaining share for DELETE, and counts in ``cnt_applied``.
 The order is removed by a DELETE, or when no shares remain after an EXECUTE
 or CANCEL, and its event then has the emptied bit. A removed entry becomes
-FREE in NORMAL. Outside NORMAL a removed LIVE entry becomes a TOMB that keeps
-the operation's seq as its removal sequence, and a removed SNAP entry becomes
-FREE. Every error counts in the counter of its outcome (``cnt_duplicate``,
-``cnt_orphan``, ``cnt_set_full``, ``cnt_pending_full``).
+FREE in NORMAL and REPLAY. In RECOVERING and LOADING a removed LIVE entry
+becomes a TOMB that keeps the operation's seq as its removal sequence, and a
+removed SNAP entry becomes FREE. A TOMB only keeps out the order's snapshot
+record, which cannot arrive after END. An ADD above S of an order removed in
+REPLAY therefore misses and is inserted, as in NORMAL. Every error counts in
+the counter of its outcome (``cnt_duplicate``, ``cnt_orphan``,
+``cnt_set_full``, ``cnt_pending_full``).
 
 7.3 Insert and park
 -------------------
 
-An insert (a LIVE add or a SNAP_ORDER) takes a FREE way of the set. When none
-is FREE, it takes a TOMB as follows.
+An insert (a LIVE add or a SNAP_ORDER) takes the lowest FREE way of the set.
+When none is FREE, it takes the lowest TOMB way that it may take, as follows.
 
 .. list-table::
    :header-rows: 1
@@ -796,9 +805,9 @@ is FREE, it takes a TOMB as follows.
 
    * - Bank state
      - TOMB that an insert may take
-   * - NORMAL
+   * - NORMAL, REPLAY
      - Any TOMB
-   * - LOADING, REPLAY
+   * - LOADING
      - A TOMB whose removal sequence is at most S
    * - RECOVERING
      - The TOMB with the lowest removal sequence. The bank keeps the highest removal sequence it has evicted
@@ -845,8 +854,9 @@ episode in CNT_EPISODES once every bank has returned.
 
 Each operation gives at most one event. Covered and parked operations, dropped
 messages and markers give none. Each CLEAR that the spine broadcasts after a
-gap, a join command or a restart gives one CLEARED event (section 6.2). The
-fields of each event are listed below.
+gap, a join command or a restart gives one CLEARED event, and so does the
+sweep after every core reset (section 6.2). The fields of each event are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -890,6 +900,12 @@ behind it is in reset, so the ports close first.
   ``evt_valid`` fall at the edge at which it asserts.
 * The core reset releases one cycle after the synchronizer's output, and the
   head, which holds the output register, one cycle after the rest.
+* ``s_axi_aresetn`` reaches the AXI4-Lite domain through a synchronizer on
+  ``clk``, three ``clk`` flops and a synchronizer on ``axi_clk``. The AXI4-Lite
+  readies fall about 6 ``clk`` cycles after ``s_axi_aresetn`` falls and rise
+  about 8 cycles after it rises. From the ``axi_clk`` edge at which the AXI4-Lite
+  domain leaves reset, consecutive rising edges of ``axi_clk`` are two ``clk``
+  cycles apart, after a joint release too.
 
 A reset of each domain alone acts as follows.
 
@@ -900,11 +916,11 @@ A reset of each domain alone acts as follows.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Spine and banks are reset. Operations and events in flight are lost and ``evt_valid`` is 0 while the core reset is asserted. The table is cleared by the sweep, E, R and S become invalid, every counter and EPISODE flag is cleared. ``msg_ready`` and ``snap_ready`` stay 0 until the sweep ends, about 260 cycles after release. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while the synchronized core reset is asserted. The AXI4-Lite domain keeps its state, including an address or data already held, so a transaction accepted before the reset completes after it. ``axi_clk`` and ``axi_phase`` keep their cadence
+     - Spine and banks are reset. Operations and events in flight are lost and ``evt_valid`` is 0 while the core reset is asserted. The table is cleared by the sweep, E, R and S become invalid, every counter and EPISODE flag is cleared. ``msg_ready`` and ``snap_ready`` stay 0 until the head has merged the CLEARED event that ends the sweep, about 268 cycles after release with ``evt_ready`` high. That event is the first one after the reset. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while the synchronized core reset is asserted. The AXI4-Lite domain keeps its state, including an address or data already held, so a transaction accepted before the reset completes after it. ``axi_clk`` and ``axi_phase`` keep their cadence
    * - ``s_axi_aresetn`` alone
      - The AXI4-Lite domain returns to its defaults, with no address or data held and ``s_axi_bvalid`` and ``s_axi_rvalid`` at 0. A write whose address and data were both held before the reset has been performed, any other is dropped. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 while the synchronized AXI reset is asserted. The core, its streams, state and counters run on
    * - both
-     - As both rows above. While both synchronized resets are asserted, ``axi_clk`` has an edge at every edge of ``clk`` and ``axi_phase`` is high, so both domains see clock edges. The divided cadence starts when either is released
+     - As both rows above. While both synchronized resets are asserted, ``axi_clk`` has an edge at every edge of ``clk`` and ``axi_phase`` is high, so both domains see clock edges. The divided cadence starts when either is released, and the AXI4-Lite domain leaves reset only after one full divided ``axi_clk`` cycle
 
 A port accepts transfers from the first cycle after its reset ends, and a
 transfer in that cycle is handled normally.
@@ -1038,7 +1054,7 @@ cleared by core reset and by COUNTER_CLEAR. The spine counters are these.
      - Returns from REPLAY to NORMAL
    * - 0x05C
      - CNT_EVENTS
-     - Events sent (``evt_valid`` and ``evt_ready`` both high), CLEARED events included
+     - Events sent (``evt_valid`` and ``evt_ready`` both high), CLEARED events included, so it reads 1 once the CLEARED event of a core reset has left
    * - 0x060
      - CNT_BAD_TYPE
      - Messages of unknown type
@@ -1104,7 +1120,7 @@ Where it says the order is free, any of the outcomes named is correct.
    * - Events at the merge
      - Events of one order leave in arrival order. Across orders, and between FRAMING or STALE events and bank events, the order under contention is free
    * - CLEARED event and bank events
-     - The CLEARED event leaves after every event of an operation accepted before its CLEAR and before every event of an operation accepted after it (section 6.2)
+     - The CLEARED event leaves after every event of an operation accepted before its CLEAR and before every event of an operation accepted after it. The CLEARED event of a core reset is the first event after it (section 6.2)
    * - Gap and join command in one cycle
      - Each starts its own CLEAR, so the unit sends two CLEARs and two CLEARED events. CNT_GAPS and CNT_JOINS each count one
    * - Join command while the spine is CLEARING

@@ -106,11 +106,11 @@ per bank and 4,096 in the unit. An entry has the layout below.
      - shares
      - Shares
 
-A TOMB is a LIVE order removed outside NORMAL. It stays in the table to block
-the order's snapshot record, which may still arrive, and keeps the 48-bit
-sequence of its removal in bits [119:72], the price field and the low part of
-the shares field, so that it can be freed once the snapshot covers it. Bits
-[127:120] of a TOMB are written 0.
+A TOMB is a LIVE order removed in RECOVERING or LOADING. It stays in the
+table to block the order's snapshot record, which may still arrive, and keeps
+the 48-bit sequence of its removal in bits [119:72], the price field and the
+low part of the shares field, so that it can be freed once the snapshot
+covers it. Bits [127:120] of a TOMB are written 0.
 
 2.4 Pending store
 -----------------
@@ -161,10 +161,11 @@ are parked in arrival order on the chain of their set, and adds go into the
 table. The spine accepts a snapshot whose sequence S is at least R minus 1,
 so that the snapshot and the messages overlap. After a gap, R is the message
 that found the gap, and after a join or a restart it is the next message
-expected before the CLEAR. Each CLEAR also puts a CLEARED event on the event
-stream, between the events of the operations before it and those after it,
-so that a consumer that keeps its own book can tell a second report of an
-order from a duplicate. START(S), the records and END reach the banks in-band
+expected before the CLEAR. Each CLEAR, and the sweep after every core reset,
+puts a CLEARED event on the event stream, between the events of the
+operations before it and those after it, so that a consumer that keeps its
+own book can tell a second report of an order from a duplicate and knows when
+the unit's book was emptied. START(S), the records and END reach the banks in-band
 on the request bus, so each bank sees them in order with its own operations.
 After END each bank walks its chains. It drops what S already covers, applies
 the rest in arrival order, and reports orphans. When every chain is empty the
@@ -173,11 +174,12 @@ bank returns to NORMAL, and the spine follows when all four have.
 Every operation compares tags, adds included, and S stays valid until the
 next CLEAR, so an add or an execute that the snapshot already contains is
 covered and dropped, even when it arrives after the bank is back in NORMAL. A
-LIVE order removed outside NORMAL becomes a TOMB, which keeps its snapshot
-record out. Sets full of TOMB entries, a full pending store and a snapshot
-that restarts in the middle are handled without stalling, and an episode that
-had to drop state is flagged incomplete. One case is refused that no snapshot
-record needs, and the design keeps it (section 11).
+LIVE order removed in RECOVERING or LOADING becomes a TOMB, which keeps its
+snapshot record out. No record arrives after END, so in REPLAY a removal
+frees its way and an insert may take any TOMB, as in NORMAL. Sets full of
+TOMB entries, a full pending store and a snapshot that restarts in the middle
+are handled without stalling, and an episode that had to drop state is
+flagged incomplete.
 
 The complete rules (the spine's sequence check and framing, the bank's
 operations, inserts, parking and replay, the event contents and the outcome
@@ -400,13 +402,32 @@ The two modes are func, with ``scan_en`` at 0, and shift, with ``scan_en`` at
 1. Every clock gate takes ``scan_en`` as its test enable, so in shift mode the
 divider passes every edge and both domains shift on ``scan_clk``.
 
-The resets ``rst_n`` and ``s_axi_aresetn`` are asynchronous at the ports.
-Each passes a ``bru_sync`` on its own clock and then resets its domain
-synchronously, because ASAP7 scan flops have no asynchronous reset. A second
-``bru_sync`` of ``s_axi_aresetn`` on ``clk`` serves only the divider. Its gate
-is held open while both resets are asserted, so that at power-on both domains
-see clock edges during reset, and the toggle register is reset only then, so
-that a core reset alone keeps ``axi_clk`` and ``axi_phase`` at their cadence.
+The resets ``rst_n`` and ``s_axi_aresetn`` are asynchronous at the ports and
+reset their domains synchronously, because ASAP7 scan flops have no
+asynchronous reset. ``rst_n`` passes a ``bru_sync`` on ``clk``.
+``s_axi_aresetn`` passes a ``bru_sync`` on ``clk``, the divider's reset, and
+from there three ``clk`` flops and a ``bru_sync`` on ``axi_clk``, the AXI
+domain's reset. The divider's gate is held open while both synchronized
+resets are asserted, so that at power-on both domains see clock edges during
+reset, and the toggle register is forced only then, so that a reset of either
+domain alone keeps ``axi_clk`` and ``axi_phase`` at their cadence.
+
+The three flops delay the AXI domain's release because of the gate. After
+both resets are released together, the gate passes consecutive ``clk`` edges
+up to one edge after the divider's reset rises, and an AXI flop released
+among them would see one ``clk`` period on a path that is timed for two. The
+third flop rises only after the gate has divided for one full ``axi_clk``
+cycle, and the AXI synchronizer's two stages add two more edges, so from the
+edge at which the AXI domain leaves reset every ``axi_clk`` period is two
+``clk`` periods.
+
+When ``s_axi_aresetn`` falls while the core reset is asserted, the gate
+passes every ``clk`` edge from the second edge after the divider's reset
+asserts, which can be up to two edges before the AXI domain is in reset. The
+AXI registers may take any value on those edges, which are not timed, and are
+reset on the next ones. The core is in reset and the AXI4-Lite readies are 0
+meanwhile, so only the AXI4-Lite outputs can show it, while
+``s_axi_aresetn`` is low.
 
 The core reset, which resets the spine and drives the banks' ``rst_n``,
 asserts three cycles after the synchronizer's output and releases one cycle
@@ -414,8 +435,10 @@ after it, so that every port closes before the logic behind it enters reset.
 The AXI4-Lite readies fall at the next ``axi_clk`` edge after the
 synchronizer's output, the input readies and ``evt_valid`` fall with the core
 reset, and the head leaves reset one cycle after the rest. Each bank
-registers its ``rst_n`` once more. What a reset of each domain alone does at
-the ports is stated in BRU interface, section 9.
+registers its ``rst_n`` once more. The banks' reset sweep ends, like a
+CLEAR's, with a CLEARED event, and the inputs open only once the head has
+merged it. What a reset of each domain alone does at the ports is stated in
+BRU interface, section 9.
 
 Clock gates, synchronizers and SRAMs are used only through their wrappers
 (``bru_clock_gate``, ``bru_sync``, ``bru_sram_256x128``,
@@ -818,17 +841,20 @@ stays at 4, as Partition sizing by ways explains.
 The protocol of section 3 and the bank pipeline of section 4 are
 model-checked in Murphi (``make model``). The models, what they found and the
 decisions that writing them required are given in BRU protocol models. The
-design meets the models' cases C1 and C2 as in section 4, and C3 and C4 by the rules
-for E and R at a CLEAR and by the CLEARED event (BRU interface, sections 6.1
-and 6.2).
+design meets the models' cases C1 and C2 as in section 4, C3 and C4 by the
+rules for E and R at a CLEAR and by the CLEARED event (BRU interface,
+sections 6.1 and 6.2), and C5 by the TOMB rules of REPLAY.
 
-C5 is a known limitation of the plan that the design keeps. In REPLAY an
-insert may take a TOMB only when its removal sequence is at most S, as from
-START on. A TOMB removed after S can no longer be needed by any snapshot
-record once END has passed, yet an insert into a full set that holds only
-such TOMBs is refused with a SET_FULL error and the episode is flagged
-incomplete. A replace in REPLAY whose old order sits in a full set meets it,
-since its delete half turns that order into such a TOMB.
+In C5 the plan let an insert take a TOMB in REPLAY only when its removal
+sequence was at most S, as in LOADING. A replace in REPLAY whose old order
+sat in a full set was then refused with a SET_FULL error, since its delete
+half turned that order into a TOMB removed after S, although no snapshot
+record can need a TOMB once END has passed. A TOMB only keeps out the
+order's snapshot record, so in REPLAY an insert may take any TOMB, lowest way
+first after the FREE ways, and a removal that empties a LIVE order writes
+FREE. LOADING keeps the plan's rules, because records still arrive. The
+message model holds these rules, with covers for a TOMB above S reused in
+REPLAY and a LIVE entry freed in REPLAY.
 
 The design differs from the models' decisions in the points below.
 
@@ -842,8 +868,6 @@ The design differs from the models' decisions in the points below.
      - A START while a stale snapshot is skipped is dropped as part of the skip
    * - M11
      - When several TOMBs may be taken, the insert takes the lowest-numbered way among them
-   * - M12
-     - Not adopted, which leaves case C5 as above
    * - P2
      - The walk alone issues one operation about every five cycles on a chain, since picking a chain and prefetching its head take their own cycles
    * - P3

@@ -305,14 +305,17 @@ begin
   table[w].state := E_FREE;
 end;
 
+-- A TOMB is needed only while snapshot records may still arrive, so a LIVE
+-- order removed in REPLAY leaves its way FREE.
 procedure RemoveEntry(w: WayIndex; seq: Seq);
 begin
-  if table[w].state = E_LIVE & bank != B_NORMAL then
+  if table[w].state = E_LIVE & bank != B_NORMAL & bank != B_REPLAY then
     table[w].state := E_TOMB;
     table[w].removed := seq;
     undefine table[w].shares;
     cover "LIVE entry becomes TOMB" true;
   else
+    cover "LIVE entry freed in REPLAY" table[w].state = E_LIVE & bank = B_REPLAY;
     FreeEntry(w);
   endif;
 end;
@@ -345,6 +348,9 @@ begin
       if bank = B_NORMAL then
         w := low;
         cover "TOMB reused in NORMAL" true;
+      elsif bank = B_REPLAY then
+        w := low;
+        cover "TOMB above S reused in REPLAY" table[low].removed > sSeq;
       elsif sValid then
         if table[low].removed <= sSeq then
           w := low;
@@ -362,9 +368,6 @@ begin
 
   if w = WAYS then
     cover "insert dropped, set full" true;
-    if bank = B_REPLAY & low != WAYS then
-      cover "insert dropped in REPLAY behind a TOMB above S" true;
-    endif;
     lossy := true;
     if bank != B_NORMAL then
       incomplete := true;

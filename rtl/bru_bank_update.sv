@@ -97,6 +97,8 @@ module bru_bank_update
   logic                          kind_marker;
   logic                          in_normal;
   logic                          in_recovering;
+  logic                          in_replay;
+  logic                          removal_tomb;
 
   logic                          hit_any;
   logic                          hit_live;
@@ -155,6 +157,7 @@ module bru_bank_update
   assign kind_marker   = ~op_walk & op_code[3];
   assign in_normal     = state == STATE_NORMAL;
   assign in_recovering = state == STATE_RECOVERING;
+  assign in_replay     = state == STATE_REPLAY;
 
   assign run_clear = stage_update & ~op_walk & (op_code == OP_CLEAR);
   assign run_start = stage_update & ~op_walk & (op_code == OP_START);
@@ -181,8 +184,9 @@ module bru_bank_update
   // --------------------------------------------------------------------------
   // Way for an insert
   // --------------------------------------------------------------------------
-  // A FREE way first. Otherwise a TOMB: any in NORMAL, the oldest one before
-  // START (evicted), one removed at or below S from START on.
+  // A FREE way first. Otherwise a TOMB: any in NORMAL and REPLAY, the oldest
+  // one before START (evicted), one removed at or below S in LOADING. No
+  // snapshot record arrives after END, so in REPLAY a TOMB blocks nothing.
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     assign free_ways[w]   = way_state[w] == ENTRY_FREE;
     assign tomb_ways[w]   = way_state[w] == ENTRY_TOMB;
@@ -190,7 +194,7 @@ module bru_bank_update
     assign way_left[w]    = way_fields[w][ENTRY_SHARES_LSB +: SHARES_W] - op_shares;
   end
 
-  assign usable_tomb = in_normal ? tomb_ways : (in_recovering ? way_oldest : (tomb_ways & way_covered));
+  assign usable_tomb = (in_normal | in_replay) ? tomb_ways : (in_recovering ? way_oldest : (tomb_ways & way_covered));
   assign insert_way  = (|free_ways) ? (free_ways & (~free_ways + WAYS'(1))) : (usable_tomb & (~usable_tomb + WAYS'(1)));
   assign insert_ok   = |insert_way;
 
@@ -229,8 +233,10 @@ module bru_bank_update
   // Entries
   // --------------------------------------------------------------------------
   // An execute or cancel removes at most the remaining shares, a delete all of
-  // them. An emptied LIVE order outside NORMAL becomes a TOMB holding the
-  // removal sequence, so that its snapshot record is dropped later.
+  // them. An emptied LIVE order in RECOVERING or LOADING becomes a TOMB holding
+  // the removal sequence, so that its snapshot record is dropped later.
+  assign removal_tomb = ~in_normal & ~in_replay;
+
   assign remaining = hit_fields[ENTRY_SHARES_LSB +: SHARES_W];
   assign hit_side  = hit_fields[ENTRY_SIDE_BIT];
   assign hit_instr = hit_fields[ENTRY_INSTR_LSB +: INSTR_W];
@@ -265,7 +271,7 @@ module bru_bank_update
       apply_entry[ENTRY_STATE_LSB +: 2]           = hit_state;
       apply_entry[ENTRY_SHARES_LSB +: SHARES_W]   = shares_left;
     end else begin
-      apply_entry[ENTRY_STATE_LSB +: 2]           = (hit_live & ~in_normal) ? ENTRY_TOMB : ENTRY_FREE;
+      apply_entry[ENTRY_STATE_LSB +: 2]           = (hit_live & removal_tomb) ? ENTRY_TOMB : ENTRY_FREE;
       apply_entry[127:REMOVAL_LSB]                = '0;
       apply_entry[REMOVAL_LSB +: SEQ_W]           = op_seq;
     end

@@ -19,6 +19,7 @@ module bru_clocks (
   logic       core_sync_n;
   logic       divider_reset_n;
   logic       toggle;
+  logic [2:0] axi_release;
 
   // --------------------------------------------------------------------------
   // Core reset
@@ -72,9 +73,23 @@ module bru_clocks (
   // --------------------------------------------------------------------------
   // AXI reset
   // --------------------------------------------------------------------------
+  // Feed the AXI synchronizer from three core flops behind the divider's
+  // reset, not from the port, so that the AXI domain leaves reset only after
+  // the gate has divided for a full axi_clk cycle. After a joint release the
+  // gate passes consecutive clk edges until one edge after the divider's reset
+  // rises, and an AXI flop released among them would get one clk period on a
+  // path timed for two.
+  always_ff @(posedge clk) begin
+    if (!divider_reset_n) begin
+      axi_release <= '0;
+    end else begin
+      axi_release <= {axi_release[1:0], 1'b1};
+    end
+  end
+
   bru_sync u_axi_reset_sync (
     .clk (axi_clk),
-    .d   (s_axi_aresetn),
+    .d   (axi_release[2]),
     .q   (axi_reset_n)
   );
 

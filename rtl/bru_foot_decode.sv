@@ -204,9 +204,9 @@ module bru_foot_decode
                          (clear_issued ? all_recovering : all_normal);
   assign replay_done   = (state == STATE_REPLAY) && all_normal;
 
-  // The reset sweep ends with the banks. A CLEAR ends when its CLEARED event
-  // has been merged at the head and acknowledged back here.
-  assign clear_finished = clear_issued ? (cleared_sent && !event_outstanding) : clearing_done;
+  // A sweep, the one after reset included, ends when its CLEARED event has
+  // been merged at the head and acknowledged back here.
+  assign clear_finished = cleared_sent && !event_outstanding;
 
   // --------------------------------------------------------------------------
   // Framing decision
@@ -291,7 +291,7 @@ module bru_foot_decode
           state_next        = clear_issued ? STATE_RECOVERING : STATE_NORMAL;
           clear_issued_next = 1'b0;
         end
-      end else if (clearing_done && clear_issued && !cleared_sent && !event_outstanding) begin
+      end else if (clearing_done && !cleared_sent && !event_outstanding) begin
         raise_cleared     = 1'b1;
         event_status      = STATUS_CLEARED;
         cleared_sent_next = 1'b1;

@@ -314,6 +314,9 @@ package bru_ref_model;
     endfunction
 
     // Way for an insert, or -1 when the set is full
+    // A FREE way first, then a TOMB: the lowest-numbered one in NORMAL and
+    // REPLAY, the lowest-numbered one removed at or below S in LOADING, and the
+    // one with the lowest removal sequence in RECOVERING, which is evicted.
     function int insert_way(int set);
       int chosen;
       chosen = -1;
@@ -323,18 +326,24 @@ package bru_ref_model;
       for (int way = 0; way < WAYS; way++) begin
         if (table_row[set][way].state != ENTRY_TOMB)
           continue;
-        if (state == STATE_LOADING || state == STATE_REPLAY)
-          if (!(s_valid && table_row[set][way].removed_seq <= s))
-            continue;
+        if (state == STATE_LOADING && !(s_valid && table_row[set][way].removed_seq <= s))
+          continue;
+        if (state != STATE_RECOVERING)
+          return way;
         if (chosen < 0 || table_row[set][way].removed_seq < table_row[set][chosen].removed_seq)
           chosen = way;
       end
-      if (chosen >= 0 && state == STATE_RECOVERING) begin
+      if (chosen >= 0) begin
         if (!evicted_valid || table_row[set][chosen].removed_seq > evicted_max)
           evicted_max = table_row[set][chosen].removed_seq;
         evicted_valid = 1;
       end
       return chosen;
+    endfunction
+
+    // A removed LIVE order stays as a TOMB only while a snapshot record may still come
+    function logic keeps_tombs();
+      return state == STATE_RECOVERING || state == STATE_LOADING;
     endfunction
   endclass
 
@@ -360,6 +369,11 @@ package bru_ref_model;
     logic        framing_seen;
     longint      count[9];
 
+    // A message that found a gap while a snapshot record waits in the other input
+    logic        defer_gap;
+    logic        held_valid;
+    message_t    held;
+
     // Expected events
     expected_queue_t expected[logic [63:0]];
     int              outstanding;
@@ -374,6 +388,8 @@ package bru_ref_model;
       predicted   = 0;
       epoch       = 0;
       clears_seen = 0;
+      defer_gap   = 0;
+      held_valid  = 0;
       core_reset();
     endfunction
 
@@ -410,6 +426,14 @@ package bru_ref_model;
       outstanding = 0;
       epoch       = 0;
       clears_seen = 0;
+    endfunction
+
+    // The sweep after every core reset ends with one CLEARED event, the first
+    // event after the reset
+    function void reset_cleared();
+      epoch++;
+      outstanding++;
+      predicted++;
     endfunction
 
     function void counter_clear();
@@ -551,6 +575,12 @@ package bru_ref_model;
       if (e_valid && m.seq > e) begin
         count[COUNT_GAPS]++;
         clear_all();
+        if (defer_gap) begin
+          e_valid    = 0;
+          held       = m;
+          held_valid = 1;
+          return;
+        end
       end
       e       = m.seq + 48'd1;
       e_valid = 1;
@@ -572,6 +602,14 @@ package bru_ref_model;
         default:
           count[COUNT_BAD_TYPE]++;
       endcase
+    endfunction
+
+    // The kept message is checked again once the waiting records are decided
+    function void recheck_held();
+      if (!held_valid)
+        return;
+      held_valid = 0;
+      message(held);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -806,7 +844,7 @@ package bru_ref_model;
                    bk.table_row[set][way].price, removed);
       bk.count[counter]++;
       if (emptied) begin
-        if (bk.state != STATE_NORMAL && bk.table_row[set][way].state == ENTRY_LIVE) begin
+        if (bk.keeps_tombs() && bk.table_row[set][way].state == ENTRY_LIVE) begin
           bk.table_row[set][way].state       = ENTRY_TOMB;
           bk.table_row[set][way].removed_seq = seq;
         end else begin

@@ -36,6 +36,8 @@ module bru_tb;
   localparam int READY_ALWAYS  = 0;
   localparam int READY_LIGHT   = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_HOLD    = 3;
+  localparam int READY_TOGGLE  = 4;
 
   // Reset settling times
   localparam int CORE_RESET_SETTLE = 5;
@@ -124,7 +126,9 @@ module bru_tb;
   // Bench state
   // ==========================================================================
 
+  string        run_name       = "workload";
   string        test_name      = "workload";
+  string        test_list[$];
   int           seed           = 1;
   real          period_ns      = 1.176;
   longint       watchdog_limit = 400000;
@@ -144,6 +148,7 @@ module bru_tb;
   int           core_reset_age = 0;
   int           core_release_age = 0;
   int           axi_reset_age  = 0;
+  logic         cleared_pending = 1'b0;
 
   // Stream queues and their drivers
   message_t     msg_queue[$];
@@ -154,6 +159,8 @@ module bru_tb;
   int           ready_run      = 0;
   logic         stray_on       = 1'b0;
   logic         stray_orders   = 1'b0;
+  logic         hold_records   = 1'b0;
+  record_t      held_records[$];
 
   // Counts and logs
   longint       msg_handshakes  = 0;
@@ -261,11 +268,19 @@ module bru_tb;
     if (core_reset_age == CORE_RESET_SETTLE) begin
       model.core_reset();
       model.forget_outstanding();
-      events_counted = 0;
-      evt_stalled    = 0;
+      model.reset_cleared();
+      events_counted  = 0;
+      evt_stalled     = 0;
+      cleared_pending = 1;
       if (!started)
         started = 1;
     end
+
+    // Inputs stay closed until the CLEARED event of the reset is on the port
+    if (started && core_reset_age == 0 && evt_valid && evt_data[7:0] == {STATUS_CLEARED, EVT_SNAPSHOT})
+      cleared_pending = 0;
+    if (cleared_pending && (msg_taken || snap_taken))
+      fail("input transfer before the CLEARED event of the core reset");
 
     // Ports in reset
     if (started && core_reset_age > CORE_RESET_SETTLE) begin
@@ -305,7 +320,10 @@ module bru_tb;
     // Snapshot handshake
     if (started && snap_taken) begin
       rec = record_fields(snap_data);
-      model.record(rec);
+      if (hold_records)
+        held_records.push_back(rec);
+      else
+        model.record(rec);
       snap_handshakes++;
       ops += 1;
       if (logging)
@@ -381,6 +399,10 @@ module bru_tb;
     case (ready_mode)
       READY_LIGHT:
         evt_ready <= !ready_rng.chance(2);
+      READY_HOLD:
+        evt_ready <= 1'b0;
+      READY_TOGGLE:
+        evt_ready <= !evt_ready;
       READY_STRETCH: begin
         if (ready_run > 0)
           ready_run = ready_run - 1;
@@ -729,7 +751,7 @@ module bru_tb;
   // Register checks against the model
   // --------------------------------------------------------------------------
 
-  task automatic check_status();
+  task automatic status_registers();
     logic [31:0] value;
     logic [31:0] want;
     read_reg(REG_STATUS, value);
@@ -757,7 +779,7 @@ module bru_tb;
 
   // Bank counters whose split between direct and walked operations depends on timing
   // are held to the sums that do not.
-  task automatic check_counters(input logic [3:0] skip_banks = 4'b0000);
+  task automatic counter_registers(input logic [3:0] skip_banks);
     logic [31:0] value;
     logic [31:0] seen[8];
     longint      want;
@@ -794,6 +816,39 @@ module bru_tb;
     end
   endtask
 
+  // The checks run in a process of their own and are requested from the tests.
+  // The simulator compiles a copy of a task into every place that calls it, and
+  // with a copy of these register reads at every call the bench takes hours to
+  // compile.
+  localparam int CHECK_NONE     = 0;
+  localparam int CHECK_STATUS   = 1;
+  localparam int CHECK_COUNTERS = 2;
+
+  int         check_kind  = CHECK_NONE;
+  logic [3:0] check_banks = 4'b0000;
+
+  task automatic check_status();
+    check_kind = CHECK_STATUS;
+    wait (check_kind == CHECK_NONE);
+  endtask
+
+  task automatic check_counters(input logic [3:0] skip_banks = 4'b0000);
+    check_banks = skip_banks;
+    check_kind  = CHECK_COUNTERS;
+    wait (check_kind == CHECK_NONE);
+  endtask
+
+  initial begin : register_checks
+    forever begin
+      wait (check_kind != CHECK_NONE);
+      if (check_kind == CHECK_STATUS)
+        status_registers();
+      else
+        counter_registers(check_banks);
+      check_kind = CHECK_NONE;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Run end
   // --------------------------------------------------------------------------
@@ -805,13 +860,13 @@ module bru_tb;
       fail(lines[k]);
   endtask
 
+  // Final checks of one test; the run concludes after its last test
   task automatic finish_run();
     ready_mode = READY_ALWAYS;
     quiesce(200);
     report_missing();
     check_status();
     check_counters();
-    conclude();
   endtask
 
   task automatic abort_run(string reason);
@@ -821,12 +876,12 @@ module bru_tb;
   endtask
 
   task automatic conclude();
-    $display("run %s: %0d messages, %0d snapshot records, %0d events, %0d cycles", test_name,
+    $display("run %s: %0d messages, %0d snapshot records, %0d events, %0d cycles", run_name,
              msg_handshakes, snap_handshakes, evt_handshakes, edge_count);
     if (errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL %s: %0d failed checks", test_name, errors);
+      $display("BENCH FAIL %s: %0d failed checks", run_name, errors);
     $finish;
   endtask
 
@@ -1397,6 +1452,43 @@ module bru_tb;
       quiesce();
       check_status();
     end
+
+    // Long chains under live load on the same orders
+    // Sets 128 to 159 of every bank hold four parks each, applied by the walk.
+    // Live cancels on the same orders follow END at once, so each one that
+    // finds its chain still non-empty parks behind the rest of it, and the
+    // shares of every event show the order in which they were applied.
+    begin
+      logic [63:0] chained[BANKS][32];
+      foreach (chained[b, s])
+        chained[b][s] = id_in(b, 128 + s);
+      join_command();
+      snapshot_seq = seq - 48'd1;
+      for (int round = 0; round < 4; round++)
+        for (int s = 0; s < 32; s++)
+          for (int b = 0; b < BANKS; b++) begin
+            send(make_message(MSG_CANCEL, seq, chained[b][s], 24'(1 + round), 1'b0, 15'd0, 32'd0));
+            seq++;
+          end
+      quiesce();
+      send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+      for (int s = 0; s < 32; s++)
+        for (int b = 0; b < BANKS; b++)
+          send_record(make_record(SNAP_ORDER, '0, chained[b][s], 24'd500, 1'(b), 15'(s), 32'(s)));
+      quiesce();
+      model.mark_concurrent();
+      send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+      wait_sent();
+      for (int round = 0; round < 3; round++)
+        for (int s = 0; s < 32; s++)
+          for (int b = 0; b < BANKS; b++) begin
+            send(make_message(MSG_CANCEL, seq, chained[b][s], 24'(10 + round), 1'b0, 15'd0, 32'd0));
+            seq++;
+          end
+      quiesce();
+      finish_episode();
+      check_status();
+    end
     finish_run();
   endtask
 
@@ -1738,11 +1830,11 @@ module bru_tb;
   // --------------------------------------------------------------------------
   // TOMB choice with high removal sequences
   // --------------------------------------------------------------------------
-  // Four sets of bank 0 are filled with four TOMBs each, and in set p the oldest
-  // one sits in way p. The first message, at base, finds a gap and opens the
-  // episode, and the caller places base so that the removal sequences differ
-  // above bit 32.
-  task automatic tomb_order_episode(input logic [47:0] base, output logic [47:0] next_seq);
+  // Four sets of one bank are filled with four TOMBs each, and in set p the
+  // oldest one sits in way p. The first message, at base, finds a gap and opens
+  // the episode, and the caller places base so that the removal sequences
+  // differ above bit 32.
+  task automatic tomb_order_episode(input int bank, input logic [47:0] base, output logic [47:0] next_seq);
     logic [63:0] orders[4][4];
     logic [63:0] newcomer[4];
     logic [63:0] snapped[4];
@@ -1755,9 +1847,9 @@ module bru_tb;
     sets = '{150, 3, 77, 254};
     for (int p = 0; p < 4; p++) begin
       for (int w = 0; w < 4; w++)
-        orders[p][w] = id_in(0, sets[p]);
-      newcomer[p] = id_in(0, sets[p]);
-      snapped[p]  = id_in(0, sets[p]);
+        orders[p][w] = id_in(bank, sets[p]);
+      newcomer[p] = id_in(bank, sets[p]);
+      snapped[p]  = id_in(bank, sets[p]);
       removal[p][0] = p;
       slot = 1;
       for (int w = 0; w < 4; w++)
@@ -1889,23 +1981,141 @@ module bru_tb;
     next_seq = seq;
   endtask
 
-  // TOMB order and CLEAR with sequences above bit 32
+  // START against R-1 with high sequence numbers
+  // R comes from a gap to the given value and then from a join one message
+  // later. Each time START at R-2 is stale and START at R-1 is taken, so every
+  // bit of the bound is seen both set and clear.
+  task automatic stale_bound(input logic [47:0] recovery, inout logic [47:0] seq);
+    logic [63:0] parked;
+
+    parked = id_in_bank(3);
+    send(make_message(MSG_EXECUTE, recovery, parked, 24'd3));
+    feed.cleared();
+    seq = recovery + 48'd1;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        join_command();
+      quiesce();
+      check_status();
+      send_record(make_record(SNAP_START, model.r - 48'd2, feed.spare_id()));
+      send_record(make_record(SNAP_ORDER, '0, parked, 24'd10));
+      send_record(make_record(SNAP_END, model.r - 48'd2, feed.spare_id()));
+      quiesce();
+      check_status();
+      send_record(make_record(SNAP_START, model.r - 48'd1, feed.spare_id()));
+      send_record(make_record(SNAP_ORDER, '0, parked, 24'd10));
+      send_record(make_record(SNAP_END, model.r - 48'd1, feed.spare_id()));
+      quiesce();
+      finish_episode();
+      check_status();
+    end
+    send(make_message(MSG_EXECUTE, seq, parked, 24'd1));
+    seq++;
+    quiesce();
+    check_counters();
+  endtask
+
+  // Every set of every bank parks once, which fills each pending store. The
+  // parks are replayed onto snapshot orders, then parked again right ahead of
+  // a CLEAR, after which their orders are added again: a chain that the CLEAR
+  // left behind replays its old operation onto the new order at END.
+  task automatic park_every_set(inout logic [47:0] seq);
+    logic [63:0] orders[BANKS][SETS];
+    logic [47:0] snapshot_seq;
+    logic [47:0] gap_seq;
+
+    foreach (orders[b, s])
+      orders[b][s] = id_in(b, s);
+
+    // Parks replayed by the walk
+    join_command();
+    snapshot_seq = seq - 48'd1;
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_CANCEL, seq, orders[b][s], 24'(1 + s % 7), 1'b0, 15'd0, 32'd0));
+        seq++;
+      end
+    quiesce();
+    check_status();
+    send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++)
+        send_record(make_record(SNAP_ORDER, '0, orders[b][s], 24'd100, 1'(s), 15'(s), 32'(b)));
+    send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    check_counters();
+
+    // Parks left by a CLEAR
+    join_command();
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_EXECUTE, seq, orders[b][s], 24'd2, 1'b1, 15'd3, 32'd30));
+        seq++;
+      end
+    gap_seq = seq + 48'd9;
+    send(make_message(MSG_ADD, gap_seq, orders[BANKS - 1][SETS - 1], 24'd50, 1'b0, 15'd8, 32'd80));
+    feed.cleared();
+    seq = gap_seq + 48'd1;
+    for (int s = 0; s < SETS; s++)
+      for (int b = 0; b < BANKS; b++)
+        if (b != BANKS - 1 || s != SETS - 1) begin
+          send(make_message(MSG_ADD, seq, orders[b][s], 24'd50, 1'b0, 15'd8, 32'd80));
+          seq++;
+        end
+    quiesce();
+    check_status();
+    send_record(make_record(SNAP_START, gap_seq, feed.spare_id()));
+    send_record(make_record(SNAP_END, gap_seq, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    for (int s = 0; s < SETS; s += 15)
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_EXECUTE, seq, orders[b][s], 24'd50));
+        seq++;
+      end
+    quiesce();
+    check_counters();
+  endtask
+
+  // TOMB order, stale bound and CLEAR with sequences above bit 32
   task automatic limits_high();
     logic [47:0] seq;
     int          sets[$];
 
-    // TOMB order, crossing bit 33, bit 47, and with every high bit set
-    tomb_order_episode(48'h0002_0000_0000 - 48'd20, seq);
-    tomb_order_episode(48'h8000_0000_0000 - 48'd20, seq);
-    tomb_order_episode(48'hFFFE_0000_0100, seq);
+    // TOMB order in every bank, crossing bits 33 to 47, and with every high bit set
+    tomb_order_episode(0, 48'h0002_0000_0000 - 48'd20, seq);
+    tomb_order_episode(1, 48'h0004_0000_0000 - 48'd20, seq);
+    tomb_order_episode(2, 48'h0040_0000_0000 - 48'd20, seq);
+    tomb_order_episode(3, 48'h4000_0000_0000 - 48'd20, seq);
+    tomb_order_episode(0, 48'h8000_0000_0000 - 48'd20, seq);
 
-    // CLEAR behind parks, set 150 last
+    // Bound R-1 with every bit but bit 46 set, then with bits 46 and 47
+    stale_bound(48'hC000_0000_0000, seq);
+
+    tomb_order_episode(0, 48'hFFFE_0000_0100, seq);
+    tomb_order_episode(2, seq + 48'h0000_2000_0000, seq);
+
+    // CLEAR behind parks, the last one on the set named last
     sets = {149, 151, 150};
     clear_behind_park(0, sets, seq, seq);
     sets = {150, 0, 255};
     clear_behind_park(0, sets, seq, seq);
     sets = {150};
     clear_behind_park(2, sets, seq, seq);
+    sets = {150, 255};
+    clear_behind_park(2, sets, seq, seq);
+    sets = {255, 150};
+    clear_behind_park(2, sets, seq, seq);
+    sets = {247, 249, 248};
+    clear_behind_park(1, sets, seq, seq);
+    sets = {133, 0};
+    clear_behind_park(3, sets, seq, seq);
+
+    // Every set parks
+    park_every_set(seq);
   endtask
 
   // ==========================================================================
@@ -2062,6 +2272,33 @@ module bru_tb;
     quiesce();
     finish_episode();
     send_feed(150);
+    quiesce();
+
+    // Banks granted in turn
+    // Every bank holds more events than its merge FIFO while evt_ready is low.
+    // evt_ready then alternates, so the output stalls between events, and the
+    // first events must still come from the four banks in turn.
+    ready_mode = READY_HOLD;
+    for (int k = 0; k < 6; k++)
+      for (int b = 0; b < BANKS; b++) begin
+        feed.bank_only = b;
+        send(feed.add(feed.fresh_id(), feed.random_order()));
+      end
+    feed.bank_only = -1;
+    cycles(80);
+    logging = 1'b1;
+    evt_log.delete();
+    ready_mode = READY_TOGGLE;
+    quiesce();
+    logging = 1'b0;
+    if (evt_log.size() < 8)
+      fail($sformatf("bench: %0d events after the stall, expected 24", evt_log.size()));
+    else
+      for (int k = 1; k < 8; k++)
+        for (int j = (k > 3) ? k - 3 : 0; j < k; j++)
+          if (bank_of(evt_log[k].ev.order_id) == bank_of(evt_log[j].ev.order_id))
+            fail($sformatf("event %0d after the stall comes from bank %0d again after event %0d, while every bank waits",
+                           k, bank_of(evt_log[k].ev.order_id), j));
     finish_run();
   endtask
 
@@ -2216,16 +2453,799 @@ module bru_tb;
   endtask
 
   // ==========================================================================
+  // Run: START against the recovery point
+  // ==========================================================================
+
+  // Events of one type and outcome in the event log
+  function automatic int logged(logic [3:0] kind, logic [3:0] status);
+    int found;
+    found = 0;
+    foreach (evt_log[k])
+      if (evt_log[k].ev.kind == kind && evt_log[k].ev.status == status)
+        found++;
+    return found;
+  endfunction
+
+  task automatic expect_counter(int index, longint want, string what);
+    expect_reg(REG_COUNTERS + 12'(4 * index), 32'(want), what);
+  endtask
+
+  // A START waits in its input while the message that finds a gap is decided.
+  // With evt_ready held low, the FRAMING event of a stray record cannot be
+  // merged, so the snapshot input is passed over until the CLEAR has finished,
+  // and the START is then decided ahead of the kept message.
+  task automatic start_behind_gap(input int lead, inout logic [47:0] seq);
+    logic [63:0] resting;
+    logic [63:0] later;
+    logic [47:0] gap_seq;
+    logic [47:0] snapshot_seq;
+    longint      gaps;
+
+    resting      = id_in_bank(1);
+    later        = id_in_bank(2);
+    gap_seq      = seq + 48'd5;
+    snapshot_seq = seq + 48'(lead);
+    gaps         = model.count[COUNT_GAPS];
+
+    // Output stalled, then a stray record and the START
+    ready_mode = READY_HOLD;
+    send(make_message(MSG_ADD, seq, resting, 24'd60, 1'b0, 15'd3, 32'd300));
+    wait_sent();
+    cycles(20);
+    send_record(feed.stray_record(SNAP_ORDER));
+    wait_sent();
+    cycles(10);
+    hold_records = 1'b1;
+    send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    wait_sent();
+    cycles(4);
+
+    // Gap, decided while the START waits
+    model.defer_gap = 1'b1;
+    send(make_message(MSG_ADD, gap_seq, later, 24'd70, 1'b1, 15'd4, 32'd400));
+    wait_sent();
+    cycles(4);
+    model.defer_gap = 1'b0;
+    hold_records    = 1'b0;
+    if (!model.held_valid)
+      fail($sformatf("bench: message %0d did not find a gap", gap_seq));
+    while (held_records.size() != 0)
+      model.record(held_records.pop_front());
+    model.recheck_held();
+    ready_mode = READY_ALWAYS;
+    quiesce();
+    check_status();
+
+    // The kept message opens a second gap when the START lies below it
+    if (snapshot_seq + 48'd1 < gap_seq && model.count[COUNT_GAPS] != gaps + 2)
+      fail("bench: START below the kept message did not give a second gap in the model");
+    expect_counter(COUNT_GAPS, model.count[COUNT_GAPS], "CNT_GAPS after a START decided ahead of a kept message");
+    if (model.spine_state == STATE_RECOVERING) begin
+      send_record(make_record(SNAP_ORDER, '0, resting, 24'd60, 1'b0, 15'd3, 32'd300));
+      send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+      quiesce();
+      snapshot_seq = model.r - 48'd1;
+      send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    end
+    send_record(make_record(SNAP_ORDER, '0, resting, 24'd60, 1'b0, 15'd3, 32'd300));
+    if (snapshot_seq >= gap_seq)
+      send_record(make_record(SNAP_ORDER, '0, later, 24'd70, 1'b1, 15'd4, 32'd400));
+    send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    check_counters();
+
+    // Both orders are in the book
+    seq = model.e;
+    send(make_message(MSG_EXECUTE, seq, resting, 24'd6));
+    seq++;
+    send(make_message(MSG_EXECUTE, seq, later, 24'd7));
+    seq++;
+    quiesce();
+  endtask
+
+  task automatic test_clear_stale_start();
+    logic [63:0] ids[8];
+    logic [23:0] shares[4];
+    logic [47:0] seq;
+    logic [1:0]  pick;
+
+    ready_mode = READY_ALWAYS;
+    logging    = 1'b1;
+    foreach (ids[k])
+      ids[k] = id_in_bank(k % BANKS);
+
+    // Book up to message 5100
+    seq = 48'd5000;
+    for (int k = 0; k < 4; k++) begin
+      shares[k] = 24'd1000;
+      send(make_message(MSG_ADD, seq, ids[k], shares[k], 1'(k), 15'(k + 1), 32'(100 + k)));
+      seq++;
+    end
+    while (seq <= 48'd5100) begin
+      pick = seq[1:0];
+      send(make_message(MSG_EXECUTE, seq, ids[pick], 24'(1 + pick)));
+      shares[pick] = shares[pick] - 24'(1 + pick);
+      seq++;
+    end
+    quiesce();
+    check_status();
+
+    // Join, then START S = 5050 ahead of the next message
+    // R is E at the join, 5101, so a START below 5100 is stale.
+    join_command();
+    expect_reg(REG_RECOVERY_LO, 32'd5101, "R after a join behind message 5100");
+    evt_log.delete();
+    send_record(make_record(SNAP_START, 48'd5050, feed.spare_id()));
+    send_record(make_record(SNAP_ORDER, '0, ids[0], shares[0]));
+    send_record(make_record(SNAP_END, 48'd5050, feed.spare_id()));
+    quiesce();
+    check_status();
+    if (logged(EVT_SNAPSHOT, STATUS_STALE) != 1)
+      fail($sformatf("START 5050 after messages up to 5100: %0d STALE events, expected 1",
+                     logged(EVT_SNAPSHOT, STATUS_STALE)));
+    if (evt_log.size() != 1)
+      fail($sformatf("START 5050 after messages up to 5100: %0d events, expected the STALE event alone",
+                     evt_log.size()));
+    expect_counter(COUNT_STALE, 1, "CNT_STALE after START 5050");
+
+    // START at R-2 is stale, at R-1 it is taken
+    send_record(make_record(SNAP_START, 48'd5099, feed.spare_id()));
+    send_record(make_record(SNAP_END, 48'd5099, feed.spare_id()));
+    quiesce();
+    expect_counter(COUNT_STALE, 2, "CNT_STALE after START 5099");
+    send(make_message(MSG_EXECUTE, 48'd5101, ids[1], 24'd7));
+    quiesce();
+    send_record(make_record(SNAP_START, 48'd5100, feed.spare_id()));
+    for (int k = 0; k < 4; k++)
+      send_record(make_record(SNAP_ORDER, '0, ids[k], shares[k], 1'(k), 15'(k + 1), 32'(100 + k)));
+    send_record(make_record(SNAP_END, 48'd5100, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    seq = 48'd5102;
+    for (int k = 0; k < 4; k++) begin
+      send(make_message(MSG_CANCEL, seq, ids[k], 24'd5));
+      seq++;
+    end
+    quiesce();
+    check_counters();
+
+    // After a core reset, a START in NORMAL is skipped
+    core_reset_pulse(12);
+    wait_state(STATE_NORMAL, 1000);
+    check_status();
+    send_record(make_record(SNAP_START, 48'd7000, feed.spare_id()));
+    send_record(make_record(SNAP_END, 48'd7000, feed.spare_id()));
+    quiesce();
+    check_status();
+
+    // Join with E and R invalid: START S sets E = S+1
+    join_command();
+    check_status();
+    send_record(make_record(SNAP_START, 48'd7000, feed.spare_id()));
+    send_record(make_record(SNAP_ORDER, '0, ids[5], 24'd40, 1'b1, 15'd5, 32'd500));
+    send_record(make_record(SNAP_END, 48'd7000, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    expect_reg(REG_EXPECTED_LO, 32'd7001, "E after START 7000 with R invalid");
+
+    // S covers 7000, 7001 is the next, 7003 opens a gap
+    send(make_message(MSG_EXECUTE, 48'd7000, ids[5], 24'd1));
+    send(make_message(MSG_EXECUTE, 48'd7001, ids[5], 24'd2));
+    quiesce();
+    check_status();
+    expect_counter(COUNT_DUPLICATES, 1, "CNT_DUPLICATES after message 7000 behind START 7000");
+    expect_counter(COUNT_GAPS, 0, "CNT_GAPS after message 7001 behind START 7000");
+    send(make_message(MSG_EXECUTE, 48'd7003, ids[5], 24'd3));
+    quiesce();
+    check_status();
+    expect_counter(COUNT_GAPS, 1, "CNT_GAPS after message 7003 behind message 7001");
+    expect_reg(REG_RECOVERY_LO, 32'd7003, "R after the gap at 7003");
+    send_record(make_record(SNAP_START, 48'd7002, feed.spare_id()));
+    send_record(make_record(SNAP_ORDER, '0, ids[5], 24'd38, 1'b1, 15'd5, 32'd500));
+    send_record(make_record(SNAP_END, 48'd7002, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    check_counters();
+
+    // START decided ahead of the message that found a gap: below it, just
+    // reaching it, and beyond it
+    seq = 48'd7004;
+    start_behind_gap(2, seq);
+    start_behind_gap(4, seq);
+    start_behind_gap(7, seq);
+    logging = 1'b0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: CLEARED event after core reset and CLEAR
+  // ==========================================================================
+
+  task automatic feed_forget();
+    feed.book.delete();
+    feed.live.delete();
+    feed.slot_of.delete();
+    foreach (feed.load[k])
+      feed.load[k] = 0;
+    feed.keep_tombs = 0;
+  endtask
+
+  // The CLEARED event is the first event after the reset, and the only one
+  task automatic check_reset_log(string where);
+    int cleared;
+    cleared = logged(EVT_SNAPSHOT, STATUS_CLEARED);
+    if (evt_log.size() == 0)
+      fail($sformatf("no event after the core reset %s", where));
+    else if (evt_log[0].ev.kind != EVT_SNAPSHOT || evt_log[0].ev.status != STATUS_CLEARED)
+      fail($sformatf("first event after the core reset %s is %s, not CLEARED", where,
+                     event_text(evt_log[0].ev)));
+    if (cleared != 1)
+      fail($sformatf("%0d CLEARED events after the core reset %s, expected 1", cleared, where));
+  endtask
+
+  // Core reset, with new work queued for the first cycle the inputs open
+  task automatic reset_with_work(int length, int messages, string where);
+    core_reset_pulse(length);
+    evt_log.delete();
+    feed_forget();
+    feed.seq = feed.seq + 48'd100;
+    send_feed(messages);
+    send_record(feed.stray_record(SNAP_ORDER));
+    quiesce();
+    check_reset_log(where);
+    check_status();
+    check_counters();
+  endtask
+
+  task automatic test_reset_clear_event();
+    logic [63:0] kept[4];
+    logic [63:0] doomed;
+    logic [47:0] seq;
+    logic [47:0] lost;
+    longint      first_cleared;
+    longint      first_snap;
+
+    logging = 1'b1;
+    feed.population = 200;
+
+    // Reset in NORMAL traffic
+    ready_mode = READY_LIGHT;
+    send_feed(300);
+    while (msg_queue.size() > 120)
+      @(posedge clk);
+    reset_with_work(20, 40, "in NORMAL traffic");
+
+    // Reset while the output is stalled, and held stalled after it
+    ready_mode = READY_HOLD;
+    send_feed(60);
+    cycles(80);
+    core_reset_pulse(12);
+    evt_log.delete();
+    feed_forget();
+    feed.seq = feed.seq + 48'd100;
+    send_feed(30);
+    cycles(400);
+    ready_mode = READY_ALWAYS;
+    quiesce();
+    check_reset_log("with evt_ready low");
+    check_counters();
+
+    // Reset in RECOVERING with parks, in LOADING and in REPLAY
+    join_command();
+    repeat (150)
+      send(feed.next_message());
+    quiesce();
+    reset_with_work(12, 20, "in RECOVERING");
+    join_command();
+    send_feed(20);
+    quiesce();
+    send_record(make_record(SNAP_START, feed.seq - 48'd1, feed.spare_id()));
+    for (int k = 0; k < 40; k++)
+      send_record(make_record(SNAP_ORDER, '0, id_in_bank(k % BANKS), 24'd10));
+    cycles(30);
+    reset_with_work(12, 20, "in LOADING");
+    join_command();
+    for (int k = 0; k < 200; k++)
+      send(make_message(MSG_EXECUTE, feed.seq + 48'(k), id_in_bank(0), 24'd1));
+    feed.seq = feed.seq + 48'd200;
+    quiesce();
+    send_record(make_record(SNAP_START, feed.seq - 48'd1, feed.spare_id()));
+    send_record(make_record(SNAP_END, feed.seq - 48'd1, feed.spare_id()));
+    wait_sent();
+    wait_state(STATE_REPLAY, 200);
+    reset_with_work(12, 20, "in REPLAY");
+
+    // A second reset inside the sweep of the first
+    core_reset_pulse(12);
+    cycles(100);
+    reset_with_work(12, 30, "inside the sweep of an earlier one");
+
+    // A DELETE lost in a gap: the CLEARED event comes before the snapshot's events
+    feed_forget();
+    seq = model.e;
+    foreach (kept[k]) begin
+      kept[k] = id_in_bank(k);
+      send(make_message(MSG_ADD, seq, kept[k], 24'd80, 1'(k), 15'(k), 32'(k)));
+      seq++;
+    end
+    doomed = id_in_bank(2);
+    send(make_message(MSG_ADD, seq, doomed, 24'd90, 1'b1, 15'd9, 32'd9));
+    seq++;
+    quiesce();
+    lost = seq;
+    seq++;
+    evt_log.delete();
+    send(make_message(MSG_EXECUTE, seq, kept[0], 24'd5));
+    quiesce();
+    send_record(make_record(SNAP_START, seq, feed.spare_id()));
+    send_record(make_record(SNAP_ORDER, '0, kept[0], 24'd75, 1'b0, 15'd0, 32'd0));
+    for (int k = 1; k < 4; k++)
+      send_record(make_record(SNAP_ORDER, '0, kept[k], 24'd80, 1'(k), 15'(k), 32'(k)));
+    send_record(make_record(SNAP_END, seq, feed.spare_id()));
+    seq++;
+    quiesce();
+    finish_episode();
+    first_cleared = -1;
+    first_snap    = -1;
+    foreach (evt_log[k]) begin
+      if (first_cleared < 0 && evt_log[k].ev.kind == EVT_SNAPSHOT && evt_log[k].ev.status == STATUS_CLEARED)
+        first_cleared = k;
+      if (first_snap < 0 && evt_log[k].ev.kind == EVT_SNAP_ORDER)
+        first_snap = k;
+    end
+    if (first_cleared < 0 || first_snap < 0 || first_cleared > first_snap)
+      fail($sformatf("CLEARED event of the gap at %0d is event %0d, the first snapshot order event %0d",
+                     lost, first_cleared, first_snap));
+    send(make_message(MSG_EXECUTE, seq, doomed, 24'd1));
+    seq++;
+    send(make_message(MSG_EXECUTE, seq, kept[1], 24'd1));
+    seq++;
+    logging = 1'b0;
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: reset release and the first AXI4-Lite accesses
+  // ==========================================================================
+
+  // Both resets asserted, then each released at its own clk edge plus a
+  // fraction of a period. A lag of -1 leaves that reset as it is.
+  task automatic release_resets(real fraction, int core_lag, int axi_lag);
+    logic [31:0] value;
+    int          last;
+
+    @(negedge clk);
+    msg_queue.delete();
+    snap_queue.delete();
+    phase_checks = 1'b0;
+    if (core_lag >= 0)
+      rst_n = 1'b0;
+    if (axi_lag >= 0)
+      s_axi_aresetn = 1'b0;
+    for (int k = 0; k < 14; k++) begin
+      @(posedge clk);
+      if (k >= 9 && core_lag >= 0 && axi_lag >= 0 && !axi_phase)
+        fail("axi_phase low while both resets are asserted");
+    end
+
+    // Release
+    last = (core_lag > axi_lag) ? core_lag : axi_lag;
+    for (int k = 0; k <= last; k++) begin
+      if (k > 0)
+        @(posedge clk);
+      #(period_ns * fraction);
+      if (k == core_lag)
+        rst_n = 1'b1;
+      if (k == axi_lag)
+        s_axi_aresetn = 1'b1;
+    end
+
+    // Accesses from the first cycle after the release
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        phase_checks = 1'b1;
+      end
+    join_none
+    expect_reg(REG_ID, ID_VALUE, $sformatf("ID read right after the release at %0.2f of a period", fraction));
+    write_reg(REG_CONTROL, CONTROL_JOIN);
+    model.join_request();
+    read_reg(REG_COUNTERS + 12'(4 * COUNT_JOINS), value);
+    if (value !== 32'(model.count[COUNT_JOINS]))
+      fail($sformatf("CNT_JOINS after a join written right after the release: %0d, expected %0d", value,
+                     model.count[COUNT_JOINS]));
+    wait_state(STATE_RECOVERING, 2000);
+    quiesce();
+    check_status();
+    check_counters();
+  endtask
+
+  task automatic test_axi_reset_release();
+    real fractions[5] = '{0.1, 0.3, 0.5, 0.7, 0.9};
+
+    ready_mode = READY_ALWAYS;
+
+    // Both released together
+    foreach (fractions[k])
+      release_resets(fractions[k], 0, 0);
+
+    // One after the other
+    release_resets(0.2, 0, 1);
+    release_resets(0.6, 1, 0);
+    release_resets(0.4, 0, 12);
+    release_resets(0.8, 12, 0);
+
+    // Each alone
+    release_resets(0.3, -1, 0);
+    release_resets(0.7, 0, -1);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: TOMB entries after END
+  // ==========================================================================
+  // In every bank, set 77 holds three LIVE orders and one removed at S+20 or
+  // a little later in LOADING. An add in REPLAY takes that TOMB. Removals in
+  // REPLAY leave FREE ways, live ones in set 77 and one replayed by the walk in
+  // set 9. Set 200 keeps the LOADING rule. Parks covered by the walk keep every
+  // bank in REPLAY meanwhile.
+  task automatic test_replay_tomb();
+    logic [63:0] main_live[BANKS][3];
+    logic [63:0] main_tomb[BANKS];
+    logic [63:0] newcomer[BANKS];
+    logic [63:0] second[BANKS];
+    logic [63:0] walked[BANKS][4];
+    logic [63:0] unknown[BANKS];
+    logic [63:0] loading[BANKS][5];
+    logic [47:0] seq;
+    logic [47:0] snapshot_seq;
+    logic [31:0] value;
+    int          filler;
+    int          set;
+
+    ready_mode = READY_ALWAYS;
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (main_live[b][k])
+        main_live[b][k] = id_in(b, 77);
+      main_tomb[b] = id_in(b, 77);
+      newcomer[b]  = id_in(b, 77);
+      second[b]    = id_in(b, 77);
+      foreach (walked[b][k])
+        walked[b][k] = id_in(b, 9);
+      unknown[b] = id_in(b, 9);
+      foreach (loading[b][k])
+        loading[b][k] = id_in(b, 200);
+    end
+    filler       = 0;
+    snapshot_seq = 48'd900;
+
+    // Join with E invalid, the first message sets R
+    join_command();
+    seq = 48'd1;
+    for (int k = 0; k < 200; k++) begin
+      set = 10 + k;
+      if (set >= 77)
+        set++;
+      if (set >= 200)
+        set++;
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_EXECUTE, seq, id_in(b, set), 24'd1));
+        seq++;
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 3; k++) begin
+        send(make_message(MSG_ADD, seq, main_live[b][k], 24'd50, 1'(k), 15'(10 + k), 32'(1000 + k)));
+        seq++;
+      end
+      send(make_message(MSG_ADD, seq, main_tomb[b], 24'd60, 1'b1, 15'd13, 32'd1003));
+      seq++;
+      foreach (walked[b][k]) begin
+        send(make_message(MSG_ADD, seq, walked[b][k], 24'd30, 1'b0, 15'(20 + k), 32'(2000 + k)));
+        seq++;
+      end
+      send(make_message(MSG_EXECUTE, seq, unknown[b], 24'd4));
+      seq++;
+      for (int k = 0; k < 4; k++) begin
+        send(make_message(MSG_ADD, seq, loading[b][k], 24'd40, 1'b1, 15'(30 + k), 32'(3000 + k)));
+        seq++;
+      end
+    end
+    while (seq <= snapshot_seq) begin
+      send(make_message(MSG_ADD, seq, id_in(0, 100 + filler % 90), 24'd5));
+      filler++;
+      seq++;
+    end
+    quiesce();
+
+    // START
+    send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < 3; k++)
+        send_record(make_record(SNAP_ORDER, '0, main_live[b][k], 24'd50, 1'(k), 15'(10 + k), 32'(1000 + k)));
+      send_record(make_record(SNAP_ORDER, '0, main_tomb[b], 24'd60, 1'b1, 15'd13, 32'd1003));
+    end
+    quiesce();
+
+    // LOADING: removals keep TOMBs, a TOMB above S is not taken
+    while (seq < snapshot_seq + 48'd20) begin
+      send(make_message(MSG_ADD, seq, id_in(0, 100 + filler % 90), 24'd5));
+      filler++;
+      seq++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      send(make_message(MSG_DELETE, seq, main_tomb[b], 24'd0));
+      seq++;
+      send(make_message(MSG_DELETE, seq, walked[b][3], 24'd0));
+      seq++;
+      send(make_message(MSG_CANCEL, seq, loading[b][3], 24'd40));
+      seq++;
+      send(make_message(MSG_ADD, seq, loading[b][4], 24'd45, 1'b0, 15'd34, 32'd3004));
+      seq++;
+    end
+    while (seq < snapshot_seq + 48'd40) begin
+      send(make_message(MSG_ADD, seq, id_in(0, 100 + filler % 90), 24'd5));
+      filler++;
+      seq++;
+    end
+    quiesce();
+    check_status();
+
+    // END, then adds and removals in REPLAY
+    send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+    wait_sent();
+    wait_state(STATE_REPLAY, 200);
+    for (int b = 0; b < BANKS; b++) begin
+      send(make_message(MSG_ADD, seq, newcomer[b], 24'd40, 1'b1, 15'd17, 32'd1700));
+      seq++;
+      send(make_message(MSG_EXECUTE, seq, newcomer[b], 24'd5));
+      seq++;
+      send(make_message(MSG_CANCEL, seq, newcomer[b], 24'd35));
+      seq++;
+      send(make_message(MSG_ADD, seq, newcomer[b], 24'd41, 1'b0, 15'd18, 32'd1800));
+      seq++;
+      send(make_message(MSG_DELETE, seq, main_live[b][0], 24'd0));
+      seq++;
+      send(make_message(MSG_ADD, seq, second[b], 24'd42, 1'b1, 15'd19, 32'd1900));
+      seq++;
+      send(make_message(MSG_DELETE, seq, main_live[b][1], 24'd0));
+      seq++;
+      send(make_message(MSG_ADD, seq, main_live[b][1], 24'd43, 1'b0, 15'd20, 32'd2000));
+      seq++;
+    end
+    quiesce(4);
+    read_reg(REG_BANK_STATUS, value);
+    for (int b = 0; b < BANKS; b++)
+      if (value[8 * b +: 3] != 3'(STATE_REPLAY))
+        fail($sformatf("bench: bank %0d left REPLAY (BANK_STATUS %08h) before its adds were checked", b, value));
+    finish_episode();
+    check_status();
+    check_counters();
+
+    // NORMAL: the replayed removal left a FREE way, the TOMB of LOADING is taken
+    for (int b = 0; b < BANKS; b++) begin
+      send(make_message(MSG_ADD, seq, walked[b][3], 24'd31, 1'b1, 15'd23, 32'd2003));
+      seq++;
+      send(make_message(MSG_ADD, seq, loading[b][4], 24'd46, 1'b1, 15'd35, 32'd3005));
+      seq++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (main_live[b][k]) begin
+        send(make_message(MSG_EXECUTE, seq, main_live[b][k], 24'd1));
+        seq++;
+      end
+      send(make_message(MSG_EXECUTE, seq, newcomer[b], 24'd1));
+      seq++;
+      send(make_message(MSG_EXECUTE, seq, second[b], 24'd1));
+      seq++;
+      send(make_message(MSG_EXECUTE, seq, main_tomb[b], 24'd1));
+      seq++;
+      foreach (walked[b][k]) begin
+        send(make_message(MSG_CANCEL, seq, walked[b][k], 24'd2));
+        seq++;
+      end
+      foreach (loading[b][k]) begin
+        send(make_message(MSG_CANCEL, seq, loading[b][k], 24'd2));
+        seq++;
+      end
+    end
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
+  // Cycle limit of each test
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload":          return 60000;
+      "bank_throughput":   return 20000;
+      "latency":           return 10000;
+      "late_join":         return 10000;
+      "replay_load":       return 50000;
+      "framing":           return 20000;
+      "limits":            return 80000;
+      "resets":            return 20000;
+      "backpressure":      return 60000;
+      "fields":            return 20000;
+      "clear_stale_start": return 20000;
+      "reset_clear_event": return 30000;
+      "axi_reset_release": return 20000;
+      "replay_tomb":       return 20000;
+      default:             return 0;
+    endcase
+  endfunction
+
+  // Each test runs in a process of its own, started by its number, so that no
+  // compiled function holds every test.
+  function automatic int test_number(string name);
+    case (name)
+      "workload":          return 0;
+      "bank_throughput":   return 1;
+      "latency":           return 2;
+      "late_join":         return 3;
+      "replay_load":       return 4;
+      "framing":           return 5;
+      "limits":            return 6;
+      "resets":            return 7;
+      "backpressure":      return 8;
+      "fields":            return 9;
+      "clear_stale_start": return 10;
+      "reset_clear_event": return 11;
+      "axi_reset_release": return 12;
+      "replay_tomb":       return 13;
+      default:             return -1;
+    endcase
+  endfunction
+
+  int active_test = -1;
+
+  task automatic run_test(string name);
+    active_test = test_number(name);
+    wait (active_test < 0);
+  endtask
+
+  initial begin : run_workload
+    wait (active_test == 0);
+    test_workload();
+    active_test = -1;
+  end
+
+  initial begin : run_bank_throughput
+    wait (active_test == 1);
+    test_bank_throughput();
+    active_test = -1;
+  end
+
+  initial begin : run_latency
+    wait (active_test == 2);
+    test_latency();
+    active_test = -1;
+  end
+
+  initial begin : run_late_join
+    wait (active_test == 3);
+    test_late_join();
+    active_test = -1;
+  end
+
+  initial begin : run_replay_load
+    wait (active_test == 4);
+    test_replay_load();
+    active_test = -1;
+  end
+
+  initial begin : run_framing
+    wait (active_test == 5);
+    test_framing();
+    active_test = -1;
+  end
+
+  initial begin : run_limits
+    wait (active_test == 6);
+    test_limits();
+    active_test = -1;
+  end
+
+  initial begin : run_resets
+    wait (active_test == 7);
+    test_resets();
+    active_test = -1;
+  end
+
+  initial begin : run_backpressure
+    wait (active_test == 8);
+    test_backpressure();
+    active_test = -1;
+  end
+
+  initial begin : run_fields
+    wait (active_test == 9);
+    test_fields();
+    active_test = -1;
+  end
+
+  initial begin : run_clear_stale_start
+    wait (active_test == 10);
+    test_clear_stale_start();
+    active_test = -1;
+  end
+
+  initial begin : run_reset_clear_event
+    wait (active_test == 11);
+    test_reset_clear_event();
+    active_test = -1;
+  end
+
+  initial begin : run_axi_reset_release
+    wait (active_test == 12);
+    test_axi_reset_release();
+    active_test = -1;
+  end
+
+  initial begin : run_replay_tomb
+    wait (active_test == 13);
+    test_replay_tomb();
+    active_test = -1;
+  end
+
+  // Both resets between two tests of one run
+  task automatic restart_unit();
+    stray_on     = 1'b0;
+    ready_mode   = READY_ALWAYS;
+    msg_queue.delete();
+    snap_queue.delete();
+    held_records.delete();
+    hold_records = 1'b0;
+    logging      = 1'b0;
+    measure      = 1'b0;
+    stall_watch  = 1'b0;
+    axi_random_ready = 1'b0;
+    feed = new(rng, 48'd1000);
+    @(negedge clk);
+    phase_checks  = 1'b0;
+    rst_n         = 1'b0;
+    s_axi_aresetn = 1'b0;
+    repeat (24) @(negedge clk);
+    rst_n         = 1'b1;
+    s_axi_aresetn = 1'b1;
+    repeat (6) @(posedge clk);
+    phase_checks = 1'b1;
+    expect_reg(REG_ID, ID_VALUE, "ID after the restart between tests");
+    wait_state(STATE_NORMAL, 1000);
+  endtask
+
+  // +test= takes one test or several, separated by commas, run one after the other
   initial begin
-    void'($value$plusargs("test=%s", test_name));
+    int first;
+    void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
     model     = new();
     rng       = new(64'(seed) ^ 64'h5A5A_0000_0000_0000);
     ready_rng = new(64'(seed) ^ 64'h0000_A5A5_0000_0000);
     feed      = new(rng, 48'd1000);
+
+    first = 0;
+    for (int k = 0; k <= run_name.len(); k++)
+      if (k == run_name.len() || run_name[k] == ",") begin
+        test_list.push_back(run_name.substr(first, k - 1));
+        first = k + 1;
+      end
+    watchdog_limit = 0;
+    foreach (test_list[k]) begin
+      if (test_cycles(test_list[k]) == 0) begin
+        $display("BENCH FAIL unknown test %s", test_list[k]);
+        $finish;
+      end
+      watchdog_limit += test_cycles(test_list[k]);
+    end
+    test_name = test_list[0];
 
     // The mix and its inverse agree
     for (int k = 0; k < 64; k++) begin
@@ -2235,37 +3255,14 @@ module bru_tb;
         fail($sformatf("bench: unmix is not the inverse of mix at %016h", x));
     end
 
-    case (test_name)
-      "workload":        watchdog_limit = 60000;
-      "bank_throughput": watchdog_limit = 20000;
-      "latency":         watchdog_limit = 10000;
-      "late_join":       watchdog_limit = 10000;
-      "replay_load":     watchdog_limit = 40000;
-      "framing":         watchdog_limit = 20000;
-      "limits":          watchdog_limit = 40000;
-      "resets":          watchdog_limit = 20000;
-      "backpressure":    watchdog_limit = 60000;
-      "fields":          watchdog_limit = 20000;
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
-    endcase
-
     power_on();
-    case (test_name)
-      "workload":        test_workload();
-      "bank_throughput": test_bank_throughput();
-      "latency":         test_latency();
-      "late_join":       test_late_join();
-      "replay_load":     test_replay_load();
-      "framing":         test_framing();
-      "limits":          test_limits();
-      "resets":          test_resets();
-      "backpressure":    test_backpressure();
-      "fields":          test_fields();
-      default:           ;
-    endcase
+    foreach (test_list[k]) begin
+      test_name = test_list[k];
+      if (k > 0)
+        restart_unit();
+      run_test(test_name);
+    end
+    conclude();
   end
 
 endmodule
