@@ -15,7 +15,7 @@ RTL          := $(PKG) $(WRAPPERS) $(BANK_RTL) $(TOP_RTL)
 SRAM_MODELS  := tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH        := $(sort $(wildcard tb/*.sv))
-BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing limits resets backpressure fields
+BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing limits resets backpressure fields clear_stale_start reset_clear_event axi_reset_release replay_tomb
 
 .PHONY: all rtl sim model synth floorplan place images signoff ci clean
 
@@ -79,9 +79,64 @@ doc/images/bru_placed.png: $(TOP_PICTURE) $(BANK_PICTURE)
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. The partition's report feeds the top's
+# power analysis, so the partition goes first. Every step runs, and the
+# target fails if any of them failed.
 signoff:
-	@echo "make signoff: the routed flow to GDS is not in place yet, so there is nothing to sign off" >&2
-	@exit 1
+	$(MAKE) --no-print-directory bank-finish
+	$(MAKE) --no-print-directory top-finish
+	@status=0; \
+	signoff run signoff/bru_bank.toml || status=1; \
+	signoff run signoff/bru.toml || status=1; \
+	$(MAKE) --no-print-directory sim || status=1; \
+	$(MAKE) --no-print-directory checks scan-shift xcheck || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks of the targets that sign-off does not measure
+# ----------------------------------------------------------------------------
+BANK_FINAL   := $(BUILD)/bru_bank/results/asap7/bru_bank/base/6_final.odb
+TOP_FINAL    := $(BUILD)/bru/results/asap7/bru/base/6_final.odb
+CHECK_SHELL  := openroad -no_init -no_splash -threads 1 -exit
+
+.PHONY: checks flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum scan-shift
+
+checks: flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum
+
+flat-timing:
+	scripts/flat_timing.sh --out $(BUILD)/flat_timing
+
+check-utilization:
+	UTILIZATION_DB=$(BANK_FINAL) $(CHECK_SHELL) scripts/check_utilization.tcl
+
+check-channels:
+	CHANNEL_DB=$(TOP_FINAL) $(CHECK_SHELL) scripts/check_channels.tcl
+
+check-slvt:
+	SLVT_DB=$(BANK_FINAL) $(CHECK_SHELL) scripts/check_slvt.tcl
+	SLVT_DB=$(TOP_FINAL) $(CHECK_SHELL) scripts/check_slvt.tcl
+
+check-latency:
+	tclsh scripts/check_latency.tcl $(BUILD)/sim/latency.log
+
+check-ir-sum:
+	tclsh scripts/check_ir_sum.tcl $(BUILD)/signoff/bru_bank/report.json $(BUILD)/signoff/bru/report.json
+
+# Scan shift through every chain of each level's final netlist
+scan-shift:
+	python3 scripts/scan_shift.py --top bru_bank --netlist $(BUILD)/bru_bank/results/asap7/bru_bank/base/6_final.v \
+	  --work $(BUILD)/scan_shift/bru_bank
+	python3 scripts/scan_shift.py --top bru --netlist $(BUILD)/bru/results/asap7/bru/base/6_final.v \
+	  --netlist $(BUILD)/bru_bank/results/asap7/bru_bank/base/6_final.v --work $(BUILD)/scan_shift/bru
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+.PHONY: xcheck
+
+xcheck:
+	bash scripts/reset_xcheck.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration

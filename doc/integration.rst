@@ -97,8 +97,11 @@ with ``clk`` running.
    passes every edge, so both domains are reset.
 #. Release both. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
    rise within a few cycles, and AXI4-Lite accesses may start.
-#. ``msg_ready`` and ``snap_ready`` rise when the banks have swept their
-   tables, about 260 cycles after the release. The sources simply wait for
+#. The banks sweep their tables, and the sweep ends with one CLEARED event
+   (type SNAPSHOT, status 7), which is the first event after every core
+   reset. ``msg_ready`` and ``snap_ready`` rise once that event has been
+   merged into the output register of the event stream, about 268 cycles
+   after the release with ``evt_ready`` high. The sources simply wait for
    ready.
 
 Either reset may later be asserted alone, for at least 8 cycles of ``clk``.

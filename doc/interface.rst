@@ -576,8 +576,17 @@ After a gap, the message that found it was the last record decided, so a
 snapshot record that waits in the other input is decided first once the spine
 is RECOVERING (section 6.3). A START decided then meets R invalid and is
 accepted with E = S+1, and the kept message is checked against that E. It is
-dropped as a duplicate when the snapshot covers it, and finds a further gap
-when it lies beyond S+1.
+accepted when its seq is S+1, dropped as a duplicate when the snapshot covers
+it, and finds a further gap when it lies beyond S+1.
+
+A START accepted while R is invalid sets E and leaves R invalid. This happens
+after a join command with E invalid, as when no message has been accepted
+since a core reset, and after a gap when the START is decided before the kept
+message. The next message accepted after that START then sets R to its seq,
+in whatever state the spine is in, LOADING and REPLAY included. A message
+dropped as a duplicate leaves R invalid, and one that finds a gap starts a
+new CLEAR. A START that restarts recovery from LOADING or REPLAY before R is
+set finds E valid, so it sets R to E as after a join.
 
 6.2 Snapshot framing
 --------------------
@@ -1118,7 +1127,7 @@ Where it says the order is free, any of the outcomes named is correct.
    * - Request or return credit pulse in the cycle of a transfer
      - The count is unchanged (section 3)
    * - Events at the merge
-     - Events of one order leave in arrival order. Across orders, and between FRAMING or STALE events and bank events, the order under contention is free
+     - Events of one order leave in arrival order. When several sources wait, the head grants the four banks and the spine's events in turn (section 6.3), so while every bank's merge FIFO holds an event, any four consecutive events from banks come from four different banks. Which of two events of different orders leaves first, and where a FRAMING or STALE event falls among bank events, follows from when each reaches the head and from the turn of the grant
    * - CLEARED event and bank events
      - The CLEARED event leaves after every event of an operation accepted before its CLEAR and before every event of an operation accepted after it. The CLEARED event of a core reset is the first event after it (section 6.2)
    * - Gap and join command in one cycle

@@ -17,34 +17,44 @@ collide.
 
 ``make model`` calls ``make -C model``, which translates each model with
 rumur (Debian package ``rumur``, version 2025.02.02), compiles the verifier
-with ``cc -O2 -mcx16 -pthread`` and runs it on four threads. A model fails the
-target when the verifier reports an error, when a cover is never reached, or
-when it runs past 300 s. Outputs go to ``build/model/``. The last runs gave
-the results below, on the 15-core build machine with four threads.
+with ``cc -O2 -mcx16 -pthread`` and runs it on four threads, or on the
+number given in ``THREADS``. A model fails the target when the verifier
+reports an error, when a cover is never reached, or when it runs past 300 s.
+Outputs go to ``build/model/``. The last run of each model on the 15-core
+build machine gave the results below. The message model was last run on
+three threads, after it took the REPLAY rule of section 4.6, and the
+pipeline model on four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 16 14 30
+   :widths: 22 15 15 10 10 28
 
    * - Model
      - States
      - Rules fired
+     - Threads
      - Run time
      - Result
    * - ``bru_messages``
-     - 16,344,135
-     - 44,184,876
-     - 56 s
+     - 15,941,980
+     - 43,191,200
+     - 3
+     - 80 s
      - No error, every cover reached
    * - ``bru_bank_pipeline``
      - 5,565,154
      - 10,028,321
+     - 4
      - 48 s
      - No error, every cover reached
 
-The run times include the liveness search. Both models keep every field
-undefined while it is idle (free table ways, free slots, empty FIFO entries,
-an idle snapshot engine), so that equal machine states compare equal.
+The message model as it stood before that change, with the plan's REPLAY
+rule, explored 16,344,135 states and fired 44,184,876 rules in 56 s on four
+threads, with no error and every cover reached. Run times depend on the
+thread count and on the other load of the machine, and they include the
+liveness search. Both models keep every field undefined while it is idle
+(free table ways, free slots, empty FIFO entries, an idle snapshot engine),
+so that equal machine states compare equal.
 
 2 Message model
 ===============
@@ -159,37 +169,40 @@ model, and each was reached in the last run.
      - 54,383
    * - R2
      - Add at or below S covered, by a miss and by a SNAP hit
-     - 379,380 and 594,468
+     - 351,192 and 569,388
    * - R2
      - Execute, cancel or delete at or below S covered after the bank is back in NORMAL
-     - 88,641
+     - 88,497
    * - R3
      - Gap in NORMAL, RECOVERING, LOADING and REPLAY
-     - 234,480, 30,291, 160,461 and 155,799
+     - 230,748, 30,291, 160,461 and 154,989
    * - R3
      - START in LOADING or REPLAY restarts from CLEAR
-     - 1,940,692
+     - 1,906,957
    * - R3
      - START with S below R minus 1 dropped as stale
      - 69,169
    * - R3
      - Snapshot in NORMAL skipped, ORDER before START, END without START
-     - 682,207, 83,796 and 979,612
+     - 626,191, 83,796 and 931,686
    * - R4
      - TOMB evicted before START, and the episode flagged because its removal sequence is above S
      - 39,354 and 32,760
    * - R4
-     - TOMB taken after START with its removal sequence at or below S, and in NORMAL
-     - 59,229 and 164,286
+     - TOMB taken in LOADING with its removal sequence at or below S, and in NORMAL
+     - 50,103 and 37,848
    * - R4
      - Snapshot ORDER dropped on a TOMB and on a LIVE entry
      - 71,169 and 556,522
+   * - R15
+     - TOMB with its removal sequence above S taken by an insert in REPLAY, and LIVE entry freed by a removal in REPLAY
+     - 7,872 and 288,405
    * - none
      - Set full, pending store full
-     - 512,479 and 15,342
+     - 459,493 and 15,342
    * - none
      - Books compared after a recovered episode
-     - 689,701
+     - 628,780
 
 2.5 What the model leaves out
 -----------------------------
@@ -203,9 +216,10 @@ to the pipeline model. Counters, error-event contents, credits, back-pressure
 on the event stream and latency are not modelled. The exchange never reuses
 an order ID, which the TOMB rule relies on.
 
-A run with sequence numbers 1 to 5 was made once. It explored 105,755,028
-states and 294,198,774 rules in 448 s with no error, which is past the limit
-of ``make model``, so the shipped model stops at 4.
+A run with sequence numbers 1 to 5 was made once, with the plan's REPLAY
+rule. It explored 105,755,028 states and 294,198,774 rules in 448 s with no
+error, which is past the limit of ``make model``, so the shipped model stops
+at 4.
 
 3 Pipeline model
 ================
@@ -407,7 +421,7 @@ in section 6. The switches of the models reproduce the first three, and
    * - C5
      - A TOMB above S may not be taken in REPLAY
      - The add half of a replace in REPLAY is dropped on a set that holds a TOMB no record can need, and the episode is flagged incomplete
-     - None in the shipped model. A fix is proposed
+     - In REPLAY an insert may take any TOMB, and a removal leaves its way FREE (decision M12)
 
 4.2 C1, walk without the snoop
 ------------------------------
@@ -518,8 +532,9 @@ gives markers no event. The model now checks event order between CLEARs.
 
 The plan lets an insert take a TOMB from START on only when its removal
 sequence is at most S. The rule protects a TOMB whose snapshot record may
-still arrive, which can happen only in LOADING. In REPLAY it still applies,
-and the model reaches the case below in 52,986 states.
+still arrive, which can happen only in LOADING. The plan applies it in REPLAY
+too, and the model under the plan's rule reached the case below in 52,986
+states.
 
 1. After reset and a join, START(0) is taken and held, and ADD order 0 (seq 1)
    and ADD order 1 (seq 2) fill the set with LIVE entries.
@@ -530,11 +545,21 @@ and the model reaches the case below in 52,986 states.
 4. Order 2 is dropped with a SET_FULL error and the episode is flagged
    incomplete.
 
-In NORMAL the same replace reuses the way. A variant of the model in which
-REPLAY may take any TOMB, as NORMAL does, explored 16,301,712 states in 54 s
-with no error and never dropped such an insert. The shipped model keeps the
-plan's rule and reaches the case as a cover. The proposed rule is that an
-insert may take any TOMB in REPLAY and NORMAL.
+In NORMAL the same replace reuses the way. A first variant of the model in
+which REPLAY may take any TOMB, as NORMAL does, explored 16,301,712 states in
+54 s with no error and never dropped such an insert.
+
+The model and the design now adopt the rule as decision M12. Once the bank
+has received END and is in REPLAY, an insert may take any TOMB when no way is
+FREE, and a removal that empties a LIVE order leaves its way FREE instead of
+making a TOMB. No snapshot record arrives after END, so a TOMB no longer
+protects anything in REPLAY. LOADING keeps the plan's rules, because records
+still arrive. In the trace above the delete half now frees the way of order
+0, and the add half takes it. An insert in REPLAY is then dropped with
+SET_FULL only when every way of the set holds a LIVE or SNAP entry. The model
+covers both rules, with a TOMB whose removal sequence is above S taken by an
+insert in REPLAY, and with a LIVE entry freed by a removal in REPLAY (section
+2.4). The bench run ``test=replay_tomb`` checks the same on the RTL.
 
 5 Decisions
 ===========
@@ -587,8 +612,8 @@ state, or states otherwise, is marked.
      - When several TOMBs may be taken, the one with the lowest removal sequence is taken
      - The plan names the lowest only for eviction before START. Not in the specification
    * - M12
-     - An insert may take a TOMB in REPLAY as in NORMAL
-     - Case C5. Proposed, not in the shipped model or the specification
+     - In REPLAY an insert may take any TOMB, as in NORMAL, and a removal that empties a LIVE order leaves its way FREE. LOADING keeps the plan's rules
+     - Case C5. No snapshot record arrives after END, so a TOMB blocks nothing in REPLAY. Adopted by the design, as BRU interface, sections 7.2 and 7.3, now state
 
 5.2 Pipeline
 ------------
@@ -656,7 +681,7 @@ that they miss.
      - The event stream shows the CLEARED event before the second report of X
    * - C5
      - Two LIVE orders fill a set in RECOVERING, START(S) and END with S below them, then a REPLACE of one by a new order in the same set while chains are still walked
-     - As the plan stands, SET_FULL and the incomplete flag. With decision M12, the new order is inserted
+     - The delete half leaves its way FREE and the new order is inserted, with no SET_FULL error and the episode complete (decision M12). An insert in REPLAY into a set with no FREE way but a TOMB removed above S takes that TOMB. The bench run ``test=replay_tomb`` covers both rules
 
 7 Running the models
 ====================

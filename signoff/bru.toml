@@ -2,7 +2,7 @@
 # bru.toml  Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/bru.limits.toml"
+include = ["signoff/bru.limits.toml", "signoff/bru_power.toml"]
 design  = "designs/bru.json"
 
 [files]
@@ -44,6 +44,29 @@ report = "build/signoff/bru_bank/report.json"
 # ----------------------------------------------------------------------------
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_out[19]", "scan_out[18]", "scan_out[17]", "scan_out[16]"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's own chains are stitched after placement; the RTL ties their outputs low"
+reason = "chains are stitched after global placement at both levels; each scan_out takes its chain's last flop in place of the RTL's tie"
+
+# ----------------------------------------------------------------------------
+# Power feed points
+# ----------------------------------------------------------------------------
+# The top's IR analysis is fed on the M8 straps under the bump pads. The flow
+# writes the points at the power grid step, and the committed copy must match.
+[[rebuilt]]
+committed = "signoff/bru_power.toml"
+built     = "build/bru/reports/asap7/bru/base/bru_power.toml"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+# The partition's RTL is counted here as well, so its exclusions are repeated
+[[coverage.exclude]]
+module = "bru_bank_walk"
+text   = ["if (chain_nonempty) begin"]
+reason = "The else arm in WALK_SELECT is never taken. The scan selects a set only from the chain flops' non-empty bits, and only a walk pop empties a chain. After a pop the scan restarts above the popped set and reaches it again only after a full turn of the 16 groups, long after the flop is written, so chain_nonempty is always 1 there. The text also matches the if arm on the same line, which every walk takes."
+
+[[coverage.exclude]]
+module = "bru_bank_walk"
+text   = ["default: begin"]
+reason = "phase holds only the seven named codes. Reset and CLEAR load WALK_IDLE and every arm assigns a named code, so code 7 never occurs."

@@ -39,7 +39,7 @@ model = ["tests/models/fakeram_256x64.v"]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "chains are stitched after global placement; each scan_out takes its chain's last flop in place of the RTL's tie"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the partition
@@ -62,3 +62,16 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "bru_bank_walk"
+text   = ["if (chain_nonempty) begin"]
+reason = "The else arm in WALK_SELECT is never taken. The scan selects a set only from the chain flops' non-empty bits, and only a walk pop empties a chain. After a pop the scan restarts above the popped set and reaches it again only after a full turn of the 16 groups, long after the flop is written, so chain_nonempty is always 1 there. The text also matches the if arm on the same line, which every walk takes."
+
+[[coverage.exclude]]
+module = "bru_bank_walk"
+text   = ["default: begin"]
+reason = "phase holds only the seven named codes. Reset and CLEAR load WALK_IDLE and every arm assigns a named code, so code 7 never occurs."

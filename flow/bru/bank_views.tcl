@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Environment: BANK_ODB (partition database), BANK_SDC (its functional SDC),
-# VIEW_CORNER (slow, fast or typ), VIEW_DIR (output folder).
+# VIEW_CORNER (slow, fast or typ), VIEW_DIR (output folder), and BANK_SPEF
+# (its parasitics at this corner, for a routed partition).
 source [file join [file dirname [info script]] .. common m6_plan.tcl]
 
 set corner_tags  [dict create slow SS fast FF typ TT]
@@ -66,9 +67,22 @@ puts $handle [join $kept "\n"]
 close $handle
 read_sdc $stripped_sdc
 
+# ----------------------------------------------------------------------------
+# Parasitics and clocks
+# ----------------------------------------------------------------------------
+# A routed partition is read with its extracted parasitics and its built
+# tree, so the model carries its clock insertion delay. A placed one is read
+# with estimates, and with its tree once it has one, for an early start of
+# the top.
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-if {[llength [$block getRows]] && [[lindex [$block getInsts] 0] isPlaced]} {
+if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
+  read_spef $::env(BANK_SPEF)
+  set_propagated_clock [all_clocks]
+} elseif {[llength [$block getRows]] && [[lindex [$block getInsts] 0] isPlaced]} {
   estimate_parasitics -placement
+  if {[llength [get_cells -quiet clkbuf_*]]} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,12 @@
 TOP_WORK      := $(ROOT)/$(BUILD)/bru
 TOP_RESULTS   := $(TOP_WORK)/results/asap7/bru/base
 TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
-TOP_BANK_DB   := $(ROOT)/$(BUILD)/bru_bank/results/asap7/bru_bank/base/3_place.odb
+# The top reads the routed partition's views; CI's early checks read those
+# of the placed partition (TOP_BANK_STAGE=3_place).
+TOP_BANK_STAGE ?= 6_final
+TOP_BANK_RESULTS := $(ROOT)/$(BUILD)/bru_bank/results/asap7/bru_bank/base
+TOP_BANK_DB   ?= $(TOP_BANK_RESULTS)/$(TOP_BANK_STAGE).odb
+TOP_BANK_SPEF ?= $(if $(filter 6_final,$(TOP_BANK_STAGE)),$(TOP_BANK_RESULTS)/6_final.spef)
 TOP_BANK_VIEWS := $(TOP_WORK)/bank_views
 TOP_FLOW       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(ROOT)/flow/bru/config.mk \
@@ -15,7 +20,7 @@ TOP_FLOW       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                    NUM_CORES=4 \
                    DONT_USE_CELLS="$(TOP_DONT_USE)"
 
-.PHONY: top-synth top-floorplan top-place top-report top-clean check-floorplan
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-finish top-report top-clean check-floorplan
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -25,7 +30,7 @@ TOP_FLOW       = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 $(TOP_BANK_VIEWS)/views.stamp: $(TOP_BANK_DB) $(ROOT)/constraints/bru_bank_func.sdc $(ROOT)/flow/bru/bank_views.tcl
 	mkdir -p $(TOP_BANK_VIEWS)
 	for corner in slow fast typ; do \
-	  BANK_ODB=$(TOP_BANK_DB) BANK_SDC=$(ROOT)/constraints/bru_bank_func.sdc VIEW_CORNER=$$corner \
+	  BANK_ODB=$(TOP_BANK_DB) BANK_SPEF=$(TOP_BANK_SPEF) BANK_SDC=$(ROOT)/constraints/bru_bank_func.sdc VIEW_CORNER=$$corner \
 	  VIEW_DIR=$(TOP_BANK_VIEWS) openroad -no_init -no_splash -threads 4 -exit $(ROOT)/flow/bru/bank_views.tcl \
 	  > $(TOP_BANK_VIEWS)/$$corner.log 2>&1 || { tail -n 20 $(TOP_BANK_VIEWS)/$$corner.log; exit 1; }; \
 	done
@@ -43,6 +48,16 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_FLOW) place
 	$(MAKE) --no-print-directory top-report
+
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+# Fill, extraction, final report and GDS
+top-finish: top-route
+	$(TOP_FLOW) finish
 
 # Timing reports and a picture of the placed top
 top-report:

@@ -20,7 +20,7 @@ BRU_RTL                     ?= $(filter-out $(BRU_PACKAGE) $(BRU_ROOT)/rtl/bru_b
 export VERILOG_FILES         = $(BRU_PACKAGE) $(BRU_RTL)
 export SYNTH_HDL_FRONTEND    = slang
 export SYNTH_BLACKBOXES      = bru_bank
-export SDC_FILE              = $(BRU_ROOT)/constraints/bru_func.sdc
+export SDC_FILE              = $(BRU_ROOT)/constraints/bru_flow.sdc
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -31,6 +31,12 @@ export BANK_VIEWS
 export BANK_LEF              = $(BANK_VIEWS)/bru_bank.lef
 export ADDITIONAL_LEFS       = $(BANK_LEF) $(BRU_FLOW)/bru_bump.lef
 export ADDITIONAL_LIBS       = $(BANK_VIEWS)/bru_bank_slow.lib
+
+# Setup is repaired at SS and hold at FF, with the partition's view of each
+export CORNERS               = slow fast
+export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_slow.lib
+export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_fast.lib
+export HOLD_SLACK_MARGIN     = 10
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -65,3 +71,36 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The partitions' views carry their insertion delay, which the tree builder
+# balances against the spine's registers. Port budgets count from the built
+# tree, so repair waits for the SDC in the post-tree hook.
+# The flow SDCs add to the sign-off SDCs, which they find here
+export CONSTRAINTS_DIR        = $(BRU_ROOT)/constraints
+export BRU_FLOW_SDC          = $(BRU_ROOT)/constraints/bru_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_COMMON)/cts_pre.tcl
+export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
+
+# The tree's default rule of double spacing kept clock nets out of the narrow
+# M6 lanes between the NIC bands and the straps, the only way across an SRAM
+# column, and M4 and above for clocks left the same: global routing took leaf
+# nets round the columns, with up to 616 ps of slew and -142 ps of hold after
+# repair (runs bank-route-1, bank-route-2). The same database routed again
+# without the rule and with clocks from M2 read -16 ps of hold.
+export MIN_CLK_ROUTING_LAYER  = M2
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/grt_pre.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -distance_between_buffers 40 -sink_clustering_max_diameter 20 \
+                                -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS   = 1
+export USE_FILL              = 1
+export PRE_FINAL_REPORT_TCL  = $(BRU_FLOW)/final_rc.tcl

@@ -16,7 +16,7 @@ BANK_ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) NUM_CORES=6 \
                   DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-finish bank-clean
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -28,6 +28,16 @@ bank-place:
 	$(BANK_ORFS) place
 	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_IMAGE=$(BANK_REPORTS)/3_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit $(CURDIR)/flow/common/layout_image.tcl
+
+bank-cts:
+	$(BANK_ORFS) cts
+
+bank-route:
+	$(BANK_ORFS) route
+
+# Fill, extraction, final report and GDS
+bank-finish:
+	$(BANK_ORFS) finish
 
 bank-clean:
 	rm -rf $(BANK_WORK)/logs $(BANK_WORK)/objects $(BANK_WORK)/reports $(BANK_WORK)/results

@@ -19,7 +19,7 @@ export VERILOG_FILES          = $(PROJECT_ROOT)/rtl/bru_pkg.sv \
                                 $(PROJECT_ROOT)/rtl/bru_sram_256x64.sv \
                                 $(PROJECT_ROOT)/rtl/bru_clock_gate.sv \
                                 $(PROJECT_ROOT)/rtl/bru_sync.sv
-export SDC_FILE               = $(PROJECT_ROOT)/constraints/bru_bank_func.sdc
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/bru_bank_flow.sdc
 export MODE_SDC_FILES         = $(PROJECT_ROOT)/constraints/bru_bank_func.sdc \
                                 $(PROJECT_ROOT)/constraints/bru_bank_shift.sdc
 
@@ -66,3 +66,47 @@ export POST_PDN_TCL           = $(FLOW_COMMON)/check_supply.tcl
 # ----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_TCL  = $(BANK_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_COMMON)/report_placed.tcl
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Setup is repaired at SS and hold at FF. The SRAMs have one view, read at both.
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Flat timing at the top found hold inside a partition 4 to 6 ps worse than
+# alone, so the partition keeps 15 ps.
+export HOLD_SLACK_MARGIN      = 15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the built tree, so repair waits for the SDC to be
+# read again in the post-tree hook, with scan_en free for hold repair of the
+# shift paths.
+# The flow SDCs add to the sign-off SDCs, which they find here
+export CONSTRAINTS_DIR        = $(PROJECT_ROOT)/constraints
+export BRU_FLOW_SDC           = $(PROJECT_ROOT)/constraints/bru_bank_flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
+
+# The tree's default rule of double spacing kept clock nets out of the narrow
+# M6 lanes between the NIC bands and the straps, the only way across an SRAM
+# column, and M4 and above for clocks left the same: global routing took leaf
+# nets round the columns, with up to 616 ps of slew and -142 ps of hold after
+# repair (runs bank-route-1, bank-route-2). The same database routed again
+# without the rule and with clocks from M2 read -16 ps of hold.
+export MIN_CLK_ROUTING_LAYER  = M2
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/grt_pre.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -distance_between_buffers 40 -sink_clustering_max_diameter 20 \
+                                -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS    = 1
+export USE_FILL               = 1

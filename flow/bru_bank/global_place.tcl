@@ -10,3 +10,4 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+source $::env(FLOW_COMMON)/scan_stitch.tcl

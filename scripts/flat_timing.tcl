@@ -1,0 +1,477 @@
+# ============================================================================
+# flat_timing.tcl  Flat timing of the top and its partitions
+# ============================================================================
+
+# One OpenSTA session for one mode and one corner, started by flat_timing.sh,
+# which sets the FLAT_* variables. Exits 0 when everything is met, 1 on a
+# miss and 2 when an input can't be read.
+
+proc setting {name} {
+  if {![info exists ::env($name)]} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc fail {text} {
+  puts "ERROR flat timing: $text"
+  exit 2
+}
+
+proc ps {seconds} {
+  return [format %.1f [sta::time_sta_ui $seconds]]
+}
+
+set mode     [setting FLAT_MODE]
+set corner   [setting FLAT_CORNER]
+set out_dir  [setting FLAT_OUT]
+set ideal    [setting FLAT_IDEAL_CLOCKS]
+set stem     $out_dir/${mode}_$corner
+file mkdir $out_dir
+
+# ----------------------------------------------------------------------------
+# Partition budget
+# ----------------------------------------------------------------------------
+# Period, uncertainty and port delays as the partition's own SDC states them
+set bank_sdc [setting FLAT_BANK_SDC]
+if {![file readable $bank_sdc]} {
+  fail "partition SDC $bank_sdc can't be read"
+}
+set handle [open $bank_sdc]
+set text [read $handle]
+close $handle
+set patterns {
+  period       {create_clock\s.*-period\s+([0-9.]+)}
+  setup_margin {set_clock_uncertainty\s+-setup\s+([0-9.]+)}
+  hold_margin  {set_clock_uncertainty\s+-hold\s+([0-9.]+)}
+  input_max    {set_input_delay\s.*-max\s+([0-9.]+)}
+  input_min    {set_input_delay\s.*-min\s+([0-9.]+)}
+  output_max   {set_output_delay\s.*-max\s+([0-9.]+)}
+  output_min   {set_output_delay\s.*-min\s+([0-9.]+)}
+}
+set budget [dict create]
+foreach {key pattern} $patterns {
+  set numbers [lsort -unique [lmap {whole number} [regexp -all -inline -line -- $pattern $text] {set number}]]
+  if {[llength $numbers] != 1} {
+    fail "$bank_sdc gives [llength $numbers] values for $key ($numbers), expected one"
+  }
+  dict set budget $key [lindex $numbers 0]
+}
+puts "Partition budget from $bank_sdc: $budget"
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+foreach file [concat [setting FLAT_LIBS] [setting FLAT_TOP_V] [setting FLAT_BANK_V]] {
+  if {![file readable $file]} {
+    fail "$file can't be read"
+  }
+}
+foreach lib [setting FLAT_LIBS] {
+  read_liberty $lib
+}
+if {[llength [get_lib_cells -quiet */bru_bank]]} {
+  fail "a Liberty view of bru_bank is loaded, so the partitions would not be flat"
+}
+
+# The partition is linked as a module of its own netlist, not as a view
+read_verilog [setting FLAT_BANK_V]
+read_verilog [setting FLAT_TOP_V]
+if {![link_design bru]} {
+  fail "link_design bru failed"
+}
+set banks [lsort [lmap cell [get_cells -filter "ref_name == bru_bank" *] {get_full_name $cell}]]
+if {[llength $banks] != 4} {
+  fail "found [llength $banks] bru_bank instances, expected four"
+}
+if {[llength [get_cells -quiet [lindex $banks 0]/*]] < 1000} {
+  fail "[lindex $banks 0] holds no netlist: the partition is not linked flat"
+}
+puts "Linked bru with [llength [get_cells -hierarchical *]] instances; partitions $banks"
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# After the tree, the budgets count from the mean clock arrival and every clock
+# is propagated, as at sign-off
+if {!$ideal} {
+  set ::clock_tree_built 1
+}
+foreach sdc [setting FLAT_SDC] {
+  if {![file readable $sdc]} {
+    fail "$sdc can't be read"
+  }
+  source $sdc
+}
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Read after the SDC: a load set after the SPEF is timed wrongly until the
+# SPEF is read again.
+set top_spef  [setting FLAT_TOP_SPEF]
+set bank_spef [setting FLAT_BANK_SPEF]
+set annotated 0
+if {$top_spef ne "" || $bank_spef ne ""} {
+  foreach file [list $top_spef $bank_spef] {
+    if {![file readable $file]} {
+      fail "SPEF $file can't be read"
+    }
+  }
+  if {![read_spef $top_spef]} {
+    fail "read_spef $top_spef failed"
+  }
+  foreach bank $banks {
+    if {![read_spef -path $bank $bank_spef]} {
+      fail "read_spef -path $bank $bank_spef failed"
+    }
+  }
+  set annotated 1
+}
+
+set unannotated -1
+if {$annotated} {
+  with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+  set handle [open $stem.annotation.rpt w]
+  puts $handle $report
+  close $handle
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $report -> count names partial]} {
+    fail "report_parasitic_annotation gave no count of unannotated drivers"
+  }
+  if {[llength $names] != $count} {
+    fail "report_parasitic_annotation names [llength $names] of its $count unannotated drivers"
+  }
+
+  # A driver whose net reaches no load needs no parasitics
+  set unannotated {}
+  foreach name $names {
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } elseif {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      fail "unannotated driver $name is neither a port nor a pin"
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend unannotated $name
+    }
+  }
+  set limit [setting FLAT_MAX_UNANNOTATED]
+  puts "Unannotated drivers: [llength $unannotated] with loads, $count in all, $partial in part (at most $limit with loads)"
+  if {[llength $unannotated] + $partial > $limit} {
+    fail "[expr {[llength $unannotated] + $partial}] loaded drivers lack parasitics, more than $limit: [lrange $unannotated 0 9]"
+  }
+  set unannotated [expr {[llength $unannotated] + $partial}]
+}
+if {!$annotated} {
+  puts "WARNING flat timing: NO PARASITICS. Wires have no delay, so these figures are not sign-off figures."
+}
+
+# ============================================================================
+# Slack of the whole design
+# ============================================================================
+set summary [dict create mode $mode corner $corner ideal_clocks $ideal parasitics $annotated \
+  unannotated_drivers $unannotated budget $budget]
+set misses {}
+
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  if {![string is double -strict $worst] || ![string is double -strict $total]} {
+    fail "no $check slack was found"
+  }
+  dict set summary ${check}_wns_ps [ps $worst]
+  dict set summary ${check}_tns_ps [ps $total]
+  puts [format "%-6s worst slack %9s ps, total negative %11s ps" $check [ps $worst] [ps $total]]
+  if {$worst < 0} {
+    lappend misses "$check slack [ps $worst] ps"
+  }
+}
+report_checks -path_delay max -group_path_count 10 -format end > $stem.setup.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $stem.hold.rpt
+
+# ============================================================================
+# Partition port budgets
+# ============================================================================
+# Each port's delay on the top's side, in the terms of the partition's SDC:
+# counted from the mean clock arrival at the copy's own registers. Inputs are
+# measured at the first leaf pins inside the partition, outputs at their
+# driver inside it, so the partition's few microns of port wire count against
+# the top.
+
+# Partition pins other than the clock
+set boundary {}
+foreach bank $banks {
+  foreach pin [get_pins $bank/*] {
+    if {[get_property $pin direction] ne "internal" && [get_name $pin] ne "clk"} {
+      lappend boundary $pin
+    }
+  }
+}
+
+# Latest or earliest data arrival at a leaf pin
+proc arrival {pin side} {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] $side]
+  if {$path eq "NULL" || abs([$path arrival]) > 1e-3} {
+    return ""
+  }
+  return [$path arrival]
+}
+
+# Required time from the worst slack path: late paths need arrival plus
+# slack, early ones arrival less slack. The pin's slack property is read
+# first because it makes OpenSTA compute the required times that the path
+# reports.
+proc required {pin side} {
+  set slack [get_property $pin slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e9} {
+    return ""
+  }
+  set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
+  if {$path eq "NULL" || abs([$path arrival]) > 1e-3 || abs([$path slack]) > 1e-3} {
+    return ""
+  }
+  if {$side eq "max"} {
+    return [expr {[$path arrival] + [$path slack]}]
+  }
+  return [expr {[$path arrival] - [$path slack]}]
+}
+
+# Clock arrival of a rising edge at a register pin; the tags of data paths
+# that pass the pin are left out. Both clocks of the partition rise at 0.
+proc clock_arrival {pin side} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {\(clock (prop|ideal)\)} [$path tag]]} {
+      continue
+    }
+    set time [$path arrival]
+    if {$found eq ""} {
+      set found $time
+    } else {
+      set found [tcl::mathfunc::$side $found $time]
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# Mean clock arrival at the copy's registers, midway between early and late.
+# OpenSTA carries wire delay along an ideal clock's net too, but times the
+# registers at the ideal latency, which no SDC here sets.
+proc mean_latency {bank} {
+  if {$::ideal} {
+    return 0.0
+  }
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match $bank/* $name] || [regexp {^(ICG|fakeram)} [[[$pin instance] cell] name]]} {
+      continue
+    }
+    set early [clock_arrival $pin min]
+    set late  [clock_arrival $pin max]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {!$count} {
+    fail "no clocked register found in $bank"
+  }
+  return [expr {$total / $count}]
+}
+
+set unit [sta::time_ui_sta 1.0]
+set period       [expr {[dict get $budget period] * $unit}]
+set setup_margin [expr {[dict get $budget setup_margin] * $unit}]
+set hold_margin  [expr {[dict get $budget hold_margin] * $unit}]
+
+set copies [dict create]
+set table [open $stem.ports.tsv w]
+puts $table "copy\tport\tdirection\tlatency_ps\tused_max_ps\tbudget_max_ps\tused_min_ps\tbudget_min_ps\tstate"
+set untimed {}
+foreach bank $banks {
+  set latency [mean_latency $bank]
+  set worst_max ""
+  set worst_min ""
+  set over 0
+  set measured 0
+  foreach port $boundary {
+    if {![string match $bank/* [get_full_name $port]]} {
+      continue
+    }
+    set direction [get_property $port direction]
+    set inside {}
+    set pins [[get_nets -of_objects $port] connected_pin_iterator]
+    while {[$pins has_next]} {
+      set leaf [$pins next]
+      if {[string match $bank/* [get_full_name $leaf]] && ![get_property $leaf is_hierarchical]} {
+        lappend inside $leaf
+      }
+    }
+    $pins finish
+    set used_max ""
+    set used_min ""
+    if {$direction eq "input"} {
+      foreach leaf $inside {
+        set late  [arrival $leaf max]
+        set early [arrival $leaf min]
+        if {$late ne ""} {
+          set used_max [expr {$used_max eq "" ? $late - $latency : max($used_max, $late - $latency)}]
+        }
+        if {$early ne ""} {
+          set used_min [expr {$used_min eq "" ? $early - $latency : min($used_min, $early - $latency)}]
+        }
+      }
+      set limit_max [dict get $budget input_max]
+      set limit_min [dict get $budget input_min]
+    } elseif {$direction eq "output"} {
+      foreach leaf $inside {
+        if {[get_property $leaf direction] ne "output"} {
+          continue
+        }
+        set late  [required $leaf max]
+        set early [required $leaf min]
+        if {$late ne ""} {
+          set used_max [expr {$period + $latency - $setup_margin - $late}]
+        }
+        if {$early ne ""} {
+          set used_min [expr {$latency + $hold_margin - $early}]
+        }
+      }
+      set limit_max [dict get $budget output_max]
+      set limit_min [dict get $budget output_min]
+    } else {
+      fail "[get_full_name $port] is $direction"
+    }
+    if {$used_max eq "" && $used_min eq ""} {
+      lappend untimed [get_full_name $port]
+      puts $table "$bank\t[get_name $port]\t$direction\t[ps $latency]\t\t$limit_max\t\t$limit_min\tuntimed"
+      continue
+    }
+    incr measured
+    set state met
+    if {$used_max ne ""} {
+      set used_max [ps $used_max]
+      if {$worst_max eq "" || $used_max > $worst_max} {
+        set worst_max $used_max
+      }
+      if {$used_max > $limit_max} {
+        set state over
+      }
+    }
+    if {$used_min ne ""} {
+      set used_min [ps $used_min]
+      if {$worst_min eq "" || $used_min < $worst_min} {
+        set worst_min $used_min
+      }
+      if {$used_min < $limit_min} {
+        set state over
+      }
+    }
+    if {$state eq "over"} {
+      incr over
+    }
+    puts $table "$bank\t[get_name $port]\t$direction\t[ps $latency]\t$used_max\t$limit_max\t$used_min\t$limit_min\t$state"
+  }
+  if {!$measured} {
+    fail "no port of $bank has a timed path"
+  }
+  dict set copies $bank mean_latency_ps [ps $latency]
+  dict set copies $bank ports_measured $measured
+  dict set copies $bank ports_over_budget $over
+  dict set copies $bank worst_used_max_ps $worst_max
+  dict set copies $bank worst_used_min_ps $worst_min
+  puts [format "budget %s: %d ports, %d over, most used late %s ps, least early %s ps (clock %s ps)" \
+    $bank $measured $over $worst_max $worst_min [ps $latency]]
+  if {$over} {
+    lappend misses "$bank has $over ports over the partition budget"
+  }
+}
+close $table
+dict set summary untimed_ports [llength $untimed]
+puts "budget untimed ports: [llength $untimed] [lrange $untimed 0 5]"
+
+# Searches with -from, -to or -through leave a filter behind, which spoils
+# the arrival and required times read above, so those searches come after.
+
+# ============================================================================
+# Paths across a partition boundary
+# ============================================================================
+foreach {check side} {setup max hold min} {
+  set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count 10 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    fail "no $check path crosses a partition boundary"
+  }
+  sta::redirect_file_begin $stem.boundary_$check.rpt
+  sta::report_path_ends $paths
+  sta::redirect_file_end
+  set worst [lindex $paths 0]
+  dict set summary boundary_${check}_wns_ps [ps [$worst slack]]
+  dict set summary boundary_${check}_endpoint [get_full_name [$worst pin]]
+  puts [format "%-6s worst across a boundary %9s ps at %s" $check [ps [$worst slack]] [get_full_name [$worst pin]]]
+}
+
+# ============================================================================
+# Partition-internal paths, each copy
+# ============================================================================
+# One set of partition constraints must hold in every placed context, the
+# mirrored copies included
+foreach bank $banks {
+  set cells [get_cells $bank/*]
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $side -from $cells -to $cells -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+      fail "no $check path inside $bank"
+    }
+    set worst [lindex $paths 0]
+    dict set copies $bank internal_${check}_ps [ps [$worst slack]]
+    puts [format "copy   %s internal %-5s %9s ps at %s" $bank $check [ps [$worst slack]] [get_full_name [$worst pin]]]
+    if {[$worst slack] < 0} {
+      lappend misses "$bank internal $check [ps [$worst slack]] ps"
+    }
+  }
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+proc json {value} {
+  if {[string is double -strict $value]} {
+    return $value
+  }
+  return "\"[string map {\\ \\\\ \" \\\"} $value]\""
+}
+set fields {}
+dict for {key value} $summary {
+  if {$key eq "budget"} {
+    set inner [lmap {name number} $value {format "\"%s\": %s" $name [json $number]}]
+    lappend fields "  \"$key\": {[join $inner {, }]}"
+  } else {
+    lappend fields "  \"$key\": [json $value]"
+  }
+}
+set inner {}
+dict for {bank values} $copies {
+  lappend inner "    \"$bank\": {[join [lmap {name number} $values {format "\"%s\": %s" $name [json $number]}] {, }]}"
+}
+lappend fields "  \"copies\": {\n[join $inner ",\n"]\n  }"
+lappend fields "  \"misses\": \[[join [lmap miss $misses {json $miss}] {, }]\]"
+set handle [open $stem.json w]
+puts $handle "{\n[join $fields ",\n"]\n}"
+close $handle
+
+if {[llength $misses]} {
+  puts "RESULT $mode $corner MISSED: [join $misses {; }]"
+  exit 1
+}
+puts "RESULT $mode $corner MET"
+exit 0
