@@ -63,14 +63,14 @@ place: bank-place top-place
 # ----------------------------------------------------------------------------
 # Layout picture of the README
 # ----------------------------------------------------------------------------
-# The placed top and the placed partition side by side, from the pictures
-# that the two flows write after placement
-TOP_PICTURE  := $(BUILD)/bru/reports/asap7/bru/base/3_place.png
-BANK_PICTURE := $(BUILD)/bru_bank/reports/asap7/bru_bank/base/3_place.png
+# The routed top and the routed partition side by side, from the pictures
+# that the two flows' final reports write
+TOP_PICTURE  := $(BUILD)/bru/reports/asap7/bru/base/final_routing.webp.png
+BANK_PICTURE := $(BUILD)/bru_bank/reports/asap7/bru_bank/base/final_routing.webp.png
 
-images: doc/images/bru_placed.png
+images: doc/images/bru_routed.png
 
-doc/images/bru_placed.png: $(TOP_PICTURE) $(BANK_PICTURE)
+doc/images/bru_routed.png: $(TOP_PICTURE) $(BANK_PICTURE)
 	convert $(TOP_PICTURE) -resize x480 $(BUILD)/top_small.png
 	convert $(BANK_PICTURE) -resize x480 $(BUILD)/bank_small.png
 	convert $(BUILD)/top_small.png -size 12x480 xc:white $(BUILD)/bank_small.png +append +repage \

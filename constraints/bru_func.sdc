@@ -102,9 +102,12 @@ set_input_delay  {*}$core_outside -min 0   $reset_ports
 # ----------------------------------------------------------------------------
 # Both resets are asynchronous at the ports and enter two-flop synchronizers
 # only. Instead of a setup check against either clock, each path is bounded
-# to one core_clk period from the port, its budget included, so a reset edge
-# reaches every synchronizer within that time at every corner.
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+# from the port, so a reset edge reaches every synchronizer within that time
+# at every corner. The port's budget counts from the mean clock arrival,
+# about 600 ps after the tree is built, while the bound ignores clock
+# latency, so the bound is two core_clk periods: one for the tree and the
+# budget, one for the wire to the synchronizer.
+set_max_delay 2352 -ignore_clock_latency -from $reset_ports
 
 # A synchronizer's first stage takes the asynchronous edge at any time, so a
 # hold check against either clock has no meaning.

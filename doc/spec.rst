@@ -507,9 +507,12 @@ output drives 10 fF.
      - 5,972
 
 The ready of each input stream and ``evt_ready`` take the budget of their
-stream. The resets also have a maximum delay of one clock period from the
+stream. The resets also have a maximum delay of two clock periods from the
 port to every synchronizer, with clock latency ignored, and no hold check,
 because a synchronizer's first stage takes the asynchronous edge at any time.
+The bound is two periods because the port's budget counts from the mean clock
+arrival, about 600 ps after the clock tree, while the bound counts from the
+clock source.
 The snapshot stream has the smallest margin because the recovery engine that
 drives it sits across the die.
 

@@ -6,7 +6,7 @@ include = "signoff/bru_bank.limits.toml"
 design  = "designs/bru_bank.json"
 
 [files]
-synth = "build/bru_bank/results/asap7/bru_bank/base/1_synth.v"
+synth = "build/bru_bank/results/asap7/bru_bank/base/1_2_yosys.v"
 odb   = "build/bru_bank/results/asap7/bru_bank/base/6_final.odb"
 gds   = "build/bru_bank/results/asap7/bru_bank/base/6_final.gds"
 
@@ -40,6 +40,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched after global placement; each scan_out takes its chain's last flop in place of the RTL's tie"
+
+# ----------------------------------------------------------------------------
+# Constant outputs
+# ----------------------------------------------------------------------------
+# Bits 159:144 of the return word are reserved and read as 0. Bits 9:8 hold
+# the two low bits of the mixed order ID, which select the bank: the head
+# stores the word without them and the merge restores them from the source.
+[[allow]]
+what   = "constant_output"
+names  = ["ret_data[8]", "ret_data[9]", "ret_data[144]", "ret_data[145]", "ret_data[146]", "ret_data[147]", "ret_data[148]", "ret_data[149]", "ret_data[150]", "ret_data[151]", "ret_data[152]", "ret_data[153]", "ret_data[154]", "ret_data[155]", "ret_data[156]", "ret_data[157]", "ret_data[158]", "ret_data[159]"]
+reason = "reserved bits 159:144 of the return word, and the bank-select bits 9:8 of the mixed ID, which the head restores from the source"
 
 # ----------------------------------------------------------------------------
 # Port budgets of the partition

@@ -86,6 +86,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
 
+# No local leaf buffers at the top: its leaves cross no SRAM column, and the
+# buffers raised the hold misses after the tree from about 1,500 endpoints
+# to 5,182 (run top-route-1)
+export CLOCK_LEAVES          = 0
+
 # The tree's default rule of double spacing kept clock nets out of the narrow
 # M6 lanes between the NIC bands and the straps, the only way across an SRAM
 # column, and M4 and above for clocks left the same: global routing took leaf
@@ -102,5 +107,4 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 # Routing and finish
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS   = 1
-export USE_FILL              = 1
 export PRE_FINAL_REPORT_TCL  = $(BRU_FLOW)/final_rc.tcl

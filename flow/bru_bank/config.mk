@@ -92,6 +92,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_COMMON)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
 
+# Local buffers for register groups beyond 20 um of their leaf driver
+# (clock_leaves.tcl), for leaves split by an SRAM column
+export CLOCK_LEAVES           = 1
+
 # The tree's default rule of double spacing kept clock nets out of the narrow
 # M6 lanes between the NIC bands and the straps, the only way across an SRAM
 # column, and M4 and above for clocks left the same: global routing took leaf
@@ -109,4 +113,3 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 # Routing and finish
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS    = 1
-export USE_FILL               = 1

@@ -3,7 +3,9 @@
 # ============================================================================
 
 set block [ord::get_db_block]
-source $::env(FLOW_COMMON)/clock_leaves.tcl
+if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES)} {
+  source $::env(FLOW_COMMON)/clock_leaves.tcl
+}
 source $::env(FLOW_COMMON)/repair_limits.tcl
 
 # ----------------------------------------------------------------------------

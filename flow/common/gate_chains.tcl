@@ -38,66 +38,81 @@ proc gate_registers {gate} {
   return $registers
 }
 
-# Register latencies at the slowest corner, by pin name
-set latency {}
-dict for {clock pins} [::clock_arrival::latencies] {
-  dict for {pin corners} $pins {
-    dict set latency [sta::get_full_name $pin] [tcl::mathfunc::max {*}[dict values $corners]]
+# Register latencies at the slowest corner, by pin name, against the median
+# of all registers. The gates are moved in rounds, with the latencies
+# measured again after each, until none is late.
+proc register_latencies {} {
+  set latency {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      dict set latency [sta::get_full_name $pin] [tcl::mathfunc::max {*}[dict values $corners]]
+    }
   }
+  return $latency
 }
-set core_mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
 
 set moved 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set times {}
-  foreach pin [gate_registers $gate] {
-    regsub -all {\\} $pin {} pin
-    if {[dict exists $latency $pin]} {
-      lappend times [dict get $latency $pin]
+for {set round 1} {$round <= 4} {incr round} {
+  set latency   [register_latencies]
+  set sorted    [lsort -real [dict values $latency]]
+  set reference [lindex $sorted [expr {[llength $sorted] / 2}]]
+  set moved_now 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
     }
-  }
-  if {![llength $times]} {
-    continue
-  }
-  set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $core_mean}]
-  if {$late <= $lateness} {
-    continue
-  }
+    set times {}
+    foreach pin [gate_registers $gate] {
+      regsub -all {\\} $pin {} pin
+      if {[dict exists $latency $pin]} {
+        lappend times [dict get $latency $pin]
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $reference}]
+    if {$late <= $lateness} {
+      continue
+    }
 
-  # Walk up the chain of single-load delay buffers
-  set steps [expr {int(round($late / $step_delay))}]
-  set clock_pin [$gate findITerm CLK]
-  set net       [$clock_pin getNet]
-  set skipped   {}
-  while {[llength $skipped] < $steps} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      break
+    # Walk up the chain of single-load delay buffers
+    set steps     [expr {max(1, int(round($late / $step_delay)))}]
+    set clock_pin [$gate findITerm CLK]
+    set net       [$clock_pin getNet]
+    set skipped   {}
+    while {[llength $skipped] < $steps} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match delaybuf_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      lappend skipped $buffer
+      set net [[$buffer findITerm A] getNet]
     }
-    set buffer [$driver getInst]
-    if {![string match delaybuf_* [$buffer getName]] || [llength [$net getITerms]] != 2} {
-      break
+    if {![llength $skipped]} {
+      continue
     }
-    lappend skipped $buffer
-    set net [[$buffer findITerm A] getNet]
-  }
-  if {![llength $skipped]} {
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $net
-  foreach buffer $skipped {
-    set output [[$buffer findITerm Y] getNet]
-    odb::dbInst_destroy $buffer
-    if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
-      odb::dbNet_destroy $output
+    $clock_pin disconnect
+    $clock_pin connect $net
+    foreach buffer $skipped {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
     }
+    incr moved_now
+    utl::info FLW 926 [format "Round %d: clock gate %s %.0f ps late, %d of its delay buffers removed." \
+      $round [$gate getName] [expr {$late * 1e12}] [llength $skipped]]
   }
-  incr moved
-  utl::info FLW 926 [format "Clock gate %s %.0f ps late: %d of its delay buffers removed." \
-    [$gate getName] [expr {$late * 1e12}] [llength $skipped]]
+  incr moved $moved_now
+  if {!$moved_now} {
+    break
+  }
+  estimate_parasitics -placement
 }
-utl::info FLW 927 "$moved clock gates moved up their delay chains."
+utl::info FLW 927 "$moved moves of clock gates up their delay chains."
