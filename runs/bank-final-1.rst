@@ -7,8 +7,10 @@ bank-final-1: first partition to GDS
 
 ``make bank-place`` and ``make bank-finish`` at the RTL of ``17302e5`` with
 the flow of ``59e22b8`` and the settings of run bank-route-2's findings
-(tree without its non-default rule, clocks from M2, local leaf buffers,
-repair buffer limit of 50%), six threads. Sign-off: ``signoff run
+(tree without its non-default rule, clocks from M2, 253 local leaf buffers
+on 201 clock nets, repair buffer limit of 50%), six threads. Its delay-chain
+step then measured one corner only and moved no clock gate; the later,
+median-based step of ``8e5bd1c`` was not run on the partition. Sign-off: ``signoff run
 signoff/bru_bank.toml --record`` on its results, then ``--only
 size,equiv,structure`` after the synthesized netlist's path and the
 constant outputs were entered in the configuration.
@@ -50,7 +52,8 @@ The figures below are from the run's logs and from the sign-off report.
        crossings, parasitics, corners, bench, coverage, lvs, exceptions,
        constrained, sdc, rtl, routing, drc, power, mutants
    * - Sign-off checks failed
-     - gatesim, slack, clocks, electrical, ir (each in the pending list)
+     - slack, clocks, electrical, ir (each in the pending list); gatesim
+       failed in the full run and passed 24 of 24 after the bench fix below
 
 3 Reading
 =========
@@ -60,5 +63,14 @@ balanced against the free one and from the local leaf buffers, whose input
 wires are long: they also give the clock-pin slew and the port-register skew
 that the ``clocks`` check fails. Hold buffers raised the cell area by 26%
 over placement, so the partition's utilization is 55.5% against the 53% of
-the requirements. The gate-level failures appear only from two of the four
-start states and are under study.
+the requirements.
+
+The gate-level runs failed from two of the four start states (all ones,
+seed 2) at the first or second clock edge, in assertions of the top's RTL
+whose disable conditions are the synchronized resets: before the power-on
+reset reaches the registers, those resets hold their random start values.
+The same runs fail in RTL simulation from the same start states, and every
+register is reset once the reset arrives. The bench now holds assertions off
+until the power-on reset has reached every register, and ``signoff run
+signoff/bru_bank.toml --only gatesim,bench`` then passed all 24 gate-level
+runs.

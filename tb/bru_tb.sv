@@ -889,10 +889,15 @@ module bru_tb;
   // Power-on: both resets released in one cycle
   // ==========================================================================
 
+  // The assertions stay off until the power-on reset has reached every
+  // register, because the synchronized resets that disable them have no
+  // value before it.
   task automatic power_on();
+    $assertoff;
     rst_n         = 1'b0;
     s_axi_aresetn = 1'b0;
     repeat (24) @(negedge clk);
+    $asserton;
     rst_n         = 1'b1;
     s_axi_aresetn = 1'b1;
     repeat (6) @(posedge clk);
