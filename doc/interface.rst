@@ -901,6 +901,12 @@ synchronizer on their own clock. Each must be held low for at least 8 cycles
 of ``clk`` with ``clk`` running. No port accepts a transfer while the logic
 behind it is in reset, so the ports close first.
 
+At power-on the unit's state and its outputs are undefined until the reset
+has reached every register, about 7 ``clk`` edges after ``rst_n`` first
+falls, since the synchronized resets themselves start undefined. The input
+readies may be high in that time, so ``msg_valid`` and ``snap_valid`` are
+held low from power-on until the reset is released.
+
 * The AXI4-Lite readies fall at the first ``axi_clk`` edge after the
   synchronized core reset asserts, and rise at the first one after it
   releases.
