@@ -5,7 +5,8 @@ Runs
 Each row is a run that decided something. The record of each run gives the
 tool's own lines, the diagnosis and the fix. Timing is at SS (0.63 V, 100 C)
 with 5% derates, 10% on the macros and 28 ps of setup uncertainty, with ideal
-clocks before the clock tree. Overflow and DRC counts come with routing.
+clocks before the clock tree and built trees after it, at SS for setup
+and FF for hold. Overflow and DRC counts come with routing.
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +41,56 @@ clocks before the clock tree. Overflow and DRC counts come with routing.
      - not routed
      - not routed
      - 3,664.5
+   * - bank-route-1
+     - working tree on 00a1a57
+     - bru_bank
+     - global route (trial)
+     - +2.1
+     - 0
+     - -84.8
+     - 0
+     - not routed
+     - not recorded
+   * - bank-route-2
+     - 17302e5
+     - bru_bank
+     - global route, stopped in detailed route
+     - +3.9
+     - 0
+     - -146.0
+     - 0
+     - not routed
+     - not recorded
+   * - bank-final-1
+     - 17302e5 (flow 59e22b8)
+     - bru_bank
+     - GDS, signed off in full
+     - -91.7
+     - -2,511
+     - -64.1
+     - 0
+     - 0
+     - 5,767.7
+   * - top-route-1
+     - 17302e5
+     - bru
+     - global route (trials)
+     - -45.7
+     - see record
+     - met after the tree
+     - 0
+     - not routed
+     - not recorded
+   * - top-final-1
+     - 17302e5 (flow 857bbe1)
+     - bru
+     - GDS, signed off in full
+     - -410.7
+     - -4,634
+     - -314.6
+     - 0
+     - 16
+     - 5,562.5
 
 The runs without layout are these.
 
@@ -58,3 +109,6 @@ The runs without layout are these.
    * - mutants-1
      - mutants-1.rst
      - the limits run gets TOMB-choice and CLEAR-behind-park stimulus
+   * - rtl-freeze
+     - rtl-freeze.rst
+     - RTL frozen at 17302e5; outlines of both levels from 53% utilization

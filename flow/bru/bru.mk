@@ -55,8 +55,12 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_FLOW) route
 
-# Fill, extraction, final report and GDS
-top-finish: top-route
+# Fill, extraction, final report and GDS with the partition and the pads
+$(TOP_WORK)/bru_bump.gds: $(ROOT)/flow/bru/bump_gds.py
+	mkdir -p $(TOP_WORK)
+	$(PYTHON_EXE) $(ROOT)/flow/bru/bump_gds.py $@
+
+top-finish: top-route $(TOP_WORK)/bru_bump.gds
 	$(TOP_FLOW) finish
 
 # Timing reports and a picture of the placed top

@@ -30,6 +30,11 @@ BANK_VIEWS                  ?= $(BRU_ROOT)/build/bru/bank_views
 export BANK_VIEWS
 export BANK_LEF              = $(BANK_VIEWS)/bru_bank.lef
 export ADDITIONAL_LEFS       = $(BANK_LEF) $(BRU_FLOW)/bru_bump.lef
+
+# The routed partition and the bump pads go into the merged GDS
+# (bump_gds.py draws the pads)
+export ADDITIONAL_GDS        = $(BRU_ROOT)/build/bru_bank/results/asap7/bru_bank/base/6_final.gds \
+                               $(BRU_ROOT)/build/bru/bru_bump.gds
 export ADDITIONAL_LIBS       = $(BANK_VIEWS)/bru_bank_slow.lib
 
 # Setup is repaired at SS and hold at FF, with the partition's view of each
