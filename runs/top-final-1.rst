@@ -60,8 +60,12 @@ flat timing report.
        equiv, macros, bench, parasitics, corners, coverage, rtl, gatesim,
        power, mutants, ir, exceptions, constrained, sdc, goals
    * - Sign-off checks failed
-     - slack, clocks, electrical, routing, levels; drc and lvs as in the
-       pending list
+     - slack, clocks, electrical, routing, levels, and lvs (one short from
+       VSS through three ``ret_data`` pins, the router's shorts); drc as in
+       the pending list
+   * - Scan shift simulation
+     - all 20 chains, 33,120 flops, through the routed netlists of both
+       levels (``make scan-shift``)
 
 3 Flat timing
 =============
