@@ -61,8 +61,9 @@ flat timing report.
        power, mutants, ir, exceptions, constrained, sdc, goals
    * - Sign-off checks failed
      - slack, clocks, electrical, routing, levels, and lvs (one short from
-       VSS through three ``ret_data`` pins, the router's shorts); drc as in
-       the pending list
+       VSS through three ``ret_data`` pins, the router's shorts), and drc
+       (M9.W.5 at 75 bump pads, whose solid 16 um M9 breaks the maximum
+       width of 2 um, and M6.AUX.3 at the 14 places of the router's shorts)
    * - Scan shift simulation
      - all 20 chains, 33,120 flops, through the routed netlists of both
        levels (``make scan-shift``)

@@ -87,6 +87,9 @@ Open (in `signoff/pending` with their figures, or below):
 - Top slew: 422 ps at SS on 7 pins (limit 320 ps).
 - Top routing: 16 router violations, VSS straps on M6 against the `ret_data` pins of the east
   partitions at x = 143.09 um; the M6 straps and the partitions' pin columns need to be kept apart.
+- Top DRC and LVS: the bump pads are drawn as solid 16 um squares on M9, against the deck's maximum
+  width of 2 um (M9.W.5 at 75 pads), so they must be slotted; the router's shorts at the east
+  partitions' pins also fail M6.AUX.3 and the LVS trace.
 - Top `levels`: fails while the partition's own sign-off fails.
 - Flat timing (`make flat-timing`, top-final-1): partitions agree within 11 ps of hold in all four
   contexts; the top used up to 954 ps of the 800 ps input budget and captured outputs up to 106 ps
