@@ -22,7 +22,9 @@ edge). `make images` draws it from the two flows' final pictures.
 ## Targets and results
 
 Each figure names the run that produced it, and each run names its commit
-in `runs/`. The design is **not signed off**: both levels reach GDS and the
+in `runs/`: the layout figures come from bank-final-1 (RTL of `17302e5`,
+flow of `59e22b8`) and top-final-1 (RTL of `17302e5`, flow of `857bbe1` with
+the bump layout of `9c8f7ff`). The design is **not signed off**: both levels reach GDS and the
 sign-off command has run on both, but each level still fails checks that
 stand in `signoff/pending`. Timing is at SS (0.63 V, 100 C) and FF with
 5% OCV, 10% on the macros and 28 ps of setup uncertainty, with extracted
@@ -42,8 +44,8 @@ parasitics and built clock trees.
 | SLVT share | at most 35% at each level | 16.0% of cells in the partition, 3.6% at the top | bank-final-1, top-final-1 |
 | Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.54% VDD, 0.60% VSS; top 1.19% VDD, 1.05% VSS; sum 1.73% and 1.65% (`check-ir-sum`) | bank-final-1, top-final-1 |
 | Size | about 104,000 cells, 24 macros | 4 x 26,865 + 20,410 = 127,870 synthesized cells, 24 macros; 4 x 41,905 + 44,616 standard cells after routing, most of the growth hold buffers | bank-final-1, top-final-1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | bank-final-1; top: `signoff run --only bench,mutants` at 17302e5 |
-| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.7%, with three reasoned exclusions | `signoff run --only coverage` at 17302e5 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 and 19 of 20; top 28 of 30 and 20 of 20 | bank-final-1, top-final-1 |
+| Coverage | 90% of lines and branches | partition 100% and 100%, top 100% and 99.7%, with three reasoned exclusions | bank-final-1, top-final-1 |
 | Sign-off | SIGNOFF PASS at every level | FAIL at both levels; the misses are listed in `signoff/pending` | bank-final-1, top-final-1 |
 
 ## Status
@@ -57,8 +59,8 @@ Closed:
 - Testbench with reference model: fourteen runs, all passing (`make sim`), with the four bench goals
   met; a bound assertion checks the AXI clock's spacing after reset.
 - Both levels from RTL to GDS: scan chains stitched by location (4 per partition, 4 of the top's own,
-  at most 1,712 flops), clock trees, routing with no violation left by the router, views of the
-  routed partition written one corner a session.
+  at most 1,712 flops), clock trees, routing (the partition with no violation left by the router,
+  the top with 16), views of the routed partition written one corner a session.
 - `signoff run` in full at both levels, figures in `runs/signoff.csv`.
 - Own checks: scan shift simulation through every chain (`make scan-shift`), four-state reset check
   (`make xcheck`), flat timing across both levels (`make flat-timing`), utilization, channels, SLVT
