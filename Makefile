@@ -93,7 +93,8 @@ doc/images/bru_routed.png: doc/images/bru_top.png doc/images/bru_bank_clock.png
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The partition's report feeds the top's
-# power analysis, so the partition goes first. Every step runs, and the
+# power analysis, so the partition goes first. Every step runs (the own
+# checks with -k, since release 1.0 stopped at the first miss), and the
 # target fails if any of them failed.
 signoff:
 	$(MAKE) --no-print-directory bank-finish
@@ -103,7 +104,7 @@ signoff:
 	signoff run signoff/bru_bank.toml || status=1; \
 	signoff run signoff/bru.toml || status=1; \
 	$(MAKE) --no-print-directory sim || status=1; \
-	$(MAKE) --no-print-directory checks scan-shift xcheck check-model || status=1; \
+	$(MAKE) -k --no-print-directory checks scan-shift xcheck check-model || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

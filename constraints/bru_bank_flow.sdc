@@ -12,3 +12,13 @@ source $::env(CONSTRAINTS_DIR)/bru_bank_func.sdc
 # hold repair. The enable tree spans the die and gets the whole cycle.
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$outside -max 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Return registers
+# ----------------------------------------------------------------------------
+# The return registers sit at their pins and take the held word from across
+# the die. Detailed routing took 11 to 18 ps of hold slack from these paths
+# after global routing (runs bank-final-3 and bank-final-6b), more than the
+# flow's margin, so their clock pins carry 12 ps more hold uncertainty here.
+# Sign-off reads only the functional SDC.
+set_clock_uncertainty -hold 20 [get_pins -hierarchical u_return.ret_data*/CLK]

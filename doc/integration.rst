@@ -63,7 +63,7 @@ multiple of 5.76 um, so any other orientation moves the bands.
 3 Pins
 ======
 
-Every signal pin of the top is on M5 (abstract of run top-final-1), on the
+Every signal pin of the top is on M5 (abstract of run top-final-2), on the
 south or the north edge. The flow places the pins in the windows below, given
 in um from the unit's origin.
 
@@ -142,7 +142,7 @@ partition. On this outline the flow's rules give the grid below.
 Below the pads, M8 straps run under the pad rows, M9 straps between the pad
 columns and M7 straps every 5.4 um across the die, down to the partitions'
 M6 supply pins. BRU specification, section 9.4, gives the grid in full. The
-abstract of run top-final-1 shows the supply only where the straps meet the
+abstract of run top-final-2 shows the supply only where the straps meet the
 outline, not at the pads, so the pad positions are those of the table above.
 
 The power of the last routed runs is given below, on the sign-off workload
@@ -157,11 +157,11 @@ and 2.0 mW per 256x64 macro at full load, so both figures are estimates.
      - Power (mW)
      - Run
    * - One partition
-     - 38.5
-     - bank-final-3
+     - 38.4
+     - bank-final-6
    * - The unit, four partitions included
-     - 165.8
-     - top-final-1, with the partitions of bank-final-1
+     - 164.6
+     - top-final-2, with the partitions of bank-final-3
 
 The static IR-drop limit of 3% per rail covers the unit from its bumps to
 the cell rails and is shared between the levels, because their drops add.
@@ -179,26 +179,26 @@ the last measured drops are the following.
      - Run
    * - Top, bumps to partition pins
      - 2.5%
+     - 1.21%
      - 1.19%
-     - 1.05%
-     - top-final-1
+     - top-final-2
    * - Partition, pins to rails
      - 0.5%
-     - 0.78%
-     - 0.81%
-     - bank-final-3
+     - 0.26%
+     - 0.22%
+     - bank-final-6
    * - Sum
      - 3%
-     - 1.97%
-     - 1.86%
-     - top-final-1 and bank-final-3
+     - 1.47%
+     - 1.41%
+     - top-final-2 and bank-final-6
 
-The partition is over its share in bank-final-3, at the clock buffers of its
-interface band, and that miss is open. Its M5 straps now run every 2.7 um
-instead of 5.4 um (BRU specification, section 9.4), which no routed run has
-measured yet. The top's analysis is fed with ideal supplies on the M8 straps
+The partition was over its share in bank-final-3 (0.78% and 0.81%), at the
+clock buffers of its interface band, because the M5 strap pair beside the
+pending column had been cut by the macro halo. With that pair moved onto the
+rows' ends, bank-final-6 measures 0.26% and 0.22%. The top's analysis is fed with ideal supplies on the M8 straps
 under the pads and counts each partition at the power of its own run, which
-was 38.65 mW (bank-final-1) in top-final-1.
+was 38.45 mW (bank-final-3) in top-final-2.
 
 6 Clocks
 ========
@@ -241,11 +241,11 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the
 earliest and the latest register at each corner. The committed models are
-from runs bank-final-1 and top-final-1, from before the partition's clock
+from runs bank-final-6 (partition) and top-final-2 (top, built on the views
+of bank-final-3). The partition's follows the clock
 plan of BRU specification, section 7.1, which aims at a mean insertion delay
-of 270 to 350 ps at SS in the partition. Run bank-final-3, with that plan,
-measured a mean of 345 ps at SS and 205 ps at FF. The committed models give
-the delays below, which the next routed runs replace.
+of 270 to 350 ps at SS, and run bank-final-3 measured a mean of 345 ps at SS
+and 205 ps at FF. The committed models give the delays below.
 
 .. list-table::
    :header-rows: 1
@@ -257,15 +257,15 @@ the delays below, which the next routed runs replace.
      - FF earliest (ps)
      - FF latest (ps)
    * - ``bru_bank``
-     - 269
-     - 649
-     - 163
-     - 462
+     - 165
+     - 375
+     - 116
+     - 241
    * - ``bru``
-     - 531
-     - 1,231
-     - 337
-     - 761
+     - 448
+     - 854
+     - 313
+     - 555
 
 7 Resets
 ========
@@ -326,7 +326,7 @@ functional mode ``scan_en`` must be held at 0. The chains are the following.
      - south edge
 
 The chains hold 33,120 flops in all, and the scan shift simulation passed
-through every chain of the routed netlists of run top-final-1. Their order is
+through every chain of the routed netlists of run top-final-2. Their order is
 that of the hand-off netlist. Every scan port has 4,000 ps outside the unit
 in shift mode.
 
@@ -353,19 +353,19 @@ measured the figures below.
    * - Latency (cycles)
      - at most 11
      - 11
-     - bank-final-3, top-final-1
+     - bank-final-3, top-final-2
    * - Latency spread between banks (cycles)
      - 0
      - 0
-     - bank-final-3, top-final-1
+     - bank-final-3, top-final-2
    * - Spine operations per 1,000 cycles
      - at least 950
      - 991
-     - bank-final-3, top-final-1
+     - bank-final-3, top-final-2
    * - Bank operations per 1,000 cycles
      - at least 495
      - 500
-     - bank-final-3, top-final-1
+     - bank-final-3, top-final-2
 
 10 Views
 ========
@@ -422,11 +422,14 @@ one extraction serves both corners and the two SPEF files are the same.
 Sign-off holds the committed LEF and Liberty equal to the rebuilt ones.
 ``make check-model`` compares every port arc of each model with the full
 netlist and SPEF, within 3 ps, and a model with scaled arcs is kept as its
-failing case. The committed views are those of runs bank-final-1 and
-top-final-1 and still show the earlier partition of 109.08 x 230.40 um, with
-the north partitions at y = 253.44 um in the top's outline of
-252.288 x 504.576 um. The next routed runs replace them, and no result of
-``make check-model`` is recorded yet.
+failing case. The committed views are those of runs bank-final-6 (partition)
+and top-final-2 (top), on the partition of 109.08 x 224.64 um with the north
+partitions at y = 247.68 um. The partition's models pass ``make
+check-model`` at SS and FF, since its output port buffers sit at their pins.
+The top's fail, because their clock-to-output arcs are faster than the
+netlist with SPEF where a port's buffer lies far from its pin, and their
+arcs at ``scan_in[19]`` are off. The sign-off pending list gives the
+figures.
 
 11 Estimates and status
 =======================
@@ -443,12 +446,12 @@ are estimates:
   parasitics.
 
 The unit is not signed off. Every figure in these notes names its run. The
-partition's figures come from run bank-final-3, on the outline of
+partition's figures come from runs bank-final-3 and bank-final-6, on the outline of
 109.08 x 224.64 um with the clock plan of BRU specification, section 7.1.
-The top's figures come from run top-final-1, which placed the earlier
-partition of 109.08 x 230.40 um and its earlier clock tree. No top on the
-present partition has been routed yet, so the slotted pads, the strap
-keep-out beside the partitions' pins, the north scan ports and the divider's
-balancing with the core clock have not been through routing and sign-off.
-The open misses stand in the sign-off pending list, and the README's table
-sets every target against its last measured figure.
+The top's figures come from run top-final-2, which was routed around that
+partition with the slotted pads, the strap keep-out beside the partitions'
+pins, the north scan ports and the divider balanced with the core clock. Its
+power and IR figures come from a second run of those sign-off checks alone,
+because the full run could not read the partition's report. The open misses
+stand in the sign-off pending list, and the README's table sets every target
+against its last measured figure.

@@ -324,7 +324,7 @@ The grant of the merge is decided a cycle early from registered state, and
 advances. Flat timing across both levels covers the wires of edges 3 and 8
 (section 8.3). The testbench measures 11 cycles at most and the same latency
 to every bank (``latency_cycles`` 11, ``latency_spread_cycles`` 0, in the
-sign-off runs of bank-final-3 and top-final-1). The rules for latency at the
+sign-off runs of bank-final-3 and top-final-2). The rules for latency at the
 ports are in BRU interface, section 11.
 
 6 Throughput
@@ -592,57 +592,258 @@ section 5. One set holds for all four placed copies, mirrored ones included.
 Each request is launched by a spine register in the foot and captured by the
 bank's request register, and each return is launched by the bank's return
 register and captured by the head's merge FIFO, so every bank port sits on a
-path with one register on each side and a long wire between them.
+path with one register on each side and a long wire between them. Of the
+1,148 ps left after the setup uncertainty, the top's side is the port delay
+of the partition's constraints, and the partition's side is the rest.
 
 The farthest request pin lies in a north bank, at y = 354.3 um on the
 outline of section 9, about 345 um above the foot and 17 um across from the
-spine's centre. A repeated wire of that length takes about 225 ps at SS, and
-with 60 ps of clock-to-output and the derate the spine's part is about
-300 ps. Inside the bank the path from the pin to the request register in the
-interface band needs about 80 ps. An input budget of 800 ps therefore leaves
-the bank 348 ps after the 28 ps uncertainty, and the top about 500 ps for the
-difference in clock arrival between the levels and for detours. The return
-path is alike in the other direction, with the farthest return pin in a south
-bank at y = 129.6 um, about 345 um below the head. The credit, status and
-counter paths are shorter or equal. These delays are estimates.
+spine's centre. The south banks' request pins lie at most about 108 um above
+the foot. The farthest return pin lies in a south bank at y = 129.6 um, about
+345 um below the head. Before any routed run, a repeated wire of 345 um was
+estimated at about 225 ps at SS, the spine's part of a request at about
+300 ps and the bank's at about 80 ps, which gave the top 800 ps and the bank
+348 ps.
 
-Flat timing of run top-final-1 found the top using up to 953.6 ps into the
-partitions at SS and capturing partition outputs up to 106 ps before the
-partitions' mean clock arrival at FF, while the top's registers sat about
-110 ps off that mean. That run placed the partition of 109.08 x 230.40 um,
-whose farthest request and return pins lay about 9 um farther from the foot
-and the head. The budgets are to be revised from flat timing with the clock
-trees of section 7.1, and until then they are those below.
+Flat timing of run top-final-2 on the partition of run bank-final-3
+(``make flat-timing``, both levels' routed netlists and SPEF) measures every
+port of every copy. For each port it gives the delay on the top's side in the
+terms of the partition's constraints, counted from the mean clock arrival at
+that copy's registers. An input is measured at its first leaf pin inside the
+partition (latest and earliest data arrival), and an output at its driver
+inside the partition (the period plus that mean, less the setup uncertainty
+and the required time). The earliest figure of an output is negative where
+the top needs the output held past the copy's mean clock arrival. The
+partition's own use is taken from its sign-off in run bank-final-3, as 348 ps
+less the worst slack of its port paths. In context the request path used
+more than that, 357.1 ps in ``u_bank3`` (``req_data[125]``, flat slack
++59.9 ps) against 226.7 ps in the partition's own sign-off, which drives the
+pin with a BUFx4. That difference is not yet traced. The in-context figures
+are used for the request and reset ports, where flat timing reports them.
+
+The top's use follows the distances. The north copies' request ports use
+700.1 and 731.1 ps and the south copies' 403.0 and 418.2 ps, so the 237 um
+between them cost about 300 ps, or about 1.3 ps/um at SS, twice the estimate.
+The top's registers are clocked 140 to 174 ps after the copies' mean at SS
+(table below), which adds to the top's use on every input and is taken off
+it on every output. On the return ports the offset outweighs the distance,
+and the worst use is in ``u_bank2`` (``ret_valid``), near the head, rather
+than in a south copy.
+
+Each side keeps at least 30 ps over its worst measured use, because the four
+copies' mean clock arrival spreads 33.9 ps at SS and a new clock tree at
+either level can move it as much. The partition's side is its worst use plus
+30 ps, and the top's side is the rest of the 1,148 ps, rounded down to 10 ps.
+The top gets the spare, because its side holds the long wires and the offset
+between the two levels' trees, which the next top run will change most. The
+request ports and, in func mode, ``scan_out`` cannot keep 30 ps on both
+sides, and their top's side keeps 28.9 and 19.5 ps. The minimum delay of the
+outputs is -20 ps, which leaves the partition 32.4 ps of hold slack at FF
+on its worst output (``cnt_replayed``, 52.4 ps at a minimum of 0). The inputs keep a minimum of 0, because the partition's own hold slack at
+FF is only 10.6 ps (``req_valid``). In shift mode every port gets 4,300 ps on
+the top's side, because the top's own ``scan_in`` budget of 4,000 ps ends at
+the partitions' ``scan_in`` pins. ``scan_en`` is held by case analysis, at 0
+in func and at 1 in shift, and has no budget.
+
+The revised budgets are given below. The top's use is the worst of the four
+copies, with the copy that sets it, and every figure is from the flat timing
+of run top-final-2 on bank-final-3 unless it is a partition's use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 48 12 14 14 12
+   :widths: 20 7 11 11 11 12 9 9 10
 
    * - Ports
      - Mode
-     - Input (ps)
-     - Output (ps)
+     - Top's use, latest at SS (ps)
+     - Top's use, earliest at FF (ps)
+     - Top's use, earliest at SS (ps)
+     - Partition's use at SS (ps)
+     - Top's side (ps)
+     - Partition's side (ps)
      - Minimum (ps)
-   * - ``req_valid``, ``req_data``, ``ret_credit``, ``rst_n``
+   * - ``req_valid``, ``req_data``
      - func
-     - 800
-     - 
+     - 731.1 (``u_bank3``)
+     - 39.5 (``u_bank1``)
+     - 154.2 (``u_bank0``)
+     - 357.1 (``u_bank3``, in context)
+     - 760
+     - 388
      - 0
-   * - ``ret_valid``, ``ret_data``, ``req_credit``, ``sts_*``, ``cnt_*``
+   * - ``ret_credit``
      - func
-     - 
-     - 800
+     - 441.1 (``u_bank1``)
+     - 138.2 (``u_bank3``)
+     - 260.3 (``u_bank0``)
+     - 273.4
+     - 840
+     - 308
      - 0
-   * - every port
+   * - ``rst_n``
+     - func
+     - 756.0 (``u_bank3``)
+     - 201.1 (``u_bank1``)
+     - 406.0 (``u_bank0``)
+     - 261.2 (``u_bank3``, in context)
+     - 850
+     - 298
+     - 0
+   * - ``scan_in``
+     - func
+     - 762.9 (``u_bank3``)
+     - -10.6 (``u_bank1``)
+     - 8.1 (``u_bank1``)
+     - 241.6
+     - 870
+     - 278
+     - 0
+   * - ``req_credit``
+     - func
+     - 49.7 (``u_bank0``)
+     - -20.3 (``u_bank0``)
+     - -44.4 (``u_bank3``)
+     - 179.9
+     - 930
+     - 218
+     - -20
+   * - ``ret_valid``, ``ret_data``
+     - func
+     - 434.4 (``u_bank2``)
+     - -79.8 (``u_bank2``)
+     - -154.1 (``u_bank1``)
+     - 307.2
+     - 810
+     - 338
+     - -20
+   * - ``sts_*``
+     - func
+     - 248.3 (``u_bank2``)
+     - -19.5 (``u_bank0``)
+     - -45.2 (``u_bank1``)
+     - 202.0
+     - 910
+     - 238
+     - -20
+   * - ``cnt_*``
+     - func
+     - 102.5 (``u_bank0``)
+     - 6.6 (``u_bank0``)
+     - -18.0 (``u_bank2``)
+     - 172.5
+     - 940
+     - 208
+     - -20
+   * - ``scan_out``
+     - func
+     - 800.5 (``u_bank1``)
+     - 124.5 (``u_bank3``)
+     - 161.9 (``u_bank3``)
+     - 289.3
+     - 820
+     - 328
+     - -20
+   * - ``scan_in``
      - shift
-     - 4,000
-     - 4,000
+     - 4,244.9 (``u_bank3``)
+     - 41.6 (``u_bank1``)
+     - 69.2 (``u_bank1``)
+     - 241.6
+     - 4,300
+     - 5,672
      - 0
+   * - ``req_valid``, ``ret_credit``, ``rst_n``
+     - shift
+     - 745.1 (``u_bank3``)
+     - 28.4 (``u_bank1``)
+     - 154.7 (``u_bank1``)
+     - 273.4
+     - 4,300
+     - 5,672
+     - 0
+   * - ``req_credit``, ``ret_valid``, ``sts_*``, ``cnt_*``
+     - shift
+     - 445.2 (``u_bank2``)
+     - -30.4 (``u_bank2``)
+     - -64.9 (``u_bank1``)
+     - 307.2
+     - 4,300
+     - 5,672
+     - -20
 
-``scan_en`` is held by case analysis, at 0 in func and at 1 in shift. Budgets
-count from the mean clock arrival at each level's port registers, so a skew
-between the spine's and a bank's registers falls in the top's share and is
-shown by flat timing.
+The clock has no delay budget. Budgets count from the mean clock arrival at
+each level's registers, so the offset between the levels falls in the top's
+side. The copies' mean arrival in the flat run and the top's own registers'
+mean in the sign-off of run top-final-2 (820.0 ps at SS and 504.5 ps at FF)
+give the offsets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 17 17
+
+   * - Copy
+     - Orientation
+     - Mean arrival at SS (ps)
+     - Mean arrival at FF (ps)
+     - Top later at SS (ps)
+     - Top later at FF (ps)
+   * - ``u_bank0``
+     - MY
+     - 679.5
+     - 429.7
+     - 140.5
+     - 74.8
+   * - ``u_bank1``
+     - R0
+     - 677.3
+     - 452.7
+     - 142.7
+     - 51.8
+   * - ``u_bank2``
+     - MY
+     - 674.8
+     - 428.6
+     - 145.2
+     - 75.9
+   * - ``u_bank3``
+     - R0
+     - 645.6
+     - 417.3
+     - 174.4
+     - 87.2
+
+The revised budgets are not yet applied. The partition's constraints
+(``constraints/bru_bank_func.sdc`` and ``constraints/bru_bank_shift.sdc``)
+and its sign-off configuration (``signoff/bru_bank.toml``) still carry the
+earlier budgets of 800 ps to the top in func mode and 4,000 ps in shift mode,
+with minimum delays of 0, and the top's constraints are unchanged. Against
+the earlier budgets, 108 to 149 ports of each copy are over in func mode at
+SS. Against the revised ones no port exceeds the top's side, and the misses
+of the present design are all on the minimum:
+
+* ``ret_valid`` and ``ret_data`` of every copy in func mode, at SS 111, 124,
+  105 and 89 ports of ``u_bank0`` to ``u_bank3`` (worst -154.1 ps,
+  ``u_bank1``) and at FF 97, 35, 103 and 95 ports (worst -79.8 ps,
+  ``u_bank2``), all because the head's registers are clocked after the
+  copies.
+* ``req_credit`` of ``u_bank1`` and ``u_bank3`` at SS (-28.6 and -44.4 ps)
+  and of ``u_bank0`` at FF (-20.3 ps), and ``sts_state[2]`` and
+  ``sts_incomplete`` of ``u_bank1`` at SS (-45.2 and -28.4 ps), in func mode.
+* ``scan_in[0]`` to ``scan_in[2]`` of ``u_bank1`` at FF in func mode
+  (worst -10.6 ps at ``scan_in[1]``).
+* in shift mode, ``ret_valid`` of every copy at SS (-33.5 to -64.9 ps) and of
+  ``u_bank0`` and ``u_bank2`` at FF (-22.0 and -30.4 ps), ``req_credit`` of
+  ``u_bank3`` and ``sts_state[2]`` of ``u_bank1`` at SS (-33.5 and
+  -34.1 ps).
+
+The top must close these minimums on its side, with hold buffers before its
+capture registers or with a tree that clocks them nearer to the copies'
+mean. The partition's side of the request and reset
+ports rests on flat figures, and that of the other groups on the
+partition's own sign-off, which read 130 ps less than the context on the
+request path. The flat run gives no figure for ``scan_out`` in shift mode,
+nor for ``ret_data[159:144]`` and ``ret_data[9:8]``, which the head does not
+read.
 
 9 Floorplan
 ===========
@@ -1006,7 +1207,7 @@ of each chain are regrouped by the clock net on their pin, so that most hops
 stay inside one leaf, and the chain's ends and length stay as stitched. No
 chain ends on a synchronizer's first stage. The scan shift simulation passed
 through all 20 chains, 33,120 flops, of the routed netlists of run
-top-final-1.
+top-final-2.
 
 The partition's clock tree follows section 7.1. The top's tree builder
 balances the spine's registers against the partitions' insertion delay, which
@@ -1025,12 +1226,11 @@ times it.
 
 The partition has been routed on its outline of 109.08 x 224.64 um, with the
 clock plan of section 7.1, and the sign-off command has run on it in full
-(run bank-final-3). The top has been routed to GDS and signed off only
-around the earlier partition of 109.08 x 230.40 um (run top-final-1). That
-run had the same outline of 252.288 x 504.576 um, with the north partitions
-at y = 253.44 um and a head of 20.736 um, solid pads, no strap keep-out and
-every scan port at the foot. ``make top-synth`` writes the routed
-partition's LEF and its Liberty views at SS, FF and TT, each in a session
+(run bank-final-3). The top has been routed to GDS around that partition,
+with the slotted pads, the strap keep-out and the north scan ports, and the
+sign-off command has run on it, power and IR in a second run of those checks
+alone (run top-final-2). Neither level is signed off. ``make top-synth``
+writes the routed partition's LEF and its Liberty views at SS, FF and TT, each in a session
 with one corner loaded, from which the top is built. Flat timing across both levels
 (``make flat-timing``) links each level's routed netlist under the top and
 reads each level's SPEF, a partition's once for each copy with the path of

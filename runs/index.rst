@@ -141,6 +141,36 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 18,000 and more in sign-off's routing check
      - 4,975.6
+   * - release-1.0
+     - ea3987e (tag v1.0)
+     - both
+     - GDS, sign-off, own checks
+     - +3.3 (bru_bank), +22.0 (bru)
+     - 0
+     - -5.0 (bru_bank), -19.7 (bru, shift)
+     - 0
+     - 0
+     - 4,973.7 and 4,445.3
+   * - bank-final-6
+     - 17302e5 (flow of the commit adding this row)
+     - bru_bank
+     - GDS (runs 6, 6b, 6c stopped in the tree step, 6d)
+     - -8.6 (6d)
+     - -16.6
+     - -5.3
+     - 0
+     - 0
+     - 4,973.5
+   * - top-trial-7, top-trial-8
+     - 17302e5 (flow of the commit adding this row, leaf split on)
+     - bru
+     - GDS
+     - -9.5, -13.3
+     - -9.5, -13.3
+     - -19.0, -50.7
+     - 0
+     - 0
+     - not recorded
 
 The runs without layout are these.
 

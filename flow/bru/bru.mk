@@ -56,10 +56,12 @@ top-cts: top-place
 
 top-hold: $(TOP_RESULTS)/4_2_hold.stamp
 
-$(TOP_RESULTS)/4_2_hold.stamp: $(TOP_RESULTS)/4_1_cts.odb
+$(TOP_RESULTS)/4_2_hold.stamp: $(TOP_RESULTS)/4_1_cts.odb $(ROOT)/flow/bru/hold_corner.tcl
 	for corner in fast slow; do \
-	  $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/bru/hold_corner.tcl HOLD_CORNER=$$corner \
-	    RUN_LOG_NAME_STEM=4_2_hold_$$corner || exit 1; \
+	  for mode in func shift; do \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(ROOT)/flow/bru/hold_corner.tcl HOLD_CORNER=$$corner HOLD_MODE=$$mode \
+	      RUN_LOG_NAME_STEM=4_2_hold_$${corner}_$$mode || exit 1; \
+	  done; \
 	done
 	touch $@
 

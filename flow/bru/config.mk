@@ -76,7 +76,7 @@ export MAX_ROUTING_LAYER     = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BRU_FLOW)/global_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -96,7 +96,13 @@ export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
 # to 5,182 (run top-route-1)
 export CLOCK_LEAVES          = 0
 
-# Scan chains regrouped by clock leaf, early leaves delayed to the mean
+# Splitting leaves taller than 24 um at their register groups
+# (leaf_split.tcl) brought the clock-pin slew within 60 ps, but cost 96 ps
+# of port-register skew and 434 ps of slew ahead of the copies (run
+# top-trial-7), and with repeaters ahead of them up to -50.7 ps of hold
+# (run top-trial-8), so it stays off. Scan chains regrouped by clock leaf,
+# early leaves delayed to the mean.
+export LEAF_SPLIT            = 0
 export SCAN_RESTITCH         = 1
 export LEAF_BALANCE          = 1
 

@@ -6,8 +6,12 @@
 # delays up to its divider at the fast corner too (tests/cases/
 # divided_clock_corners: 194 ps for 115 ps), so the flow's two-corner repair
 # skips hold between core_clk and axi_clk. This pass repairs hold at one
-# corner, as sign-off times it, on the database after the tree.
+# corner, as sign-off times it, on the database after the tree. Shift mode
+# gets a pass of its own: there every input is timed against scan_clk, so
+# the AXI inputs reach the divided clock's registers as a path of one clock,
+# which the flow's constraints never show (-36.2 ps at SS, run top-final-2).
 set corner $::env(HOLD_CORNER)
+set mode   $::env(HOLD_MODE)
 set tag    [dict get {slow WC fast BC} $corner]
 
 # Libraries of this corner only
@@ -18,9 +22,9 @@ read_liberty $::env(BANK_VIEWS)/bru_bank_$corner.lib
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Sign-off's functional constraints on the built tree
+# Sign-off's constraints of this mode on the built tree
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/bru_func.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/bru_$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -57,8 +57,10 @@ export IO_CONSTRAINTS         = $(BANK_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL    = $(BANK_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL   = $(FLOW_COMMON)/check_macros.tcl
 # Rows come close to the macros, so that port registers and hold buffers
-# can sit at their pins.
-export MACRO_ROWS_HALO_X      = 1.08
+# can sit at their pins. They end 0.81 um from a column, under the M5 strap
+# pair beside it: ending 1.08 um away, they left the VDD strap without vias
+# to the rails (0.73% at run bank-final-6).
+export MACRO_ROWS_HALO_X      = 0.81
 export MACRO_ROWS_HALO_Y      = 0.54
 export PDN_TCL                = $(BANK_FLOW)/pdn.tcl
 export POST_PDN_TCL           = $(FLOW_COMMON)/check_supply.tcl
@@ -77,11 +79,12 @@ export CORNERS                = slow fast
 export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Flat timing at the top found hold inside a partition 4 to 6 ps worse than
-# alone, so the partition keeps 6 ps. A scan hop between two flops of one
-# leaf has about 15 ps of hold slack at FF, so a larger margin buffers
+# Detailed routing took up to 11 ps from the hold slack of global routing
+# (run bank-final-3), and flat timing at the top found hold inside a
+# partition 4 to 6 ps worse than alone. A scan hop between two flops of one
+# leaf has about 15 ps of hold slack at FF, so a margin above that buffers
 # every hop (run bank-final-2).
-export HOLD_SLACK_MARGIN      = 6
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -123,5 +126,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 # ----------------------------------------------------------------------------
 # Routing and finish
 # ----------------------------------------------------------------------------
+# Repair sized on estimated wires left 19 pins up to 371 ps after routing
+# (limit 320 ps, run bank-final-3), and a margin of 20% still 2 pins at
+# 332 ps (run bank-final-6), so it keeps a quarter in hand. Detailed routing
+# took 10 ps of setup from global routing in bank-final-3 and 66 ps on the
+# walk's scan select in bank-final-6, whose 40-load buffer nets came out
+# slower than estimated, so repair keeps 20 ps of setup in hand.
+export SLEW_MARGIN            = 25
+export SETUP_SLACK_MARGIN     = 20
 export SKIP_REPORT_METRICS    = 1
 

@@ -11,3 +11,4 @@ foreach blockage [$block getBlockages] {
   }
 }
 source $::env(FLOW_COMMON)/scan_stitch.tcl
+source $::env(FLOW_COMMON)/port_buffers.tcl

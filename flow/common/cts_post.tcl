@@ -7,6 +7,9 @@ if {[info exists ::env(CLOCK_LEAVES)] && $::env(CLOCK_LEAVES)} {
   source $::env(FLOW_COMMON)/clock_leaves.tcl
 }
 source $::env(FLOW_COMMON)/repair_limits.tcl
+if {[info exists ::env(LEAF_SPLIT)] && $::env(LEAF_SPLIT)} {
+  source $::env(FLOW_COMMON)/leaf_split.tcl
+}
 
 if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
   source $::env(FLOW_COMMON)/scan_restitch.tcl

@@ -239,6 +239,18 @@ foreach entry $::sram_clock_pins {
       set best [lindex [lsort -real -index 1 $candidates] 0]
       set best_estimate [expr {[lindex $best 1] + $buffer_delay + [lindex $best 2] * $wire_delay}]
     }
+    # Where the measured correction rules out every tap and no tap tried so
+    # far leads, the earliest untried tap is tried next. Without it, a far
+    # SRAM whose first tap came 54 ps late stopped the flow (FLW-0961).
+    if {$best eq "" && ($fallback eq "" || $earliest - [lindex $fallback 1] < $least_lead)} {
+      foreach candidate [lsort -real -index 1 $candidates] {
+        if {![dict exists $tried [[lindex $candidate 0] getId]]} {
+          set best $candidate
+          set best_estimate [expr {[lindex $best 1] + $buffer_delay + [lindex $best 2] * $wire_delay}]
+          break
+        }
+      }
+    }
     if {$best eq ""} {
       break
     }

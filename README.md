@@ -25,37 +25,51 @@ full-size pictures are `doc/images/bru_top.png` and
 
 The design is **not signed off**. Both levels reach GDS on the outline
 derived from 53% utilization (partition 109.08 x 224.64 um, top 252.288 x
-504.576 um), and the sign-off command has run in full on both, but each
-level still fails checks that stand in `signoff/pending` with their causes.
-Every figure names its run, and `runs/` names each run's commit. The top's
-power and IR figures come from a second run of those checks alone
-(`--only power,ir,rebuilt,levels`), since the full run started while the
-partition's report was being rewritten and could not read it. The
-layout figures come from bank-final-3 (RTL `17302e5`, flow `73ca26f`) and
-top-final-2 (RTL `17302e5`, flow `919f35d` with the top's placement of
-`73ca26f`, routed against bank-final-3's views). Timing is at SS (0.63 V,
-100 C) for setup and FF for hold, with 5% OCV, 10% on the macros, 28 ps of
-setup uncertainty, extracted parasitics and built clock trees.
+504.576 um), and the sign-off command runs in full on both, but each level
+still has misses that stand in `signoff/pending` with their causes. Every
+figure names its run, and `runs/` names each run's commit. Timing is at SS
+(0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 10% on the macros,
+28 ps of setup uncertainty, extracted parasitics and built clock trees.
+
+The partition's figures come from bank-final-6 (RTL `17302e5`, the flow of
+the commit that added runs/bank-final-6.rst). The top's come from release
+1.0 (`ea3987e`, tag `v1.0`), whose top was routed against bank-final-3; no
+top has been routed against bank-final-6 yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, partition | slack at least 0 at 1,176 ps | +3.3 ps at SS | bank-final-3 |
-| Hold, partition | slack at least 0 | -5.0 ps at FF (14 of 14,671 endpoints) | bank-final-3 |
-| Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 45.7 ps, 44.0 ps | bank-final-3 |
-| Setup, top | slack at least 0 at 1,176 ps | met at SS, TT and FF (was -410.7 ps in top-final-1) | top-final-2 |
-| Hold, top | slack at least 0 | -17.9 ps at FF and -14.3 ps at SS (48 and 5 endpoints in `u_head`); -36.2 ps in shift mode | top-final-2 |
-| Flat timing across both levels | met in func and shift | across the boundary: hold -19.8 ps at SS and -7.5 ps at FF, setup met; at the top's ports against the flat mean: setup -74.3 ps, hold -100.1 ps (`make flat-timing`) | bank-final-3 with top-final-2 |
-| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-3 bench |
-| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-3 bench |
-| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-3 bench |
-| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-3 |
-| Channels between partitions | at most 12 um | 11.52 um | top-final-2 |
-| SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.3% at the top (`make check-slvt`) | bank-final-3, top-final-2 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.78% VDD, 0.81% VSS; top 1.21% VDD, 1.19% VSS; sum 1.98% and 2.00% (`check-ir-sum`) | bank-final-3, top-final-2 |
+| Setup, partition | slack at least 0 at 1,176 ps | -8.6 ps at SS (3 of 14,671 endpoints) | bank-final-6 |
+| Hold, partition | slack at least 0 | -5.3 ps at FF (3 endpoints) | bank-final-6 |
+| Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-6 |
+| Slew, partition | 320 ps | met | bank-final-6 |
+| Setup, top | slack at least 0 at 1,176 ps | +22.0 ps at SS | release-1.0 |
+| Hold, top | slack at least 0 | -6.7 ps at FF (func, 8 endpoints), -19.7 ps in shift mode (`s_axi_rready`) | release-1.0 |
+| Clock-pin slew, top | 60 ps at TT | 72.8 ps (42 of 5,740 pins) | release-1.0 |
+| Flat timing across both levels | met in func and shift | across a boundary: hold -8.4 ps at SS; at the top's ports against the flat mean: setup -84.0 ps, hold -105.6 ps; inside the copies at FF: hold -4.3 to -10.4 ps (`make flat-timing`) | release-1.0 |
+| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | release-1.0 bench |
+| Spine throughput | at least 950 operations per 1,000 cycles | 991 | release-1.0 bench |
+| Bank throughput | at least 495 operations per 1,000 cycles | 500 | release-1.0 bench |
+| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
+| Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
+| SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% (bank-final-6, was 0.78% and 0.81%); top 1.21% VDD, 1.07% VSS; sum 1.98% and 1.88% with bank-final-3 (`check-ir-sum`) | bank-final-6, release-1.0 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-3, top-final-2 |
-| Power | | partition 38.45 mW, unit 164.6 mW at the sign-off workload | bank-final-3, top-final-2 |
-| Sign-off | SIGNOFF PASS at every level | not signed off at either level; the misses are in `signoff/pending` | bank-final-3, top-final-2 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-6, release-1.0 |
+| Power | | partition 38.40 mW, unit 164.5 mW at the sign-off workload | bank-final-6, release-1.0 |
+| Sign-off | SIGNOFF PASS at every level | not signed off at either level; the misses are in `signoff/pending` | bank-final-6, release-1.0 |
+
+## Release 1.0
+
+Release 1.0 is commit `ea3987e`, tagged `v1.0`. A clean clone of it ran
+`make signoff` in 1 h 48 min (runs/release-1.0.rst). It is **not signed
+off**: the partition ended SIGNOFF OPEN (hold -5.0 ps, slew 371 ps, IR
+0.78% and 0.81%, all on the pending list), and the top SIGNOFF FAIL, since
+its rebuilt Liberty models differ from the committed ones of top-final-2
+(built with the flows of two commits) and its recorded cell area moved;
+its other misses are open items. The partition reproduced bank-final-3
+exactly. Flat timing and the model check missed, and the other own checks
+passed. The target stopped at the first own check that missed, so the rest
+were run in the same clone afterwards; `make signoff` now runs them all.
 
 ## Status
 
@@ -65,51 +79,38 @@ Closed:
   at full size, frozen at `17302e5`; a testbench of fifteen runs with a reference model, all passing
   (`make sim`), whose `replay_timing` run answers the last mutant survivors (runs/mutants-2.rst).
 - The partition's clock, planned from the floorplan and reviewed (specification, section 7.1; design
-  review, section 4): clock gates copied per side of the SRAM columns, SRAMs clocked 39 to 75 ps ahead
-  of their registers, scan chains regrouped by clock leaf, early leaves delayed to the mean. Against
-  the first routed partition: mean insertion 345 ps at SS (was 375 ps with outliers to 707 ps), port-
-  register skew 45.7 ps (was 98 ps), clock-pin slew 44 ps at TT (was 103 ps), 2,054 hold buffers (was
-  9,437). The partition's clock, setup, DRC, LVS and routing checks pass.
+  review, section 4): clock gates copied per side of the SRAM columns, SRAMs clocked ahead of their
+  registers, scan chains regrouped by clock leaf, early leaves delayed to the mean. The partition's
+  clock, slew, IR, DRC, LVS and routing checks pass (bank-final-6).
+- Partition IR: the M5 strap pair beside the pending column had been cut by the macro halo, and the VDD
+  strap had no vias to rails that ended short of it; with both fixed the drop is 0.26% (runs/bank-final-6.rst).
 - The outline derived again from 53% once the clock lowered the cell area (runs/rtl-freeze.rst).
 - The top: slotted bump pads within M9's width rules, M6 straps kept out of the partitions' pin edges,
   the north partitions' scan ports on the north edge, the AXI divider balanced as a clock gate, and
-  hold between `core_clk` and `axi_clk` repaired one corner at a time (`make top-hold`), since a small
-  case shows OpenSTA misjudging a divided clock with two corners loaded
+  hold between `core_clk` and `axi_clk` repaired one corner and one mode at a time (`make top-hold`),
+  since a small case shows OpenSTA misjudging a divided clock with two corners loaded
   (`tests/cases/divided_clock_corners`). The top routes with no violation.
 - Hand-off views (`make views`): LEF abstracts, SS and FF Liberty models with insertion delay, netlists,
   SPEF and SDC for both levels; the committed LEF and Liberty under `views/` are held to the built ones.
-- Own checks: scan shift through every chain (`make scan-shift`, all 20 chains and 33,120 flops of
-  bank-final-3 and top-final-2), four-state reset check (`make xcheck`),
-  flat timing (`make flat-timing`), the model check (`make check-model`), utilization, channels, SLVT
-  share, latency equality and the IR sum (`make checks`). A CI dry run from a clean clone of `d044d13` with an empty HOME passed in about 27 minutes.
+- Release 1.0 recorded (runs/release-1.0.rst). Own checks: scan shift through every chain, four-state
+  reset check, flat timing, the model check, utilization, channels, SLVT share, latency equality and
+  the IR sum. A CI dry run from a clean clone of `d044d13` with an empty HOME passed in about 27 minutes.
 
 Open (each in `signoff/pending` with its figure, and each run record gives its cause):
 
-- Partition hold: -5.0 ps at FF on 14 endpoints after detailed routing. Two repairs after routing were
-  tried and failed: a stage on the written database crashed the router, and a hook in the router's own
-  session left its routing broken in sign-off's check (runs/bank-final-3.rst, bank-final-3b.rst).
-- Partition IR drop: 0.78% VDD and 0.81% VSS against its share of 0.5%, at the free tree's level-one
-  buffer. M5 straps every 2.7 um cured it (0.26%) but routed the clock 60 to 110 ps longer and broke
-  setup (runs/bank-final-4.rst, bank-final-5.rst).
-- Partition slew: 371 ps on the enable pins of the clock-gate copies, whose enable nets cross both macro
-  columns.
-- Top hold: -17.9 ps at FF on 48 endpoints in `u_head` after detailed routing, and -36.2 ps in shift
-  mode at the AXI4-Lite inputs; top clock-pin slew of 125 ps at TT on 88 leaf pins behind the delay
-  chains that match the partitions' insertion (the tree clocks the top's registers 806 ps after the
-  port at SS); top slew of 351 ps on 3 pins (runs/top-final-2.rst).
-- Top `levels`: fails while the partition's own sign-off fails.
-- Flat timing: the top's tree is balanced at SS to the partitions' models, so at FF and across the
-  north partitions' request paths the levels disagree: setup -52.3 ps into `u_bank3`'s request
-  registers, and the top's own input ports read -96 ps of hold against the flat design's mean arrival.
-  The partitions' port budgets are not yet revised.
-- The model check (`make check-model`) fails: the models' clock-to-output arcs are up to 17.5 ps
-  (partition) and 25.2 ps (top) faster than the netlists with SPEF, since the models put the 10 fF
-  outside load at the driver, and the top model's arcs at `scan_in[19]`, whose chain starts at the
-  AXI divider's reset synchronizer, are 84 to 112 ps off.
-- The partitions' port budgets have not been revised from flat timing, and the specification's budget
-  table and the integration notes still give some figures of top-final-1, each named as such.
-- Release 1.0 (a clean `make signoff`, recorded in runs/) has not been run: one takes longer than this
-  milestone's remaining time, and is the first work of the next session.
+- Partition setup and hold: -8.6 ps and -5.3 ps on three endpoints each. Two repairs after routing
+  failed (runs/bank-final-3.rst, bank-final-3b.rst), and margins before routing moved the misses
+  without closing them (runs/bank-final-6.rst).
+- Top hold in func and shift mode, and top clock-pin slew. Splitting the tall leaves of the spine
+  closed the clock-pin slew but cost hold on the AXI scan inputs (runs/top-trial-7.rst), so it is off.
+- Top `levels`: fails while the partition's own sign-off fails. The top's views in `views/` are those
+  of top-final-2; no top has been routed against bank-final-6 yet.
+- Flat timing: at the top's ports against the flat mean and across the boundary, and 120 to 145 ports
+  of each copy over the partition budget. The specification (section 8.3) gives revised budgets from
+  flat timing, which are not yet in either level's constraints.
+- The model check (`make check-model`) fails on the top's models (release-1.0): their clock-to-output
+  arcs leave out the wire from a port's buffer to its pin, and their arcs at `scan_in[19]` are off. The
+  buffers now go to their pins, and the partition's models of bank-final-6 pass at SS and FF.
 
 ## Tools
 
