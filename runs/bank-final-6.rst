@@ -44,7 +44,7 @@ its folder. Each fixes a miss of bank-final-3 at its cause:
    * - 6c
      - as 6b, rows ending 0.81 um from the columns, slew margin 25%, setup margin 20 ps, return registers' hold uncertainty; stopped in the tree step
    * - 6d
-     - the same configuration as 6c, started after it; the flow of this commit
+     - the same configuration as 6c, started after it; the flow of b3f0395
 
 Run 6c stopped when no tap brought the far table SRAM early enough
 (``FLW-0961``: its first tap measured 54 ps later than estimated, and the

@@ -152,7 +152,7 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 4,973.7 and 4,445.3
    * - bank-final-6
-     - 17302e5 (flow of the commit adding this row)
+     - 17302e5 (flow b3f0395)
      - bru_bank
      - GDS (runs 6, 6b, 6c stopped in the tree step, 6d)
      - -8.6 (6d)
@@ -162,7 +162,7 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 4,973.5
    * - top-trial-7, top-trial-8
-     - 17302e5 (flow of the commit adding this row, leaf split on)
+     - 17302e5 (flow b3f0395 with LEAF_SPLIT = 1)
      - bru
      - GDS
      - -9.5, -13.3

@@ -82,6 +82,6 @@ has checked yet.
 Splitting the leaves with repeaters ahead of them closes the clock-pin
 slew and keeps the port-register skew, but moves the AXI scan hops by
 about 30 ps of hold, which the repair after the tree did not see. The
-split stays off (``LEAF_SPLIT = 0``) in the flow of this commit, and the
+split stays off (``LEAF_SPLIT = 0``) in the flow of b3f0395, and the
 top's clock-pin slew stays open. The shift-mode hold pass and the port
 buffers stay in.

@@ -31,8 +31,8 @@ figure names its run, and `runs/` names each run's commit. Timing is at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 10% on the macros,
 28 ps of setup uncertainty, extracted parasitics and built clock trees.
 
-The partition's figures come from bank-final-6 (RTL `17302e5`, the flow of
-the commit that added runs/bank-final-6.rst). The top's come from release
+The partition's figures come from bank-final-6 (RTL `17302e5`, flow
+`b3f0395`). The top's come from release
 1.0 (`ea3987e`, tag `v1.0`), whose top was routed against bank-final-3; no
 top has been routed against bank-final-6 yet.
 
