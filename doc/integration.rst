@@ -241,8 +241,9 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the
 earliest and the latest register at each corner. The committed models are
-from runs bank-final-6 (partition) and top-final-2 (top, built on the views
-of bank-final-3). The partition's follows the clock
+from runs bank-final-6 (partition) and top-final-3 (top, built on the views
+of bank-final-6). The delays of the top's model below are still those of
+top-final-2. The partition's follows the clock
 plan of BRU specification, section 7.1, which aims at a mean insertion delay
 of 270 to 350 ps at SS, and run bank-final-3 measured a mean of 345 ps at SS
 and 205 ps at FF. The committed models give the delays below.
@@ -423,13 +424,10 @@ Sign-off holds the committed LEF and Liberty equal to the rebuilt ones.
 ``make check-model`` compares every port arc of each model with the full
 netlist and SPEF, within 3 ps, and a model with scaled arcs is kept as its
 failing case. The committed views are those of runs bank-final-6 (partition)
-and top-final-2 (top), on the partition of 109.08 x 224.64 um with the north
-partitions at y = 247.68 um. The partition's models pass ``make
-check-model`` at SS and FF, since its output port buffers sit at their pins.
-The top's fail, because their clock-to-output arcs are faster than the
-netlist with SPEF where a port's buffer lies far from its pin, and their
-arcs at ``scan_in[19]`` are off. The sign-off pending list gives the
-figures.
+and top-final-3 (top), on the partition of 109.08 x 224.64 um with the north
+partitions at y = 247.68 um. Both levels' models pass the check at SS and
+FF, since the output port buffers sit at their pins. The models of release
+1.0, whose buffers lay up to 103 um from their pins, missed it.
 
 11 Estimates and status
 =======================

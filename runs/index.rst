@@ -171,6 +171,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - not recorded
+   * - top-final-3
+     - 17302e5 (flow 0b4afad)
+     - bru
+     - GDS, sign-off, flat timing
+     - +27.4
+     - 0
+     - -7.3 (func), -25.6 (shift)
+     - 0
+     - 0
+     - 4,556.3
 
 The runs without layout are these.
 

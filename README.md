@@ -32,9 +32,8 @@ figure names its run, and `runs/` names each run's commit. Timing is at SS
 28 ps of setup uncertainty, extracted parasitics and built clock trees.
 
 The partition's figures come from bank-final-6 (RTL `17302e5`, flow
-`b3f0395`). The top's come from release
-1.0 (`ea3987e`, tag `v1.0`), whose top was routed against bank-final-3; no
-top has been routed against bank-final-6 yet.
+`b3f0395`) and the top's from top-final-3 (flow `0b4afad`, routed against
+bank-final-6's views), unless a row names release 1.0.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,21 +41,21 @@ top has been routed against bank-final-6 yet.
 | Hold, partition | slack at least 0 | -5.3 ps at FF (3 endpoints) | bank-final-6 |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-6 |
 | Slew, partition | 320 ps | met | bank-final-6 |
-| Setup, top | slack at least 0 at 1,176 ps | +22.0 ps at SS | release-1.0 |
-| Hold, top | slack at least 0 | -6.7 ps at FF (func, 8 endpoints), -19.7 ps in shift mode (`s_axi_rready`) | release-1.0 |
-| Clock-pin slew, top | 60 ps at TT | 72.8 ps (42 of 5,740 pins) | release-1.0 |
-| Flat timing across both levels | met in func and shift | across a boundary: hold -8.4 ps at SS; at the top's ports against the flat mean: setup -84.0 ps, hold -105.6 ps; inside the copies at FF: hold -4.3 to -10.4 ps (`make flat-timing`) | release-1.0 |
+| Setup, top | slack at least 0 at 1,176 ps | +27.4 ps at SS | top-final-3 |
+| Hold, top | slack at least 0 | -7.3 ps at FF and -3.6 ps at SS in func mode (2 and 1 endpoints), -25.6 ps at FF in shift mode (AXI4-Lite inputs) | top-final-3 |
+| Clock-pin slew, top | 60 ps at TT | 93.2 ps (54 of 5,740 pins); port-register skew 34.4 ps, met | top-final-3 |
+| Flat timing across both levels | met in func and shift | boundary hold met; at the top's ports against the flat mean: setup -23.2 ps, hold -43.7 ps (SS) and -41.1 ps (FF); inside the copies at FF: hold -2.3 to -9.4 ps; shift: -2.3 ps at FF (`make flat-timing`) | top-final-3 with bank-final-6 |
 | Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | release-1.0 bench |
 | Spine throughput | at least 950 operations per 1,000 cycles | 991 | release-1.0 bench |
 | Bank throughput | at least 495 operations per 1,000 cycles | 500 | release-1.0 bench |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
 | SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% (bank-final-6, was 0.78% and 0.81%); top 1.21% VDD, 1.07% VSS; sum 1.98% and 1.88% with bank-final-3 (`check-ir-sum`) | bank-final-6, release-1.0 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS (was 0.78% and 0.81%); top 1.20% VDD, 1.24% VSS; sum 1.46% on each rail (`check-ir-sum`) | bank-final-6, top-final-3 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-6, release-1.0 |
-| Power | | partition 38.40 mW, unit 164.5 mW at the sign-off workload | bank-final-6, release-1.0 |
-| Sign-off | SIGNOFF PASS at every level | not signed off at either level; the misses are in `signoff/pending` | bank-final-6, release-1.0 |
+| Power | | partition 38.40 mW, unit 164.9 mW at the sign-off workload | bank-final-6, top-final-3 |
+| Sign-off | SIGNOFF PASS at every level | not signed off: partition OPEN on slack only, top OPEN on slack, clocks, slew and levels (its full run also failed `rebuilt` against the earlier committed models, which pass once replaced) | bank-final-6, top-final-3 |
 
 ## Release 1.0
 
@@ -101,16 +100,17 @@ Open (each in `signoff/pending` with its figure, and each run record gives its c
 - Partition setup and hold: -8.6 ps and -5.3 ps on three endpoints each. Two repairs after routing
   failed (runs/bank-final-3.rst, bank-final-3b.rst), and margins before routing moved the misses
   without closing them (runs/bank-final-6.rst).
-- Top hold in func and shift mode, and top clock-pin slew. Splitting the tall leaves of the spine
-  closed the clock-pin slew but cost hold on the AXI scan inputs (runs/top-trial-7.rst), so it is off.
-- Top `levels`: fails while the partition's own sign-off fails. The top's views in `views/` are those
-  of top-final-2; no top has been routed against bank-final-6 yet.
-- Flat timing: at the top's ports against the flat mean and across the boundary, and 120 to 145 ports
-  of each copy over the partition budget. The specification (section 8.3) gives revised budgets from
+- Top hold in func and shift mode (-7.3 and -25.6 ps at FF), top clock-pin slew (93.2 ps) and top slew
+  (344 ps on placement buffers) (runs/top-final-3.rst). Splitting the tall leaves of the spine closed
+  the clock-pin slew but cost hold on the AXI scan inputs (runs/top-trial-7.rst), so it is off.
+- Top `levels`: open while the partition's own sign-off is open. The views in `views/` are those of
+  bank-final-6 and top-final-3.
+- Flat timing: at the top's ports against the flat mean, a few ps inside the copies at FF, and 25 to
+  147 ports of each copy over the partition budget (top-final-3). The specification (section 8.3) gives revised budgets from
   flat timing, which are not yet in either level's constraints.
-- The model check (`make check-model`) fails on the top's models (release-1.0): their clock-to-output
-  arcs leave out the wire from a port's buffer to its pin, and their arcs at `scan_in[19]` are off. The
-  buffers now go to their pins, and the partition's models of bank-final-6 pass at SS and FF.
+- The model check missed on release 1.0 (the models leave out the wire from a port's buffer to its
+  pin). With the buffers at their pins, the models of bank-final-6 and top-final-3 pass at SS and FF;
+  a whole `make signoff` has not yet run on that flow.
 
 ## Tools
 
