@@ -42,6 +42,10 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_slow.lib
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_fast.lib
 export HOLD_SLACK_MARGIN     = 10
+# Shift-mode hold uncertainty of the AXI4-Lite registers in make top-hold:
+# the shift SDC's 8 ps and the 36 ps that detailed routing moved them by
+# (run top-final-3), with 4 ps in hand (flow/bru/hold_corner.tcl)
+export HOLD_SHIFT_AXI_UNCERTAINTY = 48
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -126,4 +130,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10
 export SKIP_REPORT_METRICS   = 1
-export PRE_FINAL_REPORT_TCL  = $(BRU_FLOW)/final_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(BRU_FLOW)/final_pre.tcl
+
+# The last ps of hold and the slew of the placement buffers are mended on the
+# routed database by swapping cells between threshold-voltage flavours,
+# judged one corner and one mode a session as sign-off judges them
+# (flow/common/eco_vt.tcl). Routing left -7.3 ps of hold in func mode and
+# 344 ps of slew on ten placement buffers (run top-final-3).
+export ECO_MODES             = func=$(BRU_ROOT)/constraints/bru_func.sdc \
+                               shift=$(BRU_ROOT)/constraints/bru_shift.sdc
+export ECO_VIEWS             = slow:func fast:func fast:shift slow:shift
+export ECO_SETUP_TARGET_PS   = 5
+export ECO_HOLD_TARGET_PS    = 5

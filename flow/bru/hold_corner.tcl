@@ -25,6 +25,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Sign-off's constraints of this mode on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/bru_$mode.sdc
+
+# Flow only: in shift mode the AXI4-Lite registers, clocked behind the
+# divider's gate, came out 36 ps later against the inputs' reference after
+# detailed routing than this pass estimated (+10.2 ps here, -25.6 ps at
+# sign-off, run top-final-3). Their clock pins get that much more hold
+# uncertainty in this pass, so that the AXI inputs keep their hold after
+# routing. Sign-off reads bru_shift.sdc alone.
+if {$mode eq "shift" && [info exists ::env(HOLD_SHIFT_AXI_UNCERTAINTY)]} {
+  set axi_clock_pins [get_pins -quiet -hierarchical u_axi.*/CLK]
+  if {![llength $axi_clock_pins]} {
+    puts "ERROR hold_corner: no clock pin matches u_axi.*/CLK"
+    exit 1
+  }
+  set_clock_uncertainty -hold $::env(HOLD_SHIFT_AXI_UNCERTAINTY) $axi_clock_pins
+  puts "Hold uncertainty $::env(HOLD_SHIFT_AXI_UNCERTAINTY) ps on [llength $axi_clock_pins] AXI4-Lite clock pins (flow only)"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

@@ -136,3 +136,15 @@ export SLEW_MARGIN            = 25
 export SETUP_SLACK_MARGIN     = 20
 export SKIP_REPORT_METRICS    = 1
 
+
+# The last ps of setup and hold are mended on the routed database by swapping
+# cells between threshold-voltage flavours, judged one corner and one mode a
+# session as sign-off judges them (flow/common/eco_vt.tcl; margins before
+# routing left -8.6 ps of setup and -5.3 ps of hold on three endpoints each,
+# run bank-final-6).
+export PRE_FINAL_REPORT_TCL   = $(FLOW_COMMON)/eco_vt.tcl
+export ECO_MODES              = func=$(PROJECT_ROOT)/constraints/bru_bank_func.sdc \
+                                shift=$(PROJECT_ROOT)/constraints/bru_bank_shift.sdc
+export ECO_VIEWS              = slow:func fast:func fast:shift slow:shift
+export ECO_SETUP_TARGET_PS    = 5
+export ECO_HOLD_TARGET_PS     = 5
