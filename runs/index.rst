@@ -161,6 +161,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,973.5
+   * - bank-final-7
+     - 17302e5 (flow 6e4b8f8)
+     - bru_bank
+     - GDS, sign-off (SIGNOFF PASS); bank-final-6's routing with 45 threshold-voltage swaps
+     - +7.2
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 4,973.5
    * - top-trial-7, top-trial-8
      - 17302e5 (flow b3f0395 with LEAF_SPLIT = 1)
      - bru

@@ -25,10 +25,10 @@ bru_bank,core_area_um2,23907.7
 bru_bank,die_area_um2,24503.7
 bru_bank,excepted_endpoints,0
 bru_bank,exceptions,2
-bru_bank,hold_slack_ns,-0.005337
+bru_bank,hold_slack_ns,0.000606
 bru_bank,period_ns,1.176
-bru_bank,power_mw,38.3953
-bru_bank,setup_slack_ns,-0.008622
+bru_bank,power_mw,38.3952
+bru_bank,setup_slack_ns,0.007243
 bru_bank,synth_cells,26865
 bru_bank,timed_endpoints,29664
 bru_bank,wire_length_um,282928

@@ -30,16 +30,18 @@ read_sdc $::env(CONSTRAINTS_DIR)/bru_$mode.sdc
 # divider's gate, came out 36 ps later against the inputs' reference after
 # detailed routing than this pass estimated (+10.2 ps here, -25.6 ps at
 # sign-off, run top-final-3). Their clock pins get that much more hold
-# uncertainty in this pass, so that the AXI inputs keep their hold after
-# routing. Sign-off reads bru_shift.sdc alone.
-if {$mode eq "shift" && [info exists ::env(HOLD_SHIFT_AXI_UNCERTAINTY)]} {
+# uncertainty in this pass (HOLD_SHIFT_AXI_UNCERTAINTY), so that the AXI
+# inputs keep their hold after routing; HOLD_FUNC_AXI_UNCERTAINTY does the
+# same in func mode where it is set. Sign-off reads the mode's SDC alone.
+set axi_variable HOLD_[string toupper $mode]_AXI_UNCERTAINTY
+if {[info exists ::env($axi_variable)] && $::env($axi_variable) ne ""} {
   set axi_clock_pins [get_pins -quiet -hierarchical u_axi.*/CLK]
   if {![llength $axi_clock_pins]} {
     puts "ERROR hold_corner: no clock pin matches u_axi.*/CLK"
     exit 1
   }
-  set_clock_uncertainty -hold $::env(HOLD_SHIFT_AXI_UNCERTAINTY) $axi_clock_pins
-  puts "Hold uncertainty $::env(HOLD_SHIFT_AXI_UNCERTAINTY) ps on [llength $axi_clock_pins] AXI4-Lite clock pins (flow only)"
+  set_clock_uncertainty -hold $::env($axi_variable) $axi_clock_pins
+  puts "Hold uncertainty $::env($axi_variable) ps on [llength $axi_clock_pins] AXI4-Lite clock pins in $mode mode (flow only)"
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

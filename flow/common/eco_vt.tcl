@@ -208,7 +208,8 @@ if {[eco_env ECO_STEP ""] eq "view"} {
   }
 
   proc eco_slack {delay args} {
-    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
+    # Sorted by slack, so that the worst of all path groups comes first
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack {*}$args]
     if {![llength $ends]} {
       return 1.0
     }
