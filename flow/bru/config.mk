@@ -42,10 +42,6 @@ export CORNERS               = slow fast
 export SLOW_LIB_FILES        = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_slow.lib
 export FAST_LIB_FILES        = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/bru_bank_fast.lib
 export HOLD_SLACK_MARGIN     = 10
-# Shift-mode hold uncertainty of the AXI4-Lite registers in make top-hold:
-# the shift SDC's 8 ps and the 36 ps that detailed routing moved them by
-# (run top-final-3), with 4 ps in hand (flow/bru/hold_corner.tcl)
-export HOLD_SHIFT_AXI_UNCERTAINTY = 48
 
 # ----------------------------------------------------------------------------
 # Synthesis

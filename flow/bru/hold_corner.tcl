@@ -14,9 +14,11 @@ set corner $::env(HOLD_CORNER)
 set mode   $::env(HOLD_MODE)
 set tag    [dict get {slow WC fast BC} $corner]
 
-# Libraries of this corner only
+# Libraries of this corner only, the ICGs' clock arcs without their
+# conditions (flow/common/icg_timing.tcl)
+source [file join [file dirname [info script]] .. common icg_timing.tcl]
 foreach library $::env(${tag}_NLDM_LIB_FILES) {
-  read_liberty $library
+  read_liberty [icg_timing_library $library $::env(OBJECTS_DIR)/icg_libs]
 }
 read_liberty $::env(BANK_VIEWS)/bru_bank_$corner.lib
 read_db $::env(RESULTS_DIR)/4_cts.odb
@@ -26,23 +28,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/bru_$mode.sdc
 
-# Flow only: in shift mode the AXI4-Lite registers, clocked behind the
-# divider's gate, came out 36 ps later against the inputs' reference after
-# detailed routing than this pass estimated (+10.2 ps here, -25.6 ps at
-# sign-off, run top-final-3). Their clock pins get that much more hold
-# uncertainty in this pass (HOLD_SHIFT_AXI_UNCERTAINTY), so that the AXI
-# inputs keep their hold after routing; HOLD_FUNC_AXI_UNCERTAINTY does the
-# same in func mode where it is set. Sign-off reads the mode's SDC alone.
-set axi_variable HOLD_[string toupper $mode]_AXI_UNCERTAINTY
-if {[info exists ::env($axi_variable)] && $::env($axi_variable) ne ""} {
-  set axi_clock_pins [get_pins -quiet -hierarchical u_axi.*/CLK]
-  if {![llength $axi_clock_pins]} {
-    puts "ERROR hold_corner: no clock pin matches u_axi.*/CLK"
-    exit 1
-  }
-  set_clock_uncertainty -hold $::env($axi_variable) $axi_clock_pins
-  puts "Hold uncertainty $::env($axi_variable) ps on [llength $axi_clock_pins] AXI4-Lite clock pins in $mode mode (flow only)"
-}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]

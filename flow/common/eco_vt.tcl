@@ -15,7 +15,8 @@
 #
 # Timing is judged as sign-off judges it: one corner and one mode a session,
 # with the routed wires extracted by the platform's rules and the sign-off
-# SDC read afresh. With two corners loaded in one session, OpenSTA maps the
+# SDC read afresh, and the ICGs' clock arcs read as sign-off reads them
+# (flow/common/icg_timing.tcl). With two corners loaded in one session, OpenSTA maps the
 # fast cells onto the slow library's arcs, and cells whose arcs differ
 # between the two (XOR2, XNOR2, HA) took slow delays at the fast corner
 # (22 ps for 16 ps on one XNOR2x2). So the hook runs a child session for
@@ -128,8 +129,9 @@ if {[eco_env ECO_STEP ""] eq "view"} {
     eco_fail "[string toupper $corner]_LIB_FILES is empty"
   }
   suppress_message STA 1212
+  source [file join [file dirname $::eco_script] icg_timing.tcl]
   foreach lib $libs {
-    read_liberty $lib
+    read_liberty [icg_timing_library $lib $::env(OBJECTS_DIR)/icg_libs]
   }
   read_db $odb
   read_spef $spef
