@@ -96,13 +96,17 @@ export POST_CTS_TCL          = $(FLOW_COMMON)/cts_post.tcl
 # to 5,182 (run top-route-1)
 export CLOCK_LEAVES          = 0
 
-# Splitting leaves taller than 24 um at their register groups
-# (leaf_split.tcl) brought the clock-pin slew within 60 ps, but cost 96 ps
-# of port-register skew and 434 ps of slew ahead of the copies (run
-# top-trial-7), and with repeaters ahead of them up to -50.7 ps of hold
-# (run top-trial-8), so it stays off. Scan chains regrouped by clock leaf,
-# early leaves delayed to the mean.
-export LEAF_SPLIT            = 0
+# Splitting leaves taller than 24 um at their register groups, with a
+# repeater ahead of each side (leaf_split.tcl), brings the clock-pin slew
+# within 60 ps and keeps the port-register skew (runs top-trial-8,
+# top-trial-9). In trial 8 it came with -50.7 ps of hold at FF in func mode
+# on the AXI4-Lite registers' scan inputs after routing, where the pass of
+# make top-hold had left them at its 10 ps margin; trial 9 gave those
+# registers' clock pins 60 ps of hold uncertainty in that pass
+# (HOLD_FUNC_AXI_UNCERTAINTY, flow only) and read no miss there. Scan
+# chains regrouped by clock leaf, early leaves delayed to the mean.
+export LEAF_SPLIT            = 1
+export HOLD_FUNC_AXI_UNCERTAINTY = 60
 export SCAN_RESTITCH         = 1
 export LEAF_BALANCE          = 1
 

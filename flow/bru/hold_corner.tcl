@@ -28,6 +28,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/bru_$mode.sdc
 
+# Flow only: extra hold uncertainty on the AXI4-Lite registers' clock pins
+# in the mode that names it (HOLD_FUNC_AXI_UNCERTAINTY or
+# HOLD_SHIFT_AXI_UNCERTAINTY, in ps). With the leaves split, routing took
+# up to 60 ps of hold from their scan inputs that this pass had left at its
+# margin (run top-trial-8); sign-off reads the mode's SDC alone.
+set axi_variable HOLD_[string toupper $mode]_AXI_UNCERTAINTY
+if {[info exists ::env($axi_variable)] && $::env($axi_variable) ne ""} {
+  set axi_clock_pins [get_pins -quiet -hierarchical u_axi.*/CLK]
+  if {![llength $axi_clock_pins]} {
+    puts "ERROR hold_corner: no clock pin matches u_axi.*/CLK"
+    exit 1
+  }
+  set_clock_uncertainty -hold $::env($axi_variable) $axi_clock_pins
+  puts "Hold uncertainty $::env($axi_variable) ps on [llength $axi_clock_pins] AXI4-Lite clock pins in $mode mode (flow only)"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
