@@ -1222,7 +1222,30 @@ divider at the fast corner too (194 ps for 115 ps in the project's case
 ``divided_clock_corners``). The flow's two-corner sessions therefore leave
 out hold between ``core_clk`` and ``axi_clk``, and a pass after the tree
 repairs it with one corner loaded at a time, fast and then slow, as sign-off
-times it.
+times it. The kit's ICG states its clock arc only when its enable or its
+test enable is 1, so with ``scan_en`` held at 1 OpenSTA passes no clock
+through a gate and leaves the registers behind it untimed, which sign-off
+does not. Those one-corner sessions therefore read copies of the kit's
+sequential libraries without that condition (``icg_timing.tcl``).
+
+The tree builder clusters up to 30 of the spine's registers behind one leaf
+buffer over as much as 134 um, which gave clock-pin slews of up to 93 ps at
+TT (run top-final-4). After the tree, every leaf taller or wider than 24 um
+is cut into register groups, each with a copy of the leaf buffer at its
+centre and a repeater ahead of each side (``leaf_split.tcl``, run
+top-trial-9). Routing took up to 60 ps of hold from the AXI registers' scan
+inputs behind the split leaves, which the hold pass had left at its margin
+(run top-trial-8), so that pass gives those registers' clock pins 60 ps of
+hold uncertainty in func mode; sign-off reads the SDC alone.
+
+Both levels end with a threshold-voltage ECO on the routed database
+(``eco_vt.tcl``, before the final report). A setup or slew miss takes a cell
+of its path one flavour faster, a hold miss one flavour slower, each only if
+the other check through the cell stays at 5 ps or more. The flavours share
+footprint and pins, so placement and wires stay. The ECO times one corner
+and one mode a session with the routed parasitics and the sign-off SDC, as
+sign-off does: in one session with both corners, OpenSTA took some fast
+cells' delays from the slow library's arcs.
 
 The partition has been routed on its outline of 109.08 x 224.64 um, with the
 clock plan of section 7.1, and the sign-off command has run on it in full

@@ -191,6 +191,26 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,556.3
+   * - top-final-4
+     - 17302e5 (flow 6e4b8f8)
+     - bru
+     - GDS, sign-off
+     - +9.6
+     - 0
+     - -29.7 (shift; func met)
+     - 0
+     - 0
+     - 4,558.0
+   * - top-trial-9
+     - 17302e5 (flow 6e4b8f8 with LEAF_SPLIT = 1 and func AXI uncertainty)
+     - bru
+     - GDS, sign-off of slack, clocks, electrical
+     - +33.0
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - not recorded
 
 The runs without layout are these.
 
