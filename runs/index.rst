@@ -211,6 +211,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - not recorded
+   * - top-final-5
+     - 17302e5 (flow 246df6a)
+     - bru
+     - GDS, sign-off, flat timing
+     - +33.0
+     - 0
+     - -1.9
+     - 0
+     - 0
+     - see the record
 
 The runs without layout are these.
 
