@@ -158,10 +158,10 @@ and 2.0 mW per 256x64 macro at full load, so both figures are estimates.
      - Run
    * - One partition
      - 38.4
-     - bank-final-6
+     - bank-final-7
    * - The unit, four partitions included
-     - 164.6
-     - top-final-2, with the partitions of bank-final-3
+     - 165.2
+     - top-final-5, with the partitions of bank-final-7
 
 The static IR-drop limit of 3% per rail covers the unit from its bumps to
 the cell rails and is shared between the levels, because their drops add.
@@ -179,26 +179,27 @@ the last measured drops are the following.
      - Run
    * - Top, bumps to partition pins
      - 2.5%
-     - 1.21%
-     - 1.19%
-     - top-final-2
+     - 1.20%
+     - 1.26%
+     - top-final-5
    * - Partition, pins to rails
      - 0.5%
      - 0.26%
      - 0.22%
-     - bank-final-6
+     - bank-final-7
    * - Sum
      - 3%
-     - 1.47%
-     - 1.41%
-     - top-final-2 and bank-final-6
+     - 1.46%
+     - 1.48%
+     - top-final-5 and bank-final-7
 
 The partition was over its share in bank-final-3 (0.78% and 0.81%), at the
 clock buffers of its interface band, because the M5 strap pair beside the
 pending column had been cut by the macro halo. With that pair moved onto the
-rows' ends, bank-final-6 measures 0.26% and 0.22%. The top's analysis is fed with ideal supplies on the M8 straps
-under the pads and counts each partition at the power of its own run, which
-was 38.45 mW (bank-final-3) in top-final-2.
+rows' ends, bank-final-6 measures 0.26% and 0.22%, and bank-final-7 the same.
+The top's analysis is fed with ideal supplies on the M8 straps under the pads
+and counts each partition at the power of its own run, which was 38.4 mW
+(bank-final-7) in top-final-5.
 
 6 Clocks
 ========
@@ -241,9 +242,8 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the
 earliest and the latest register at each corner. The committed models are
-from runs bank-final-6 (partition) and top-final-3 (top, built on the views
-of bank-final-6). The delays of the top's model below are still those of
-top-final-2. The partition's follows the clock
+from runs bank-final-7 (partition) and top-final-5 (top, built on the views
+of bank-final-7). The partition's follows the clock
 plan of BRU specification, section 7.1, which aims at a mean insertion delay
 of 270 to 350 ps at SS, and run bank-final-3 measured a mean of 345 ps at SS
 and 205 ps at FF. The committed models give the delays below.
@@ -263,10 +263,10 @@ and 205 ps at FF. The committed models give the delays below.
      - 116
      - 241
    * - ``bru``
-     - 448
-     - 854
-     - 313
-     - 555
+     - 420
+     - 803
+     - 303
+     - 506
 
 7 Resets
 ========
@@ -423,8 +423,8 @@ one extraction serves both corners and the two SPEF files are the same.
 Sign-off holds the committed LEF and Liberty equal to the rebuilt ones.
 ``make check-model`` compares every port arc of each model with the full
 netlist and SPEF, within 3 ps, and a model with scaled arcs is kept as its
-failing case. The committed views are those of runs bank-final-6 (partition)
-and top-final-3 (top), on the partition of 109.08 x 224.64 um with the north
+failing case. The committed views are those of runs bank-final-7 (partition)
+and top-final-5 (top), on the partition of 109.08 x 224.64 um with the north
 partitions at y = 247.68 um. Both levels' models pass the check at SS and
 FF, since the output port buffers sit at their pins. The models of release
 1.0, whose buffers lay up to 103 um from their pins, missed it.
@@ -443,13 +443,14 @@ are estimates:
   timing model, except flat timing, which reads both levels' netlists and
   parasitics.
 
-The unit is not signed off. Every figure in these notes names its run. The
-partition's figures come from runs bank-final-3 and bank-final-6, on the outline of
-109.08 x 224.64 um with the clock plan of BRU specification, section 7.1.
-The top's figures come from run top-final-2, which was routed around that
+The partition is signed off (SIGNOFF PASS, run bank-final-7); the unit is
+not, since the top still misses hold by 1.9 ps on three partition outputs
+(run top-final-5) and flat timing misses at the top's ports. Every figure
+in these notes names its run. The partition's figures come from runs
+bank-final-3, bank-final-6 and bank-final-7, on the outline of 109.08 x
+224.64 um with the clock plan of BRU specification, section 7.1. The top's
+figures come from runs top-final-2 to top-final-5, routed around that
 partition with the slotted pads, the strap keep-out beside the partitions'
-pins, the north scan ports and the divider balanced with the core clock. Its
-power and IR figures come from a second run of those sign-off checks alone,
-because the full run could not read the partition's report. The open misses
-stand in the sign-off pending list, and the README's table sets every target
-against its last measured figure.
+pins, the north scan ports and the divider balanced with the core clock.
+The open misses stand in the sign-off pending list, and the README's table
+sets every target against its last measured figure.

@@ -54,10 +54,10 @@ bank-final-7), unless a row names another run.
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
 | SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.24% VSS (top-final-4) | bank-final-7, top-final-4 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-5 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
-| Power | | partition 38.4 mW, unit 164.9 mW at the sign-off workload | bank-final-7, top-final-4 |
+| Power | | partition 38.4 mW, unit 165.2 mW at the sign-off workload | bank-final-7, top-final-5 |
 | Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top OPEN on slack | bank-final-7, top-final-5 |
 
 ## Release 1.0
