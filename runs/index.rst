@@ -221,6 +221,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - see the record
+   * - release-run-2
+     - 246df6a
+     - both
+     - partition GDS and sign-off (SIGNOFF PASS); top to its final report; stopped with the session
+     - +7.2 (bru_bank)
+     - 0
+     - +0.6 (bru_bank)
+     - 0
+     - 0
+     - 4,973.5 (bru_bank)
 
 The runs without layout are these.
 
