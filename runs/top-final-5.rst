@@ -13,7 +13,8 @@ kit's ICG arcs read without their conditions (``icg_timing.tcl``) and 60 ps
 of func hold uncertainty on the AXI4-Lite registers, routing, and the
 threshold-voltage ECO before the final report. Then ``make views``,
 ``make images``, ``make flat-timing``, ``make check-model`` and ``signoff
-run signoff/bru.toml`` in that clone. Its models are the committed ones
+run signoff/bru.toml`` in that clone, and ``signoff run signoff/bru.toml
+--record`` on a copy of its folder in the project's folder. Its models are the committed ones
 under ``views/`` from this run on.
 
 2 Results
@@ -42,6 +43,12 @@ under ``views/`` from this run on.
      - boundary hold +1.7 ps; ports -32.9 ps; inside the copies +5.4, +1.6, +2.2 and -5.3 ps (``u_bank3/u_control.sweep_set[0]``)
    * - Flat timing, shift
      - setup and hold met (hold +5.9 ps at FF); 4 to 12 ports of each copy over the partition budget
+   * - Model check (``make check-model``)
+     - MODEL CHECK PASS for both levels at SS and FF
+   * - Power, IR drop
+     - 165.2 mW; 1.20% VDD and 1.26% VSS
+   * - Sign-off
+     - in the clone: 28 passed, ``rebuilt`` failed against top-final-3's committed models, ``record`` against top-final-3's recorded hold; in the project's folder with this run's models committed, ``--record``: SIGNOFF OPEN, 29 passed, open on slack only
 
 The missed hold path, from the sign-off report:
 
