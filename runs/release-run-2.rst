@@ -8,7 +8,7 @@ release-run-2: make signoff from a clean clone of 246df6a
 A clean clone of commit ``246df6a`` in its own folder, with an empty
 ``build/``, started ``make signoff`` at 17:45 UTC, six threads for the
 partition and four for the top, beside other runs. The session's time ran
-out before the target ended; it was stopped at 19:57 UTC with the top in its final report
+out before the target ended; it was stopped at 19:56 UTC with the top in its final report
 (the ECO had ended, the GDS had not been written), and ``make views``,
 ``signoff run`` on each level, the bench and the own checks had not run
 inside the target. The session's end stops the run, so it is not a
