@@ -224,7 +224,7 @@ and FF for hold. Overflow and DRC counts come with routing.
    * - release-run-2
      - 246df6a
      - both
-     - partition GDS and sign-off (SIGNOFF PASS); top to its final report; stopped with the session
+     - both levels to GDS and views; partition sign-off (SIGNOFF PASS); top sign-off cut off; stopped
      - +7.2 (bru_bank)
      - 0
      - +0.6 (bru_bank)

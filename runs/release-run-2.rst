@@ -7,23 +7,26 @@ release-run-2: make signoff from a clean clone of 246df6a
 
 A clean clone of commit ``246df6a`` in its own folder, with an empty
 ``build/``, started ``make signoff`` at 17:45 UTC, six threads for the
-partition and four for the top, beside other runs. The session's time ran
-out before the target ended; it was stopped at 19:56 UTC with the top in its final report
-(the ECO had ended, the GDS had not been written), and ``make views``,
-``signoff run`` on each level, the bench and the own checks had not run
-inside the target. The session's end stops the run, so it is not a
-release.
+partition and four for the top, beside other runs. Both levels went from
+synthesis to GDS and ``make views`` ran, and ``signoff run`` ran on the
+partition inside the target. At 19:56 UTC a stop of the clone's processes,
+meant for the flow, also sent SIGTERM to the tools of the top's ``signoff
+run``, which had just started: its timing checks ended 'openroad exited
+with -15', so the top's verdict of this run is no result. The target was
+then stopped at 20:07 UTC, before ``make sim`` and the own checks. So this
+run is not a release.
 
-While the top was being built, the partition's part was judged in the same
-clone: ``make views-bank``, then ``signoff run signoff/bru_bank.toml --out
-build/signoff/bru_bank_early``.
+Before the target reached it, the partition was also judged in the same
+clone by hand: ``make views-bank``, then ``signoff run
+signoff/bru_bank.toml --out build/signoff/bru_bank_early``.
 
 2 Results
 =========
 
 - The partition, rebuilt from synthesis to GDS from committed files,
   made the same 45 threshold-voltage swaps as bank-final-7
-  (``6_eco_swaps.tcl`` equal), and sign-off gives:
+  (``6_eco_swaps.tcl`` equal), and sign-off gives, both by hand and
+  inside ``make signoff``:
 
   .. code-block:: text
 
@@ -33,13 +36,13 @@ build/signoff/bru_bank_early``.
   and passed, and so did the record check against ``runs/signoff.csv``.
 
 - The top, rebuilt from synthesis, made the same 30 swaps as top-final-5
-  (the sorted swap lists are equal).
+  (the sorted swap lists are equal), and its built LEF and SS and FF
+  models are byte for byte the committed ones of top-final-5
+  (``2eae0f2``). The clone's own committed top models were still those of
+  top-final-3, so its ``rebuilt`` check failed, as expected.
 
-Not run in this clone: the top's GDS, the views of both levels inside the
-target, ``signoff run`` on the top, ``make sim`` and the own checks. The
-committed top models of ``246df6a`` are still those of top-final-3, so
-that clone's top would fail ``rebuilt``; the models of top-final-5 were
-committed after it (``2eae0f2``).
+Not run or not valid in this clone: the top's sign-off (stopped, see
+above), ``make sim`` and the own checks.
 
 3 Reading
 =========

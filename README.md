@@ -76,9 +76,10 @@ were run in the same clone afterwards; `make signoff` now runs them all.
 A second `make signoff` from a clean clone of `246df6a` (runs/release-run-2.rst)
 did not end within the session. Its partition, rebuilt from synthesis,
 gave SIGNOFF PASS (30 checks passed, the lock check included) with the same
-threshold-voltage swaps as bank-final-7, and its top made the same swaps
-as top-final-5. Its top sign-off, the bench and the own checks did not run,
-so no release after 1.0 has been cut.
+threshold-voltage swaps as bank-final-7, and its top came out with the
+LEF and models of top-final-5 byte for byte. Its top sign-off was cut off
+by a stop of the clone's processes (no result), and the bench and the own
+checks did not run, so no release after 1.0 has been cut.
 
 ## Status
 
