@@ -107,6 +107,14 @@ export CLOCK_LEAVES          = 0
 # chains regrouped by clock leaf, early leaves delayed to the mean.
 export LEAF_SPLIT            = 1
 export HOLD_FUNC_AXI_UNCERTAINTY = 60
+
+# The return paths into the head's merge FIFO lost up to 11.9 ps of hold
+# between this pass and the final report, where the threshold-voltage ECO
+# found no slower flavour for their placement buffers (-1.9 ps at FF in run
+# top-final-5). The pass gives the registers that capture partition outputs
+# 20 ps of hold uncertainty in place of the SDC's 8 ps (flow only), so that
+# it leaves those paths 22 ps over sign-off's requirement.
+export HOLD_FUNC_PARTITION_UNCERTAINTY = 20
 export SCAN_RESTITCH         = 1
 export LEAF_BALANCE          = 1
 

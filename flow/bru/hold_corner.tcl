@@ -44,6 +44,44 @@ if {[info exists ::env($axi_variable)] && $::env($axi_variable) ne ""} {
   puts "Hold uncertainty $::env($axi_variable) ps on [llength $axi_clock_pins] AXI4-Lite clock pins in $mode mode (flow only)"
 }
 
+# Flow only: extra hold uncertainty on the clock pins of the top's registers
+# that capture a partition output, in the mode that names it
+# (HOLD_FUNC_PARTITION_UNCERTAINTY or HOLD_SHIFT_PARTITION_UNCERTAINTY, in
+# ps). The value replaces the mode's own hold uncertainty at those pins.
+# Routing took up to 11.9 ps of hold from the return paths into the head's
+# merge FIFO, which run through one placement buffer, and left -1.9 ps
+# there after the threshold-voltage ECO (run top-final-5).
+set partition_variable HOLD_[string toupper $mode]_PARTITION_UNCERTAINTY
+if {[info exists ::env($partition_variable)] && $::env($partition_variable) ne ""} {
+  set partitions [get_cells -quiet -filter "ref_name == bru_bank" *]
+  set partition_outputs [get_pins -quiet -of_objects $partitions -filter "direction == output"]
+  if {![llength $partition_outputs]} {
+    puts "ERROR hold_corner: no partition output pin found"
+    exit 1
+  }
+  set capture_clock_pins {}
+  foreach endpoint [get_fanout -from $partition_outputs -endpoints_only -flat] {
+    if {[$endpoint is_top_level_port]} {
+      continue
+    }
+    set inst [$endpoint instance]
+    if {[get_property $inst ref_name] eq "bru_bank"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_register_clock]} {
+        dict set capture_clock_pins [get_full_name $pin] 1
+      }
+    }
+  }
+  if {![dict size $capture_clock_pins]} {
+    puts "ERROR hold_corner: no register captures a partition output"
+    exit 1
+  }
+  set_clock_uncertainty -hold $::env($partition_variable) [get_pins [dict keys $capture_clock_pins]]
+  puts "Hold uncertainty $::env($partition_variable) ps on [dict size $capture_clock_pins] clock pins of registers that capture partition outputs in $mode mode (flow only)"
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
