@@ -160,8 +160,8 @@ and 2.0 mW per 256x64 macro at full load, so both figures are estimates.
      - 38.4
      - bank-final-7
    * - The unit, four partitions included
-     - 165.2
-     - top-final-5, with the partitions of bank-final-7
+     - 165.3
+     - top-final-6, with the partitions of bank-final-7's flow
 
 The static IR-drop limit of 3% per rail covers the unit from its bumps to
 the cell rails and is shared between the levels, because their drops add.
@@ -181,7 +181,7 @@ the last measured drops are the following.
      - 2.5%
      - 1.20%
      - 1.26%
-     - top-final-5
+     - top-final-6
    * - Partition, pins to rails
      - 0.5%
      - 0.26%
@@ -191,7 +191,7 @@ the last measured drops are the following.
      - 3%
      - 1.46%
      - 1.48%
-     - top-final-5 and bank-final-7
+     - top-final-6 and bank-final-7
 
 The partition was over its share in bank-final-3 (0.78% and 0.81%), at the
 clock buffers of its interface band, because the M5 strap pair beside the
@@ -199,7 +199,7 @@ pending column had been cut by the macro halo. With that pair moved onto the
 rows' ends, bank-final-6 measures 0.26% and 0.22%, and bank-final-7 the same.
 The top's analysis is fed with ideal supplies on the M8 straps under the pads
 and counts each partition at the power of its own run, which was 38.4 mW
-(bank-final-7) in top-final-5.
+(bank-final-7) in top-final-6.
 
 6 Clocks
 ========
@@ -242,8 +242,9 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the
 earliest and the latest register at each corner. The committed models are
-from runs bank-final-7 (partition) and top-final-5 (top, built on the views
-of bank-final-7). The partition's follows the clock
+from runs bank-final-7 (partition) and top-final-6 (top, built on the views
+of the partition as rebuilt by bank-final-7's flow in release-run-3, which
+equal bank-final-7's). The partition's follows the clock
 plan of BRU specification, section 7.1, which aims at a mean insertion delay
 of 270 to 350 ps at SS, and run bank-final-3 measured a mean of 345 ps at SS
 and 205 ps at FF. The committed models give the delays below.
@@ -263,10 +264,10 @@ and 205 ps at FF. The committed models give the delays below.
      - 116
      - 241
    * - ``bru``
-     - 420
-     - 803
-     - 303
-     - 506
+     - 416
+     - 801
+     - 301
+     - 502
 
 7 Resets
 ========
@@ -424,7 +425,7 @@ Sign-off holds the committed LEF and Liberty equal to the rebuilt ones.
 ``make check-model`` compares every port arc of each model with the full
 netlist and SPEF, within 3 ps, and a model with scaled arcs is kept as its
 failing case. The committed views are those of runs bank-final-7 (partition)
-and top-final-5 (top), on the partition of 109.08 x 224.64 um with the north
+and top-final-6 (top), on the partition of 109.08 x 224.64 um with the north
 partitions at y = 247.68 um. Both levels' models pass the check at SS and
 FF, since the output port buffers sit at their pins. The models of release
 1.0, whose buffers lay up to 103 um from their pins, missed it.
@@ -443,13 +444,15 @@ are estimates:
   timing model, except flat timing, which reads both levels' netlists and
   parasitics.
 
-The partition is signed off (SIGNOFF PASS, run bank-final-7); the unit is
-not, since the top still misses hold by 1.9 ps on three partition outputs
-(run top-final-5) and flat timing misses at the top's ports. Every figure
+The partition is signed off (SIGNOFF PASS, run bank-final-7). The top met
+every check of the sign-off command in run top-final-6 (hold +5.2 ps at FF
+and +7.1 ps at SS, setup +31.8 ps), but has no whole sign-off run with a
+SIGNOFF PASS yet (see the README), and flat timing misses at the top's
+ports. Every figure
 in these notes names its run. The partition's figures come from runs
 bank-final-3, bank-final-6 and bank-final-7, on the outline of 109.08 x
 224.64 um with the clock plan of BRU specification, section 7.1. The top's
-figures come from runs top-final-2 to top-final-5, routed around that
+figures come from runs top-final-2 to top-final-6, routed around that
 partition with the slotted pads, the strap keep-out beside the partitions'
 pins, the north scan ports and the divider balanced with the core clock.
 The open misses stand in the sign-off pending list, and the README's table

@@ -1236,7 +1236,14 @@ centre and a repeater ahead of each side (``leaf_split.tcl``, run
 top-trial-9). Routing took up to 60 ps of hold from the AXI registers' scan
 inputs behind the split leaves, which the hold pass had left at its margin
 (run top-trial-8), so that pass gives those registers' clock pins 60 ps of
-hold uncertainty in func mode; sign-off reads the SDC alone.
+hold uncertainty in func mode; sign-off reads the SDC alone. Routing and
+extraction also took up to about 16 ps of hold from the return paths into
+the head's merge FIFO, which run from a partition's output through one
+placement buffer to a register, and the ECO below had no slower flavour
+for those buffers (-1.9 ps at FF in run top-final-5). The same pass
+therefore gives the 2,353 registers in the fan-out of the partitions'
+outputs 20 ps of hold uncertainty in place of the SDC's 8 ps, in func
+mode (run top-final-6, +6.1 ps on those paths at FF).
 
 Both levels end with a threshold-voltage ECO on the routed database
 (``eco_vt.tcl``, before the final report). A setup or slew miss takes a cell
@@ -1252,7 +1259,9 @@ clock plan of section 7.1, and the sign-off command has run on it in full
 (run bank-final-3). The top has been routed to GDS around that partition,
 with the slotted pads, the strap keep-out and the north scan ports, and the
 sign-off command has run on it, power and IR in a second run of those checks
-alone (run top-final-2). Neither level is signed off. ``make top-synth``
+alone (run top-final-2). The partition is signed off (run bank-final-7);
+the top met every check of the sign-off command in run top-final-6, whose
+full run failed only on a pending row that no longer applied. ``make top-synth``
 writes the routed partition's LEF and its Liberty views at SS, FF and TT, each in a session
 with one corner loaded, from which the top is built. Flat timing across both levels
 (``make flat-timing``) links each level's routed netlist under the top and

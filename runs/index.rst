@@ -231,6 +231,26 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,973.5 (bru_bank)
+   * - release-run-3
+     - 5563dc8 (flow 246df6a)
+     - both
+     - make signoff from a clean clone: partition SIGNOFF PASS, top SIGNOFF OPEN on slack, bench and own checks (flat timing missed)
+     - +33.0 (bru)
+     - 0
+     - -1.9 (bru)
+     - 0
+     - 0
+     - 4,624.0 (bru)
+   * - top-final-6
+     - 88cdc9c
+     - bru
+     - GDS, sign-off (every check met; the stale pending row failed), flat timing, model check
+     - +31.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,795.4
 
 The runs without layout are these.
 

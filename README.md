@@ -14,7 +14,7 @@ with 24 SRAM macros in all.
 
 ![Routed top and partition](doc/images/bru_routed.png)
 
-The picture shows the routed top of run `top-final-5` (left: the four
+The picture shows the routed top of run `top-final-6` (left: the four
 partitions around the spine, drawn without the supply straps and bump pads
 that cover them) and the routed partition of run `bank-final-7` (right: its
 three macro columns and its clock nets). `make images` draws both, and the
@@ -24,18 +24,23 @@ full-size pictures are `doc/images/bru_top.png` and
 ## Targets and results
 
 The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
-PASS on it (run bank-final-7, 29 checks passed). The top (`bru`) is **not
-signed off**: its last misses are 1.9 ps of hold on three partition outputs,
-and flat timing across both levels, which stand in `signoff/pending` with
-their causes. Both levels are built on the outline derived from 53%
+PASS on it (run bank-final-7, 29 checks passed, and again from a clean
+clone in release-run-3, 30 passed). The top (`bru`) met every check of
+`signoff run` in run top-final-6: 29 checks passed, and the one item that
+failed was the pending row of its last hold miss, which no longer failed
+and is removed; with the row removed, the slack group alone passed. Its
+SIGNOFF PASS from one whole run is the job of release-run-4 (see the
+release section). Flat timing across both levels still misses, and stands
+in `signoff/pending` with its cause. Both levels are built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 10% on the macros,
 28 ps of setup uncertainty, extracted parasitics and built clock trees.
 
 The partition's figures come from bank-final-7 (RTL `17302e5`, flow
-`6e4b8f8`) and the top's from top-final-5 (flow `246df6a`, built on
-bank-final-7), unless a row names another run.
+`6e4b8f8`) and the top's from top-final-6 (flow `88cdc9c`, built on the
+partition of bank-final-7's flow as rebuilt in release-run-3), unless a
+row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,22 +48,22 @@ bank-final-7), unless a row names another run.
 | Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 |
 | Slew, partition | 320 ps | met | bank-final-7 |
-| Setup, top | slack at least 0 at 1,176 ps | +33.0 ps at SS | top-final-5 |
-| Hold, top | slack at least 0 | -1.9 ps at FF and -1.1 ps at SS (3 and 2 of 12,319 endpoints, partition outputs `ret_data` into `u_head`), in func and shift mode | top-final-5 |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 32.3 ps, 35.1 ps | top-final-5 |
-| Slew, top | 320 ps | met (318.4 ps) | top-final-5 |
-| Flat timing across both levels | met in func and shift | see the flat-timing row of `signoff/pending` | top-final-5 with bank-final-7 |
+| Setup, top | slack at least 0 at 1,176 ps | +31.8 ps at SS | top-final-6 |
+| Hold, top | slack at least 0 | +5.2 ps at FF and +7.1 ps at SS, in func and shift mode | top-final-6 |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 32.3 ps, 26.2 ps | top-final-6 |
+| Slew, top | 320 ps | met (315.6 ps) | top-final-6 |
+| Flat timing across both levels | met in func and shift | see the flat-timing row of `signoff/pending` | top-final-6 on release-run-3's partition |
 | Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench |
 | Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench |
 | Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
 | SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-5 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-6 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
-| Power | | partition 38.4 mW, unit 165.2 mW at the sign-off workload | bank-final-7, top-final-5 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top OPEN on slack | bank-final-7, top-final-5 |
+| Power | | partition 38.4 mW, unit 165.3 mW at the sign-off workload | bank-final-7, top-final-6 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: every check met, SIGNOFF FAIL only on the stale pending row, since removed (no whole run since) | bank-final-7, top-final-6 |
 
 ## Release 1.0
 
@@ -79,7 +84,17 @@ gave SIGNOFF PASS (30 checks passed, the lock check included) with the same
 threshold-voltage swaps as bank-final-7, and its top came out with the
 LEF and models of top-final-5 byte for byte. Its top sign-off was cut off
 by a stop of the clone's processes (no result), and the bench and the own
-checks did not run, so no release after 1.0 has been cut.
+checks did not run.
+
+A third, from a clean clone of `5563dc8` on a new machine
+(runs/release-run-3.rst), ran to its end: the partition SIGNOFF PASS (30
+passed), the top SIGNOFF OPEN on slack only (30 passed, the hold misses of
+top-final-5 on its pending row), the bench passing, and every own check
+met except flat timing. Its top's LEF and models equal top-final-5's.
+The flow of `88cdc9c` mends that hold (run top-final-6). A fourth whole
+run, release-run-4, was started from a clean clone of `88cdc9c` and had
+not ended when these figures were committed; until one whole run gives
+SIGNOFF PASS at both levels, no release after 1.0 is cut.
 
 ## Status
 
@@ -107,15 +122,24 @@ Closed:
 - Release 1.0 recorded (runs/release-1.0.rst). Own checks: scan shift through every chain, four-state
   reset check, flat timing, the model check, utilization, channels, SLVT share, latency equality and
   the IR sum. A CI dry run of `822e9e2` from a clean clone with an empty HOME passed (8 of 8).
+- Top hold: the hold pass after the tree gives the registers that capture partition outputs 20 ps of
+  hold uncertainty (flow only), so the return paths that routing had left at -1.9 ps now hold +6.1 ps
+  at FF; the top's worst hold is +5.2 ps at FF and +7.1 ps at SS, and every check of `signoff run`
+  is met (runs/top-final-6.rst). Its pending row is removed.
 
-Open (each in `signoff/pending` with its figure, and each run record gives its cause):
+Open (each miss in `signoff/pending` with its figure, and each run record gives its cause):
 
-- Top hold: -1.9 ps at FF on three partition outputs (`u_bank1/ret_data[1]` into `u_head`), behind
-  a placement buffer that is already at RVT, so no flavour swap slows the path (top-final-5). The next
-  attempt is a delay cell on those nets after routing, or a slower flavour of the capture register.
-- Flat timing across both levels (`make flat-timing`), and the revised partition budgets of the
-  specification (section 8.3), which are not yet in either level's constraints.
-- A whole `make signoff` of the current flow from a clean checkout: see the release section.
+- SIGNOFF PASS of the top from one whole `signoff run`, and one whole `make signoff` of the current
+  flow from a clean checkout: top-final-6's full run failed only on the then stale pending row, and
+  the slack group passed alone once the row was removed; release-run-4 is the whole run (see the
+  release section).
+- Flat timing across both levels (`make flat-timing`): paths across the partition boundary are met
+  in every mode and corner, but the top's own ports miss by up to 36 ps, since in the flat netlist the
+  SDC counts their budgets from the mean arrival of every register, the partitions' included (about
+  675 ps at SS, against 750 ps at the top's port registers in its sign-off), and one copy's internal
+  hold misses by 4.8 ps at FF (`u_bank3`), 5.4 ps worse than the partition alone. The revised
+  partition budgets of the specification (section 8.3) are not yet in either level's constraints.
+
 ## Tools
 
 The project needs these tools, all installed on the build machine:
