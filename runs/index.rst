@@ -251,6 +251,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,795.4
+   * - release-run-4
+     - 88cdc9c, pulled to 0c3a3f6
+     - both
+     - make signoff from a clean clone; stopped by the session's end in the top's detailed routing, no result
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
 
 The runs without layout are these.
 

@@ -36,11 +36,17 @@ and the own checks, all inside the one target.
    * - Utilization, channels, SLVT share, latency, IR sum
      - met: 53.59%; every channel at most 12.0 um; SLVT 21.7% of the partition's cells and 5.4% of the top's; latency 11 cycles for every bank; IR sum within 3%
    * - Scan shift
-     - partition: SCAN SHIFT PASSED, 4 chains, 6,845 flops; top: see below
+     - partition: SCAN SHIFT PASSED, 4 chains, 6,845 flops; top (20 chains): still simulating when the session ended, no result
    * - Four-state reset check, model check
-     - see below
+     - not reached: the target had not come to them when the session ended, so no result
 
-The top's ``drc`` group took 4,125 s of its run beside the other runs.
+The top's ``drc`` group took 4,125 s of its run beside the other runs. The
+target ran from 21:01 UTC; at 02:40 UTC its last step, the top's scan
+shift in Icarus Verilog, had run for 35 minutes, and the session's end
+stopped it. So ``make signoff`` did not end and gave no exit status: the
+top's scan shift, the four-state reset check and the model check of this
+clone have no result. Run top-final-6 ran the model check on its own
+models (MODEL CHECK PASS at both levels, SS and FF).
 
 3 Reading
 =========

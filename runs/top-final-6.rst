@@ -77,6 +77,9 @@ ones under ``views/`` from this run on.
    * - Flat timing, shift
      - met; 4 to 12 ports of each copy over the partition budget
      - met (hold +9.2 ps at FF); 4 to 10 ports of each copy over the partition budget
+   * - Model check (``make check-model``)
+     - MODEL CHECK PASS for both levels at SS and FF
+     - MODEL CHECK PASS for both levels at SS and FF
    * - Sign-off
      - SIGNOFF OPEN, open on slack only
      - full run: SIGNOFF FAIL, 29 passed, failed: slack, on its one item
@@ -105,8 +108,8 @@ flow's own repair after global route needed 357 fewer buffers. The hold
 pass left the return paths at least 22 ps over sign-off's requirement at
 FF, and the worst of them ends at +6.1 ps, so routing and extraction took
 up to about 16 ps there: the uncertainty of 20 ps is not much larger
-than these paths need. A whole ``make signoff`` of this flow from a clean clone is
-release-run-4.
+than these paths need. A whole ``make signoff`` of this flow from a clean clone, release-run-4,
+was stopped by the session's end before it reached sign-off.
 
 In flat timing the paths across the partition boundary stay met, with
 more hold margin than before. The misses at the top's own ports come from

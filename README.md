@@ -28,9 +28,8 @@ PASS on it (run bank-final-7, 29 checks passed, and again from a clean
 clone in release-run-3, 30 passed). The top (`bru`) met every check of
 `signoff run` in run top-final-6: 29 checks passed, and the one item that
 failed was the pending row of its last hold miss, which no longer failed
-and is removed; with the row removed, the slack group alone passed. Its
-SIGNOFF PASS from one whole run is the job of release-run-4 (see the
-release section). Flat timing across both levels still misses, and stands
+and is removed; with the row removed, the slack group alone passed. No
+whole run has yet given it SIGNOFF PASS (see the release section). Flat timing across both levels still misses, and stands
 in `signoff/pending` with its cause. Both levels are built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
@@ -91,10 +90,13 @@ A third, from a clean clone of `5563dc8` on a new machine
 passed), the top SIGNOFF OPEN on slack only (30 passed, the hold misses of
 top-final-5 on its pending row), the bench passing, and every own check
 met except flat timing. Its top's LEF and models equal top-final-5's.
-The flow of `88cdc9c` mends that hold (run top-final-6). A fourth whole
-run, release-run-4, was started from a clean clone of `88cdc9c` and had
-not ended when these figures were committed; until one whole run gives
-SIGNOFF PASS at both levels, no release after 1.0 is cut.
+Its top's scan shift, the four-state reset check and the model check had
+no result when the session ended the target. The flow of `88cdc9c` mends
+that hold (run top-final-6). A fourth whole run, release-run-4
+(runs/release-run-4.rst), from a clean clone of `88cdc9c`, was stopped by
+the session's end in the top's detailed routing, with no result. Until
+one whole run gives SIGNOFF PASS at both levels, no release after 1.0 is
+cut.
 
 ## Status
 
@@ -121,7 +123,7 @@ Closed:
   SPEF and SDC for both levels; the committed LEF and Liberty under `views/` are held to the built ones.
 - Release 1.0 recorded (runs/release-1.0.rst). Own checks: scan shift through every chain, four-state
   reset check, flat timing, the model check, utilization, channels, SLVT share, latency equality and
-  the IR sum. A CI dry run of `822e9e2` from a clean clone with an empty HOME passed (8 of 8).
+  the IR sum. A CI dry run of `0c3a3f6` from a clean clone with an empty HOME passed (8 of 8).
 - Top hold: the hold pass after the tree gives the registers that capture partition outputs 20 ps of
   hold uncertainty (flow only), so the return paths that routing had left at -1.9 ps now hold +6.1 ps
   at FF; the top's worst hold is +5.2 ps at FF and +7.1 ps at SS, and every check of `signoff run`
@@ -131,8 +133,8 @@ Open (each miss in `signoff/pending` with its figure, and each run record gives 
 
 - SIGNOFF PASS of the top from one whole `signoff run`, and one whole `make signoff` of the current
   flow from a clean checkout: top-final-6's full run failed only on the then stale pending row, and
-  the slack group passed alone once the row was removed; release-run-4 is the whole run (see the
-  release section).
+  the slack group passed alone once the row was removed; release-run-4, the whole run, was stopped
+  by the session's end (see the release section).
 - Flat timing across both levels (`make flat-timing`): paths across the partition boundary are met
   in every mode and corner, but the top's own ports miss by up to 36 ps, since in the flat netlist the
   SDC counts their budgets from the mean arrival of every register, the partitions' included (about
