@@ -117,6 +117,11 @@ export HOLD_FUNC_AXI_UNCERTAINTY = 60
 export HOLD_FUNC_PARTITION_UNCERTAINTY = 20
 export SCAN_RESTITCH         = 1
 export LEAF_BALANCE          = 1
+# Each partition's clock pin delayed so that its registers are clocked with
+# the top's own, by the mean of its registers from its routed view, not the
+# latest insertion that the tree builder reads from its model
+# (flow/common/partition_balance.tcl)
+export PARTITION_BALANCE     = 1
 
 # The tree's default rule of double spacing kept clock nets out of the narrow
 # M6 lanes between the NIC bands and the straps, the only way across an SRAM
@@ -126,6 +131,10 @@ export LEAF_BALANCE          = 1
 # without the rule and with clocks from M2 read -16 ps of hold.
 export MIN_CLK_ROUTING_LAYER  = M2
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_COMMON)/grt_pre.tcl
+# Nets left with router violations are unrouted and routed again (run
+# top-final-7: one short on M6 at the edge of u_bank2 that the router had
+# carried through its last 20 iterations)
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_COMMON)/route_fix.tcl
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -distance_between_buffers 40 -sink_clustering_max_diameter 20 \
                                 -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}

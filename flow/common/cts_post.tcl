@@ -20,6 +20,9 @@ source $::env(FLOW_COMMON)/gate_chains.tcl
 if {[info exists ::env(LEAF_BALANCE)] && $::env(LEAF_BALANCE)} {
   source $::env(FLOW_COMMON)/leaf_balance.tcl
 }
+if {[info exists ::env(PARTITION_BALANCE)] && $::env(PARTITION_BALANCE)} {
+  source $::env(FLOW_COMMON)/partition_balance.tcl
+}
 if {[llength $::sram_clock_pins]} {
   source $::env(FLOW_COMMON)/sram_clocks.tcl
 }
