@@ -845,6 +845,31 @@ request path. The flat run gives no figure for ``scan_out`` in shift mode,
 nor for ``ret_data[159:144]`` and ``ret_data[9:8]``, which the head does not
 read.
 
+Run top-final-7 clocks the copies with the top's registers (section 10):
+in its flat timing the copies' mean clock arrival is 728.0 to 772.5 ps at
+SS and 454.8 to 495.9 ps at FF. The table above was derived when the top's
+registers were clocked 140 to 174 ps after the copies at SS, an offset that
+lowered the top's use on every output and raised it on every input. It must
+therefore be derived again from the flat figures of top-final-7 before it
+is applied. Against the present budgets, the flat timing of top-final-7
+meets every path and finds these ports over budget:
+
+* in func mode, 139, 52, 90 and 19 ports of ``u_bank0`` to ``u_bank3`` at
+  SS and 95, 29, 1 and 0 at FF, all on a minimum: outputs (``ret_data``,
+  ``sts_*``, ``cnt_*``, worst -82.4 ps at SS and -45.2 ps at FF, both in
+  ``u_bank0``) and seven ``req_data`` inputs of ``u_bank1`` at FF (worst
+  -2.9 ps). The latest use is at most 789.1 ps.
+* in shift mode, the four ``scan_in`` pins of each copy use 4,107 to
+  4,181 ps of 4,000 ps, and ``cnt_parked`` and ``sts_state`` of ``u_bank0``
+  and ``u_bank1`` miss their minimums by up to 22.6 ps.
+
+A single minimum per group cannot cover both corners with the present
+partition: its output hold slack at FF with a minimum of 0 is 47.4 ps
+(``ret_data[51]``), while the head needs the outputs held 82.4 ps past the
+copy's mean at SS. The revision has to move the head's capture registers'
+clock, add hold delay on the top's side, or give the partition's outputs
+more hold margin.
+
 9 Floorplan
 ===========
 
@@ -1211,7 +1236,26 @@ top-final-2.
 
 The partition's clock tree follows section 7.1. The top's tree builder
 balances the spine's registers against the partitions' insertion delay, which
-the partition's timing views carry. The tree builder roots a generated clock
+the partition's timing views carry only as their earliest and latest
+insertion (165 and 375 ps at SS for a rising edge), not as the mean of the
+partition's registers (319 ps at SS, 199 ps at FF). On run top-final-6 the
+copies' registers were clocked 98 to 145 ps before the top's at SS and 28 to
+62 ps before them at FF in flat timing. The return paths into the head then
+needed hold buffers, and the mean clock arrival of the flat netlist, from
+which the port budgets count, fell about 90 ps before the top's port
+registers at SS, which then missed their budgets in flat timing. After the
+tree, the flow therefore puts delay buffers directly ahead of each copy's
+clock pin, beside the pin outside the copy (``partition_balance.tcl``). The
+partition's mean register latency at SS and FF comes from its routed
+database, written beside its timing views. The offset is smaller at FF than
+at SS, while a delay buffer takes about 22 ps at SS and 13 ps at FF, so
+each copy gets the number of buffers that brings the sum of its SS and FF
+offsets nearest zero: it ends about as early at SS as it is late at FF.
+In run top-final-7 the copies were 106 to 163 ps early at SS and 37 to
+69 ps at FF after the tree (estimated parasitics). Four to seven buffers a
+copy left three of them 14 to 16 ps early at SS and 1 to 9 ps late at FF,
+and ``u_bank3``, 44 and 9 ps early after five, got two more.
+The tree builder roots a generated clock
 on a net of its own and leaves its registers out of the core clock's
 balancing, which put the AXI registers about 400 ps after the core's in run
 top-final-1. The flow therefore deletes ``axi_clk`` while the tree is built,
@@ -1245,6 +1289,13 @@ therefore gives the 2,353 registers in the fan-out of the partitions'
 outputs 20 ps of hold uncertainty in place of the SDC's 8 ps, in func
 mode (run top-final-6, +6.1 ps on those paths at FF).
 
+At the top, the router ended run top-final-7 with one short on M6 between
+a request net and the edge of ``u_bank2``, which it had carried through its
+last 20 iterations. A hook after detailed routing (``route_fix.tcl``)
+unroutes the nets named in the router's report and runs the router again,
+which keeps every other net's routes; on that database it ended with none
+after 26 iterations.
+
 Both levels end with a threshold-voltage ECO on the routed database
 (``eco_vt.tcl``, before the final report). A setup or slew miss takes a cell
 of its path one flavour faster, a hold miss one flavour slower, each only if
@@ -1260,10 +1311,11 @@ clock plan of section 7.1, and the sign-off command has run on it in full
 with the slotted pads, the strap keep-out and the north scan ports, and the
 sign-off command has run on it, power and IR in a second run of those checks
 alone (run top-final-2). The partition is signed off (run bank-final-7);
-the top met every check of the sign-off command in run top-final-6, whose
-full run failed only on a pending row that no longer applied. ``make top-synth``
-writes the routed partition's LEF and its Liberty views at SS, FF and TT, each in a session
-with one corner loaded, from which the top is built. Flat timing across both levels
+the top of the present flow (run top-final-7) failed its whole sign-off
+run only on the router short that the route fix then mended and on its
+recorded cell area, and is not yet signed off by a whole run. ``make top-synth``
+writes the routed partition's LEF, its Liberty views at SS, FF and TT, each in a session
+with one corner loaded, and its mean register latency at each corner, from which the top is built. Flat timing across both levels
 (``make flat-timing``) links each level's routed netlist under the top and
 reads each level's SPEF, a partition's once for each copy with the path of
 its instance. ``make views`` writes the hand-off views of both levels from

@@ -261,6 +261,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - not reached
      - not reached
      - not reached
+   * - top-final-7
+     - 48f120e
+     - bru
+     - GDS, sign-off (failed on one router short and the recorded area), route fix, flat timing (every path met), model check
+     - +15.6
+     - 0
+     - +6.4
+     - 0
+     - 1, then 0
+     - 4,670.1
 
 The runs without layout are these.
 

@@ -14,7 +14,7 @@ with 24 SRAM macros in all.
 
 ![Routed top and partition](doc/images/bru_routed.png)
 
-The picture shows the routed top of run `top-final-6` (left: the four
+The picture shows the routed top of run `top-final-7`, after its route fix (left: the four
 partitions around the spine, drawn without the supply straps and bump pads
 that cover them) and the routed partition of run `bank-final-7` (right: its
 three macro columns and its clock nets). `make images` draws both, and the
@@ -25,19 +25,21 @@ full-size pictures are `doc/images/bru_top.png` and
 
 The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
 PASS on it (run bank-final-7, 29 checks passed, and again from a clean
-clone in release-run-3, 30 passed). The top (`bru`) met every check of
-`signoff run` in run top-final-6: 29 checks passed, and the one item that
-failed was the pending row of its last hold miss, which no longer failed
-and is removed; with the row removed, the slack group alone passed. No
-whole run has yet given it SIGNOFF PASS (see the release section). Flat timing across both levels still misses, and stands
-in `signoff/pending` with its cause. Both levels are built on the outline derived from 53%
+clone in release-run-3, 30 passed). The top (`bru`) of the current flow,
+run top-final-7, clocks the partitions with its own registers; its whole
+`signoff run` passed 29 checks and failed on one router short, which a
+new step after routing mends, and on the recorded cell area, which the
+new flow lowered (see its record for the checks run again after the
+mend). Flat timing across both levels now meets every path in both modes
+and corners; what still misses are the partitions' port budgets of the
+present constraints, which stand in `signoff/pending` with their figures. Both levels are built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 10% on the macros,
 28 ps of setup uncertainty, extracted parasitics and built clock trees.
 
 The partition's figures come from bank-final-7 (RTL `17302e5`, flow
-`6e4b8f8`) and the top's from top-final-6 (flow `88cdc9c`, built on the
+`6e4b8f8`) and the top's from top-final-7 (flow `48f120e`, built on the
 partition of bank-final-7's flow as rebuilt in release-run-3), unless a
 row names another run.
 
@@ -47,22 +49,22 @@ row names another run.
 | Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 |
 | Slew, partition | 320 ps | met | bank-final-7 |
-| Setup, top | slack at least 0 at 1,176 ps | +31.8 ps at SS | top-final-6 |
-| Hold, top | slack at least 0 | +5.2 ps at FF and +7.1 ps at SS, in func and shift mode | top-final-6 |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 32.3 ps, 26.2 ps | top-final-6 |
-| Slew, top | 320 ps | met (315.6 ps) | top-final-6 |
-| Flat timing across both levels | met in func and shift | see the flat-timing row of `signoff/pending` | top-final-6 on release-run-3's partition |
+| Setup, top | slack at least 0 at 1,176 ps | +15.6 ps at SS | top-final-7 |
+| Hold, top | slack at least 0 | +6.4 ps at FF and +14.4 ps at SS, in func and shift mode | top-final-7 |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 37.7 ps, 37.8 ps | top-final-7 |
+| Slew, top | 320 ps | met | top-final-7 |
+| Flat timing across both levels | met in func and shift | every path met (func: setup +7.2 ps at SS, hold +4.8 ps at SS and +1.2 ps at FF); the partitions' port budgets of the present constraints missed, see the flat-timing row of `signoff/pending` | top-final-7 on release-run-3's partition |
 | Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench |
 | Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench |
 | Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
 | SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-6 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-7 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
-| Power | | partition 38.4 mW, unit 165.3 mW at the sign-off workload | bank-final-7, top-final-6 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: every check met, SIGNOFF FAIL only on the stale pending row, since removed (no whole run since) | bank-final-7, top-final-6 |
+| Power | | partition 38.4 mW, unit 165.2 mW at the sign-off workload | bank-final-7, top-final-7 |
+| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: SIGNOFF FAIL on one router short (since mended) and the recorded cell area (since recorded) | bank-final-7, top-final-7 |
 
 ## Release 1.0
 
@@ -129,18 +131,24 @@ Closed:
   at FF; the top's worst hold is +5.2 ps at FF and +7.1 ps at SS, and every check of `signoff run`
   is met (runs/top-final-6.rst). Its pending row is removed.
 
+- The top's clock reaches the partitions' registers with its own: delay buffers ahead of each copy's
+  clock pin, counted from the partition's mean register latency, which its views now carry
+  (`flow/common/partition_balance.tcl`). Every path of the flat netlist is met in both modes at SS
+  and FF, the top's own ports and every copy's internal hold included (runs/top-final-7.rst).
+
 Open (each miss in `signoff/pending` with its figure, and each run record gives its cause):
 
-- SIGNOFF PASS of the top from one whole `signoff run`, and one whole `make signoff` of the current
-  flow from a clean checkout: top-final-6's full run failed only on the then stale pending row, and
-  the slack group passed alone once the row was removed; release-run-4, the whole run, was stopped
-  by the session's end (see the release section).
-- Flat timing across both levels (`make flat-timing`): paths across the partition boundary are met
-  in every mode and corner, but the top's own ports miss by up to 36 ps, since in the flat netlist the
-  SDC counts their budgets from the mean arrival of every register, the partitions' included (about
-  675 ps at SS, against 750 ps at the top's port registers in its sign-off), and one copy's internal
-  hold misses by 4.8 ps at FF (`u_bank3`), 5.4 ps worse than the partition alone. The revised
-  partition budgets of the specification (section 8.3) are not yet in either level's constraints.
+- One whole `make signoff` of the current flow (`48f120e` on) from a clean checkout, with SIGNOFF PASS
+  at both levels. Release-run-5 is such a run of the previous flow (see the release section). The
+  top of the current flow has had one whole `signoff run` (top-final-7), which failed on a router
+  short and the recorded cell area; after the short was mended, ten groups (routing, LVS and
+  slack among them) passed again, while DRC, power and IR were not run again, and no whole run
+  has followed.
+- The partitions' port budgets: the revised budgets of the specification
+  (section 8.3) were derived before the partitions were clocked with the top, must be derived again
+  from top-final-7's flat figures, and are not in either level's constraints. Against the present
+  budgets flat timing finds ports over budget, all on a minimum in func mode (outputs down to
+  -82.4 ps at SS) and `scan_in` over its 4,000 ps in shift mode; every path is met.
 
 ## Tools
 
