@@ -271,6 +271,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 1, then 0
      - 4,670.1
+   * - release-run-5
+     - 6acc4da
+     - both
+     - make signoff from a clean clone: SIGNOFF PASS at both levels, bench passed, flat timing missed (see its record for the last own checks)
+     - +31.8
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 4,795.4
 
 The runs without layout are these.
 

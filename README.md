@@ -24,8 +24,11 @@ full-size pictures are `doc/images/bru_top.png` and
 ## Targets and results
 
 The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
-PASS on it (run bank-final-7, 29 checks passed, and again from a clean
-clone in release-run-3, 30 passed). The top (`bru`) of the current flow,
+PASS on it (run bank-final-7, 29 checks passed, and again from clean
+clones in release-run-3 and release-run-5, 30 passed). One whole `make
+signoff` from a clean clone of `6acc4da`, release-run-5, gave SIGNOFF PASS
+at both levels (the top 31 checks passed); its flat timing missed. The
+top (`bru`) of the current flow,
 run top-final-7, clocks the partitions with its own registers; its whole
 `signoff run` passed 29 checks and failed on one router short, which a
 new step after routing mends, and on the recorded cell area, which the
@@ -64,7 +67,7 @@ row names another run.
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
 | Power | | partition 38.4 mW, unit 165.2 mW at the sign-off workload | bank-final-7, top-final-7 |
-| Sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS; top: SIGNOFF FAIL on one router short (since mended) and the recorded cell area (since recorded) | bank-final-7, top-final-7 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the flow of top-final-6; the current flow's top: SIGNOFF FAIL on one router short (since mended) and the recorded cell area (since recorded) | release-run-5, top-final-7 |
 
 ## Release 1.0
 
@@ -96,9 +99,19 @@ Its top's scan shift, the four-state reset check and the model check had
 no result when the session ended the target. The flow of `88cdc9c` mends
 that hold (run top-final-6). A fourth whole run, release-run-4
 (runs/release-run-4.rst), from a clean clone of `88cdc9c`, was stopped by
-the session's end in the top's detailed routing, with no result. Until
-one whole run gives SIGNOFF PASS at both levels, no release after 1.0 is
-cut.
+the session's end in the top's detailed routing, with no result.
+
+A fifth, release-run-5 (runs/release-run-5.rst), from a clean clone of
+`6acc4da` (the flow of top-final-6), is the first whole run to give
+**SIGNOFF PASS at both levels**: the partition 30 checks passed, the top
+31, the lock, rebuilt and record checks included, with the top's LEF and
+models equal to top-final-6's. The bench passed (15 of 15), and every own
+check that had ended by the time of this README met its target except flat
+timing, which missed with top-final-6's figures (`signoff/pending`). The
+record gives the state of the scan shift, the four-state reset check and
+the model check. No release after 1.0 is tagged yet: a release needs those
+checks ended, and the current flow (`48f120e` on), which meets every flat
+path, has had no whole run.
 
 ## Status
 
