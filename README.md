@@ -138,7 +138,7 @@ Closed:
   SPEF and SDC for both levels; the committed LEF and Liberty under `views/` are held to the built ones.
 - Release 1.0 recorded (runs/release-1.0.rst). Own checks: scan shift through every chain, four-state
   reset check, flat timing, the model check, utilization, channels, SLVT share, latency equality and
-  the IR sum. A CI dry run of `0c3a3f6` from a clean clone with an empty HOME passed (8 of 8).
+  the IR sum. A CI dry run of `299237e` from a clean clone with an empty HOME passed (8 of 8).
 - Top hold: the hold pass after the tree gives the registers that capture partition outputs 20 ps of
   hold uncertainty (flow only), so the return paths that routing had left at -1.9 ps now hold +6.1 ps
   at FF; the top's worst hold is +5.2 ps at FF and +7.1 ps at SS, and every check of `signoff run`
