@@ -274,7 +274,7 @@ and FF for hold. Overflow and DRC counts come with routing.
    * - release-run-5
      - 6acc4da
      - both
-     - make signoff from a clean clone: SIGNOFF PASS at both levels, bench passed, flat timing missed (see its record for the last own checks)
+     - make signoff from a clean clone: SIGNOFF PASS at both levels, bench and every own check passed except flat timing
      - +31.8
      - 0
      - +5.2

@@ -34,11 +34,11 @@ the one target.
    * - Utilization, channels, SLVT share, latency, IR sum
      - met: utilization 53.59%; every channel at most 12.0 um; SLVT 21.7% of the partition's cells and 5.0% of the top's; latency 11 cycles for every bank; IR sum within 3%
    * - Scan shift
-     - running when this record was written, no result yet
+     - SCAN SHIFT PASSED for the partition (4 chains, 6,845 flops) and the top (20 chains, 33,120 flops, 3,488 cycles)
    * - Four-state reset check, model check
-     - not yet reached when this record was written
+     - XCHECK PASS for both levels (11 and 13 control outputs known for 600 cycles after reset); MODEL CHECK PASS for both levels at SS and FF
 
-The target was still running when this record was written (08:30 UTC).
+The target ended at 09:58 UTC with exit status 2 from make: every step ran, and the only step that failed was flat timing.
 
 3 Reading
 =========

@@ -106,12 +106,12 @@ A fifth, release-run-5 (runs/release-run-5.rst), from a clean clone of
 **SIGNOFF PASS at both levels**: the partition 30 checks passed, the top
 31, the lock, rebuilt and record checks included, with the top's LEF and
 models equal to top-final-6's. The bench passed (15 of 15), and every own
-check that had ended by the time of this README met its target except flat
-timing, which missed with top-final-6's figures (`signoff/pending`). The
-record gives the state of the scan shift, the four-state reset check and
-the model check. No release after 1.0 is tagged yet: a release needs those
-checks ended, and the current flow (`48f120e` on), which meets every flat
-path, has had no whole run.
+check met its target (scan shift through all 20 chains, the four-state
+reset check, the model check at SS and FF, utilization, channels, SLVT,
+latency, IR sum) except flat timing, which missed with top-final-6's
+figures (`signoff/pending`). No release after 1.0 is tagged yet: the flat
+timing of that flow misses, and the current flow (`48f120e` on), which
+meets every flat path, has had no whole run.
 
 ## Status
 
