@@ -92,20 +92,41 @@ doc/images/bru_routed.png: doc/images/bru_top.png doc/images/bru_bank_clock.png
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. The partition's report feeds the top's
-# power analysis, so the partition goes first. Every step runs (the own
-# checks with -k, since release 1.0 stopped at the first miss), and the
-# target fails if any of them failed.
+# level and the project's own checks. Every step runs (the own checks with
+# -k, since release 1.0 stopped at the first miss), and the target fails if
+# any of them failed. Steps that do not feed each other run side by side:
+#   1. the partition's flow;
+#   2. the top's flow and views, beside the partition's views and sign-off
+#      and the bench;
+#   3. the top's sign-off, beside the own checks that read the layouts;
+#   4. the IR sum, which reads both levels' sign-off reports.
+# The partition's report feeds the top's power analysis, so the partition's
+# sign-off ends before the top's starts. Each flow keeps its own thread
+# count, so the layouts do not depend on what runs beside them.
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
+
+.PHONY: signoff-top-flow signoff-bank-run signoff-top-run
+
 signoff:
 	$(MAKE) --no-print-directory bank-finish
-	$(MAKE) --no-print-directory top-finish
-	$(MAKE) --no-print-directory views
-	@status=0; \
-	signoff run signoff/bru_bank.toml || status=1; \
-	signoff run signoff/bru.toml || status=1; \
-	$(MAKE) --no-print-directory sim || status=1; \
-	$(MAKE) -k --no-print-directory checks scan-shift xcheck check-model || status=1; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) -k -j3 --no-print-directory signoff-top-flow signoff-bank-run sim || status=1; \
+	$(MAKE) -k -j7 --no-print-directory signoff-top-run flat-timing check-utilization check-channels \
+	  check-slvt check-latency scan-shift xcheck check-model || status=1; \
+	$(MAKE) --no-print-directory check-ir-sum || status=1; \
 	exit $$status
+
+signoff-top-flow:
+	$(MAKE) -j1 --no-print-directory top-finish > $(SIGNOFF_LOGS)/top-finish.log 2>&1 || \
+	  { tail -n 30 $(SIGNOFF_LOGS)/top-finish.log; exit 1; }
+	$(MAKE) -j1 --no-print-directory views-top
+
+signoff-bank-run:
+	$(MAKE) -j1 --no-print-directory views-bank
+	set -o pipefail; signoff run signoff/bru_bank.toml 2>&1 | tee $(SIGNOFF_LOGS)/bru_bank.log
+
+signoff-top-run:
+	set -o pipefail; signoff run signoff/bru.toml 2>&1 | tee $(SIGNOFF_LOGS)/bru.log
 
 # ----------------------------------------------------------------------------
 # Own checks of the targets that sign-off does not measure
