@@ -59,3 +59,11 @@ set_input_delay  {*}$outside -max 800 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 800 [all_outputs]
 set_output_delay {*}$outside -min 0   [all_outputs]
+
+# scan_in is timed in func mode too, since the kit's scan flop checks its
+# scan input without a condition on the enable. Its top side starts at the
+# top's own scan_in ports, whose budget is 588 ps (specification, section on
+# top ports), and reached 823.1 ps in the flat timing of run top-final-8
+# (u_bank3 at SS), where the partition's side used 233.8 ps. It gets
+# 860 ps, and the partition keeps 288 ps.
+set_input_delay  {*}$outside -max 860 [get_ports {scan_in*}]

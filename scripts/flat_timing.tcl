@@ -44,10 +44,6 @@ set patterns {
   period       {create_clock\s.*-period\s+([0-9.]+)}
   setup_margin {set_clock_uncertainty\s+-setup\s+([0-9.]+)}
   hold_margin  {set_clock_uncertainty\s+-hold\s+([0-9.]+)}
-  input_max    {set_input_delay\s.*-max\s+([0-9.]+)}
-  input_min    {set_input_delay\s.*-min\s+([0-9.]+)}
-  output_max   {set_output_delay\s.*-max\s+([0-9.]+)}
-  output_min   {set_output_delay\s.*-min\s+([0-9.]+)}
 }
 set budget [dict create]
 foreach {key pattern} $patterns {
@@ -57,7 +53,53 @@ foreach {key pattern} $patterns {
   }
   dict set budget $key [lindex $numbers 0]
 }
-puts "Partition budget from $bank_sdc: $budget"
+
+# Port delays: one line for every port of a direction (all_inputs -no_clocks
+# or all_outputs) gives the default, and a line on get_ports with a list of
+# name patterns gives those ports their own value, as a later set_input_delay
+# replaces an earlier one. Any other form of a port-delay line fails.
+set overrides [dict create]
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*set_(input|output)_delay\M} $line]} {
+    continue
+  }
+  if {![regexp {^\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(-?[0-9.]+)\s+\[(.*)\]\s*(#.*)?$} \
+      $line -> direction side value target]} {
+    fail "$bank_sdc: port delay line not understood: $line"
+  }
+  set key ${direction}_$side
+  if {$target eq [dict get {input {all_inputs -no_clocks} output all_outputs} $direction]} {
+    if {[dict exists $budget $key]} {
+      fail "$bank_sdc gives $key twice for every port"
+    }
+    dict set budget $key $value
+  } elseif {[regexp {^get_ports\s+\{?([^\}]*)\}?$} $target -> names]} {
+    foreach name $names {
+      dict set overrides $key $name $value
+    }
+  } else {
+    fail "$bank_sdc: port delay target not understood: $target"
+  }
+}
+foreach key {input_max input_min output_max output_min} {
+  if {![dict exists $budget $key]} {
+    fail "$bank_sdc gives no $key for every port"
+  }
+}
+
+# The budget of one port: its own value where a pattern names it
+proc port_limit {key port} {
+  global budget overrides
+  if {[dict exists $overrides $key]} {
+    dict for {pattern value} [dict get $overrides $key] {
+      if {[string match $pattern $port]} {
+        return $value
+      }
+    }
+  }
+  return [dict get $budget $key]
+}
+puts "Partition budget from $bank_sdc: $budget; own values: $overrides"
 
 # ----------------------------------------------------------------------------
 # Libraries and netlists
@@ -331,8 +373,8 @@ foreach bank $banks {
           set used_min [expr {$used_min eq "" ? $early - $latency : min($used_min, $early - $latency)}]
         }
       }
-      set limit_max [dict get $budget input_max]
-      set limit_min [dict get $budget input_min]
+      set limit_max [port_limit input_max [get_name $port]]
+      set limit_min [port_limit input_min [get_name $port]]
     } elseif {$direction eq "output"} {
       foreach leaf $inside {
         if {[get_property $leaf direction] ne "output"} {
@@ -347,8 +389,8 @@ foreach bank $banks {
           set used_min [expr {$latency + $hold_margin - $early}]
         }
       }
-      set limit_max [dict get $budget output_max]
-      set limit_min [dict get $budget output_min]
+      set limit_max [port_limit output_max [get_name $port]]
+      set limit_min [port_limit output_min [get_name $port]]
     } else {
       fail "[get_full_name $port] is $direction"
     }

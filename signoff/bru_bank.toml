@@ -56,8 +56,9 @@ reason = "reserved bits 159:144 of the return word, and the bank-select bits 9:8
 # Port budgets of the partition
 # ----------------------------------------------------------------------------
 # Both ends of every partition port are registered and the wire crosses the die
-# in one cycle; the top takes 800 ps of it. The derivation is in the functional
-# SDC and in the specification, section on timing budgets.
+# in one cycle; the top takes 800 ps of it in func mode and 4,300 ps of the
+# 10,000 ps scan period in shift mode. The derivation is in the mode's SDC and
+# in the specification, section on timing budgets.
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -66,11 +67,21 @@ output_ns = [0.0, 0.8]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
+# scan_in in func mode: its top side starts at the top's own scan_in ports
+# (588 ps of their budget), so the top takes 860 ps of it and the partition
+# keeps 288 ps (specification, section on timing budgets).
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.86]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 

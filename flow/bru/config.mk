@@ -116,6 +116,15 @@ export HOLD_FUNC_AXI_UNCERTAINTY = 60
 # it leaves those paths 22 ps over sign-off's requirement.
 export HOLD_FUNC_PARTITION_UNCERTAINTY = 20
 export SCAN_RESTITCH         = 1
+# The hold pass reads each copy at its port budget: clock-to-output (min) and
+# hold at the partition's mean register latency, from its views. Repaired
+# against the model alone, the top's side of the partitions' outputs missed
+# the budget's minimum of 0 by up to 82.4 ps at SS and 45.2 ps at FF, and
+# seven inputs by 2.9 ps at FF, in the flat timing of run top-final-7, where
+# every path was met. The pass may then add a quarter as many buffers as
+# there are instances, since the return ports alone are 640 pins.
+export HOLD_PARTITION_BUDGET = 1
+export HOLD_MAX_BUFFER_PERCENT = 25
 export LEAF_BALANCE          = 1
 # Each partition's clock pin delayed so that its registers are clocked with
 # the top's own, by the mean of its registers from its routed view, not the

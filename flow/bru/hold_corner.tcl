@@ -82,13 +82,76 @@ if {[info exists ::env($partition_variable)] && $::env($partition_variable) ne "
   puts "Hold uncertainty $::env($partition_variable) ps on [dict size $capture_clock_pins] clock pins of registers that capture partition outputs in $mode mode (flow only)"
 }
 
+# Flow only: the partitions at their port budgets (HOLD_PARTITION_BUDGET).
+# The partition's constraints give every port a minimum delay of 0 from the
+# mean clock arrival at its registers: the top must hold each input until
+# that mean, and must not count on an output changing later than that mean.
+# The timing model gives the partition's own, longer clock-to-output and
+# its own hold requirement, so repair against the model left outputs short
+# by up to 82.4 ps at SS and inputs by 2.9 ps at FF in flat timing (run
+# top-final-7). Here each copy's clock-to-output arcs (minimum) and hold
+# checks take that mean at this corner, from the partition's views, so the
+# pass repairs the top's side to the budget; the latest arcs are left alone.
+if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)} {
+  set latency_file $::env(BANK_VIEWS)/bru_bank_$corner.latency.tcl
+  if {![file readable $latency_file]} {
+    puts "ERROR hold_corner: $latency_file can't be read"
+    exit 1
+  }
+  source $latency_file
+  set budget_mean $::bank_mean_latency_ps($corner)
+  if {$budget_mean <= 0} {
+    puts "ERROR hold_corner: the partition's mean latency at $corner is $budget_mean ps"
+    exit 1
+  }
+  set annotated_outputs 0
+  set annotated_inputs 0
+  foreach bank [get_cells -filter "ref_name == bru_bank" *] {
+    set clock_pin [get_pins [get_full_name $bank]/clk]
+    foreach pin [get_pins -of_objects $bank] {
+      set name [get_name $pin]
+      if {$name in {clk scan_en}} {
+        continue
+      }
+      set arcs 0
+      if {[get_property $pin direction] eq "output"} {
+        foreach arc_set [get_timing_edges -from $clock_pin -to $pin] {
+          incr arcs
+        }
+        if {$arcs} {
+          set_assigned_delay -cell -min -from $clock_pin -to $pin $budget_mean
+          incr annotated_outputs
+        }
+      } else {
+        foreach arc_set [get_timing_edges -from $clock_pin -to $pin] {
+          incr arcs
+        }
+        if {$arcs} {
+          set_assigned_check -hold -from $clock_pin -to $pin $budget_mean
+          incr annotated_inputs
+        }
+      }
+    }
+  }
+  if {!$annotated_outputs || !$annotated_inputs} {
+    puts "ERROR hold_corner: budget arcs annotated on $annotated_outputs outputs and $annotated_inputs inputs"
+    exit 1
+  }
+  puts [format "Partition budget: clock-to-output (min) and hold of %.1f ps on %d output and %d input pins at %s (flow only)" \
+    $budget_mean $annotated_outputs $annotated_inputs $corner]
+}
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+set buffer_percent 10
+if {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)] && $::env(HOLD_MAX_BUFFER_PERCENT) ne ""} {
+  set buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $buffer_percent
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
