@@ -449,14 +449,15 @@ are estimates:
   parasitics.
 
 The partition is signed off (SIGNOFF PASS, run bank-final-7). The top of
-the current flow (run top-final-7: setup +15.6 ps, hold +6.4 ps at FF and
-+14.4 ps at SS) has no whole sign-off run with a SIGNOFF PASS yet (see the
-README). Flat timing meets every path, and misses only the partitions'
-port budgets of the present constraints. Every figure
+the current flow (run top-final-8: setup +25.1 ps, hold +5.3 ps at FF and
++31.3 ps at SS) passed every check of its sign-off run but the recorded
+cell area, which was then recorded, and has no whole ``make signoff`` from
+a clean clone yet (see the README). Flat timing meets every path and every
+partition port budget of BRU specification, section 8.3. Every figure
 in these notes names its run. The partition's figures come from runs
 bank-final-3, bank-final-6 and bank-final-7, on the outline of 109.08 x
 224.64 um with the clock plan of BRU specification, section 7.1. The top's
-figures come from runs top-final-2 to top-final-7, routed around that
+figures come from runs top-final-2 to top-final-8, routed around that
 partition with the slotted pads, the strap keep-out beside the partitions'
 pins, the north scan ports and the divider balanced with the core clock.
 The open misses stand in the sign-off pending list, and the README's table

@@ -587,14 +587,16 @@ drives it sits across the die.
 8.3 Partition ports
 -------------------
 
-The partition's port budgets are derived from the latency table of
-section 5. One set holds for all four placed copies, mirrored ones included.
-Each request is launched by a spine register in the foot and captured by the
-bank's request register, and each return is launched by the bank's return
-register and captured by the head's merge FIFO, so every bank port sits on a
-path with one register on each side and a long wire between them. Of the
-1,148 ps left after the setup uncertainty, the top's side is the port delay
-of the partition's constraints, and the partition's side is the rest.
+The partition's port budgets give the top's side of each partition port as
+a delay outside the partition, counted from the mean clock arrival at the
+copy's registers, as the top's own ports do (section 8.2). One set holds for
+all four placed copies, mirrored ones included. Each request is launched by
+a spine register in the foot and captured by the bank's request register,
+and each return is launched by the bank's return register and captured by
+the head's merge FIFO, so every bank port sits on a path with one register
+on each side and a long wire between them. Of the 1,148 ps left after the
+setup uncertainty, the top's side is the port delay of the partition's
+constraints, and the partition's side is the rest.
 
 The farthest request pin lies in a north bank, at y = 354.3 um on the
 outline of section 9, about 345 um above the foot and 17 um across from the
@@ -605,270 +607,172 @@ estimated at about 225 ps at SS, the spine's part of a request at about
 300 ps and the bank's at about 80 ps, which gave the top 800 ps and the bank
 348 ps.
 
-Flat timing of run top-final-2 on the partition of run bank-final-3
-(``make flat-timing``, both levels' routed netlists and SPEF) measures every
-port of every copy. For each port it gives the delay on the top's side in the
-terms of the partition's constraints, counted from the mean clock arrival at
-that copy's registers. An input is measured at its first leaf pin inside the
-partition (latest and earliest data arrival), and an output at its driver
-inside the partition (the period plus that mean, less the setup uncertainty
-and the required time). The earliest figure of an output is negative where
-the top needs the output held past the copy's mean clock arrival. The
-partition's own use is taken from its sign-off in run bank-final-3, as 348 ps
-less the worst slack of its port paths. In context the request path used
-more than that, 357.1 ps in ``u_bank3`` (``req_data[125]``, flat slack
-+59.9 ps) against 226.7 ps in the partition's own sign-off, which drives the
-pin with a BUFx4. That difference is not yet traced. The in-context figures
-are used for the request and reset ports, where flat timing reports them.
-
-The top's use follows the distances. The north copies' request ports use
-700.1 and 731.1 ps and the south copies' 403.0 and 418.2 ps, so the 237 um
-between them cost about 300 ps, or about 1.3 ps/um at SS, twice the estimate.
-The top's registers are clocked 140 to 174 ps after the copies' mean at SS
-(table below), which adds to the top's use on every input and is taken off
-it on every output. On the return ports the offset outweighs the distance,
-and the worst use is in ``u_bank2`` (``ret_valid``), near the head, rather
-than in a south copy.
-
-Each side keeps at least 30 ps over its worst measured use, because the four
-copies' mean clock arrival spreads 33.9 ps at SS and a new clock tree at
-either level can move it as much. The partition's side is its worst use plus
-30 ps, and the top's side is the rest of the 1,148 ps, rounded down to 10 ps.
-The top gets the spare, because its side holds the long wires and the offset
-between the two levels' trees, which the next top run will change most. The
-request ports and, in func mode, ``scan_out`` cannot keep 30 ps on both
-sides, and their top's side keeps 28.9 and 19.5 ps. The minimum delay of the
-outputs is -20 ps, which leaves the partition 32.4 ps of hold slack at FF
-on its worst output (``cnt_replayed``, 52.4 ps at a minimum of 0). The inputs keep a minimum of 0, because the partition's own hold slack at
-FF is only 10.6 ps (``req_valid``). In shift mode every port gets 4,300 ps on
-the top's side, because the top's own ``scan_in`` budget of 4,000 ps ends at
-the partitions' ``scan_in`` pins. ``scan_en`` is held by case analysis, at 0
-in func and at 1 in shift, and has no budget.
-
-The revised budgets are given below. The top's use is the worst of the four
-copies, with the copy that sets it, and every figure is from the flat timing
-of run top-final-2 on bank-final-3 unless it is a partition's use.
+The final budgets are those of the partition's constraints
+(``constraints/bru_bank_func.sdc``, ``constraints/bru_bank_shift.sdc``) and
+of its sign-off configuration:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 7 11 11 11 12 9 9 10
+   :widths: 34 10 16 20 20
 
    * - Ports
      - Mode
-     - Top's use, latest at SS (ps)
-     - Top's use, earliest at FF (ps)
-     - Top's use, earliest at SS (ps)
-     - Partition's use at SS (ps)
      - Top's side (ps)
      - Partition's side (ps)
-     - Minimum (ps)
-   * - ``req_valid``, ``req_data``
+     - Minimum delay (ps)
+   * - every port but the clock, ``scan_en`` and ``scan_in``
      - func
-     - 731.1 (``u_bank3``)
-     - 39.5 (``u_bank1``)
-     - 154.2 (``u_bank0``)
-     - 357.1 (``u_bank3``, in context)
-     - 760
-     - 388
-     - 0
-   * - ``ret_credit``
-     - func
-     - 441.1 (``u_bank1``)
-     - 138.2 (``u_bank3``)
-     - 260.3 (``u_bank0``)
-     - 273.4
-     - 840
-     - 308
-     - 0
-   * - ``rst_n``
-     - func
-     - 756.0 (``u_bank3``)
-     - 201.1 (``u_bank1``)
-     - 406.0 (``u_bank0``)
-     - 261.2 (``u_bank3``, in context)
-     - 850
-     - 298
+     - 800
+     - 348
      - 0
    * - ``scan_in``
      - func
-     - 762.9 (``u_bank3``)
-     - -10.6 (``u_bank1``)
-     - 8.1 (``u_bank1``)
-     - 241.6
-     - 870
-     - 278
+     - 860
+     - 288
      - 0
-   * - ``req_credit``
-     - func
-     - 49.7 (``u_bank0``)
-     - -20.3 (``u_bank0``)
-     - -44.4 (``u_bank3``)
-     - 179.9
-     - 930
-     - 218
-     - -20
-   * - ``ret_valid``, ``ret_data``
-     - func
-     - 434.4 (``u_bank2``)
-     - -79.8 (``u_bank2``)
-     - -154.1 (``u_bank1``)
-     - 307.2
-     - 810
-     - 338
-     - -20
-   * - ``sts_*``
-     - func
-     - 248.3 (``u_bank2``)
-     - -19.5 (``u_bank0``)
-     - -45.2 (``u_bank1``)
-     - 202.0
-     - 910
-     - 238
-     - -20
-   * - ``cnt_*``
-     - func
-     - 102.5 (``u_bank0``)
-     - 6.6 (``u_bank0``)
-     - -18.0 (``u_bank2``)
-     - 172.5
-     - 940
-     - 208
-     - -20
-   * - ``scan_out``
-     - func
-     - 800.5 (``u_bank1``)
-     - 124.5 (``u_bank3``)
-     - 161.9 (``u_bank3``)
-     - 289.3
-     - 820
-     - 328
-     - -20
-   * - ``scan_in``
+   * - every port but the clock and ``scan_en``
      - shift
-     - 4,244.9 (``u_bank3``)
-     - 41.6 (``u_bank1``)
-     - 69.2 (``u_bank1``)
-     - 241.6
      - 4,300
      - 5,672
      - 0
-   * - ``req_valid``, ``ret_credit``, ``rst_n``
-     - shift
-     - 745.1 (``u_bank3``)
-     - 28.4 (``u_bank1``)
-     - 154.7 (``u_bank1``)
-     - 273.4
-     - 4,300
-     - 5,672
-     - 0
-   * - ``req_credit``, ``ret_valid``, ``sts_*``, ``cnt_*``
-     - shift
-     - 445.2 (``u_bank2``)
-     - -30.4 (``u_bank2``)
-     - -64.9 (``u_bank1``)
-     - 307.2
-     - 4,300
-     - 5,672
-     - -20
 
-The clock has no delay budget. Budgets count from the mean clock arrival at
-each level's registers, so the offset between the levels falls in the top's
-side. The copies' mean arrival in the flat run and the top's own registers'
-mean in the sign-off of run top-final-2 (820.0 ps at SS and 504.5 ps at FF)
-give the offsets below.
+The clock has no delay budget, and ``scan_en`` is held by case analysis, at
+0 in func and at 1 in shift. A minimum of 0 means that the top holds every
+input until the copy's mean clock arrival, and counts on no output staying
+after it: the partition's own clock-to-output and its own hold requirement
+are its margin, not the top's.
+
+Each group's use comes from flat timing (``make flat-timing``: both levels'
+routed netlists and SPEF, each copy in its placed context), counted as the
+partition's constraints count it: an input at its first leaf pin inside the
+copy, an output at its driver inside the copy, both from the copy's mean
+clock arrival. The top's latest use is the worst of the four copies at SS in
+run top-final-8, with the copy that sets it. The partition's use is 348 ps
+less the worst setup slack of the group's paths in the partition's own
+timing at SS, read by an sta session on the sign-off layout of the
+partition of release-run-3 (the partition of top-final-7 and top-final-8)
+with its SPEF and functional constraints at a top's side of 800 ps; its
+hold slack at FF and SS is read there too, against the minimum of 0. The
+earliest figures are those after the hold pass of section 10 (run
+top-final-8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 18 18 17 17
+   :widths: 22 8 16 14 14 12 14
 
-   * - Copy
-     - Orientation
-     - Mean arrival at SS (ps)
-     - Mean arrival at FF (ps)
-     - Top later at SS (ps)
-     - Top later at FF (ps)
-   * - ``u_bank0``
-     - MY
-     - 679.5
-     - 429.7
-     - 140.5
-     - 74.8
-   * - ``u_bank1``
-     - R0
-     - 677.3
-     - 452.7
-     - 142.7
-     - 51.8
-   * - ``u_bank2``
-     - MY
-     - 674.8
-     - 428.6
-     - 145.2
-     - 75.9
-   * - ``u_bank3``
-     - R0
-     - 645.6
-     - 417.3
-     - 174.4
-     - 87.2
+   * - Ports (func mode)
+     - Top's side (ps)
+     - Top's latest use at SS (ps)
+     - Top's earliest at FF (ps)
+     - Top's earliest at SS (ps)
+     - Partition's use at SS (ps)
+     - Partition's hold slack at FF / SS (ps)
+   * - ``req_valid``, ``req_data``
+     - 800
+     - 526.9 (``u_bank2``)
+     - 8.2 (``u_bank1``)
+     - 46.0 (``u_bank0``)
+     - 243.2
+     - 0.6 / 44.3
+   * - ``ret_credit``
+     - 800
+     - 323.2 (``u_bank1``)
+     - 29.1 (``u_bank3``)
+     - 74.3 (``u_bank2``)
+     - 286.7
+     - 6.4 / 55.4
+   * - ``rst_n``
+     - 800
+     - 528.7 (``u_bank2``)
+     - 153.6 (``u_bank1``)
+     - 299.7 (``u_bank0``)
+     - 242.6
+     - 20.9 / 56.5
+   * - ``scan_in``
+     - 860
+     - 823.1 (``u_bank3``)
+     - 27.4 (``u_bank2``)
+     - 47.4 (``u_bank2``)
+     - 233.8
+     - 9.6 / 61.2
+   * - ``req_credit``
+     - 800
+     - 253.4 (``u_bank0``)
+     - 70.0 (``u_bank0``)
+     - 85.1 (``u_bank3``)
+     - 213.5
+     - 95.5 / 175.1
+   * - ``ret_valid``, ``ret_data``
+     - 800
+     - 543.9 (``u_bank2``)
+     - 24.1 (``u_bank0``)
+     - 42.0 (``u_bank1``)
+     - 220.9
+     - 47.4 / 103.0
+   * - ``sts_*``
+     - 800
+     - 363.7 (``u_bank2``)
+     - 58.6 (``u_bank1``)
+     - 120.6 (``u_bank1``)
+     - 233.5
+     - 56.7 / 120.2
+   * - ``cnt_*``
+     - 800
+     - 302.4 (``u_bank2``)
+     - 58.8 (``u_bank1``)
+     - 121.0 (``u_bank1``)
+     - 234.4
+     - 55.4 / 117.9
+   * - ``scan_out``
+     - 800
+     - 723.7 (``u_bank1``)
+     - 103.4 (``u_bank0``)
+     - 167.5 (``u_bank2``)
+     - 287.6
+     - 83.9 / 170.5
 
-The revised budgets are not yet applied. The partition's constraints
-(``constraints/bru_bank_func.sdc`` and ``constraints/bru_bank_shift.sdc``)
-and its sign-off configuration (``signoff/bru_bank.toml``) still carry the
-earlier budgets of 800 ps to the top in func mode and 4,000 ps in shift mode,
-with minimum delays of 0, and the top's constraints are unchanged. Against
-the earlier budgets, 108 to 149 ports of each copy are over in func mode at
-SS. Against the revised ones no port exceeds the top's side, and the misses
-of the present design are all on the minimum:
+One budget serves every group but ``scan_in``. The earlier revision (run
+top-final-2) gave each group its own split, when the top's registers were
+clocked 140 to 174 ps after the copies at SS; that offset raised the top's
+use on every input and lowered it on every output. Since run top-final-7
+clocks the copies with the top's registers (section 10), every other
+group's latest use fits the top's 800 ps with at least 76.3 ps to spare
+(``scan_out``), and the partition's worst use is 287.6 ps (``scan_out``)
+of its 348 ps. ``scan_in`` is timed in func mode too, since the kit's scan
+flop checks its scan input without a condition on the enable, and its top
+side starts at the top's own ``scan_in`` ports with their 588 ps (section
+8.2): it reached 823.1 ps in ``u_bank3``, once the hold pass held each scan
+hop into a copy until the copy's mean. It gets 860 ps and the partition
+288 ps, 36.9 and 54.2 ps over the two uses.
 
-* ``ret_valid`` and ``ret_data`` of every copy in func mode, at SS 111, 124,
-  105 and 89 ports of ``u_bank0`` to ``u_bank3`` (worst -154.1 ps,
-  ``u_bank1``) and at FF 97, 35, 103 and 95 ports (worst -79.8 ps,
-  ``u_bank2``), all because the head's registers are clocked after the
-  copies.
-* ``req_credit`` of ``u_bank1`` and ``u_bank3`` at SS (-28.6 and -44.4 ps)
-  and of ``u_bank0`` at FF (-20.3 ps), and ``sts_state[2]`` and
-  ``sts_incomplete`` of ``u_bank1`` at SS (-45.2 and -28.4 ps), in func mode.
-* ``scan_in[0]`` to ``scan_in[2]`` of ``u_bank1`` at FF in func mode
-  (worst -10.6 ps at ``scan_in[1]``).
-* in shift mode, ``ret_valid`` of every copy at SS (-33.5 to -64.9 ps) and of
-  ``u_bank0`` and ``u_bank2`` at FF (-22.0 and -30.4 ps), ``req_credit`` of
-  ``u_bank3`` and ``sts_state[2]`` of ``u_bank1`` at SS (-33.5 and
-  -34.1 ps).
+In shift mode the top's own ``scan_in`` budget of 4,000 ps (section 8.2)
+ends at the partitions' ``scan_in`` pins, so the top's side of a shift path
+is that budget and its wire: 4,181.2 ps at SS in run top-final-7 and
+4,215.2 ps in top-final-8. The top
+gets 4,300 ps there, on every port, and the partition keeps
+10,000 - 28 - 4,300 = 5,672 ps.
 
-The top must close these minimums on its side, with hold buffers before its
-capture registers or with a tree that clocks them nearer to the copies'
-mean. The partition's side of the request and reset
-ports rests on flat figures, and that of the other groups on the
-partition's own sign-off, which read 130 ps less than the context on the
-request path. The flat run gives no figure for ``scan_out`` in shift mode,
-nor for ``ret_data[159:144]`` and ``ret_data[9:8]``, which the head does not
-read.
+The minimum is the part that the flow has to build in. Repaired against the
+partition's timing model, the top's side leaned on the partition's own
+clock-to-output: in run top-final-7 every flat path was met, yet outputs
+used down to -82.4 ps at SS and -45.2 ps at FF (``ret_data`` of
+``u_bank0``, into the head's merge FIFO), and seven ``req_data`` inputs of
+``u_bank1`` -2.9 ps at FF. The top's registers that capture the outputs
+are clocked over a spread of about 100 ps (709 to 810 ps at SS), so no
+single move of a copy's clock serves them all. No single minimum could have
+covered both corners with that partition either: its outputs' hold slack
+against a minimum of 0 is 47.4 ps at FF (``ret_data[51]``), while the top
+needed them held 82.4 ps past the copy's mean at SS. The top's hold pass
+after the tree therefore reads each copy at its budget (section 10), and
+repairs the top's side to the minimum at each corner.
 
-Run top-final-7 clocks the copies with the top's registers (section 10):
-in its flat timing the copies' mean clock arrival is 728.0 to 772.5 ps at
-SS and 454.8 to 495.9 ps at FF. The table above was derived when the top's
-registers were clocked 140 to 174 ps after the copies at SS, an offset that
-lowered the top's use on every output and raised it on every input. It must
-therefore be derived again from the flat figures of top-final-7 before it
-is applied. Against the present budgets, the flat timing of top-final-7
-meets every path and finds these ports over budget:
-
-* in func mode, 139, 52, 90 and 19 ports of ``u_bank0`` to ``u_bank3`` at
-  SS and 95, 29, 1 and 0 at FF, all on a minimum: outputs (``ret_data``,
-  ``sts_*``, ``cnt_*``, worst -82.4 ps at SS and -45.2 ps at FF, both in
-  ``u_bank0``) and seven ``req_data`` inputs of ``u_bank1`` at FF (worst
-  -2.9 ps). The latest use is at most 789.1 ps.
-* in shift mode, the four ``scan_in`` pins of each copy use 4,107 to
-  4,181 ps of 4,000 ps, and ``cnt_parked`` and ``sts_state`` of ``u_bank0``
-  and ``u_bank1`` miss their minimums by up to 22.6 ps.
-
-A single minimum per group cannot cover both corners with the present
-partition: its output hold slack at FF with a minimum of 0 is 47.4 ps
-(``ret_data[51]``), while the head needs the outputs held 82.4 ps past the
-copy's mean at SS. The revision has to move the head's capture registers'
-clock, add hold delay on the top's side, or give the partition's outputs
-more hold margin.
+With these budgets the flat timing of run top-final-8 finds no port of any
+copy over its budget, in func and shift mode, at SS and FF
+(least early use +8.2 ps at FF and +42.0 ps at SS in func mode, +3.4 ps at
+FF in shift mode; most used late 823.1 ps of ``scan_in``'s 860 ps). The partition's own timing meets the same
+budgets (``signoff run signoff/bru_bank.toml --only timing``: 8 of 8 groups
+passed on the partition of release-run-3). Neither budget change has yet
+been through a whole ``make signoff`` from a clean clone.
 
 9 Floorplan
 ===========
@@ -1288,6 +1192,17 @@ for those buffers (-1.9 ps at FF in run top-final-5). The same pass
 therefore gives the 2,353 registers in the fan-out of the partitions'
 outputs 20 ps of hold uncertainty in place of the SDC's 8 ps, in func
 mode (run top-final-6, +6.1 ps on those paths at FF).
+
+The same pass reads each copy at its port budget (``HOLD_PARTITION_BUDGET``,
+section 8.3). The partition's timing model gives its own clock-to-output
+and its own hold requirement, so a repair against the model alone left the
+top's side of the outputs short of the budget's minimum of 0 by up to
+82.4 ps at SS (run top-final-7), where every path was met. In each of the
+pass's one-corner sessions, each copy's clock-to-output arcs (their
+minimum) and its hold checks take the partition's mean register latency
+at that corner, from its views, and the pass repairs the top's side to the
+minimum. In run top-final-8 that took 3,268 buffers in the pass (2,971 in
+top-final-7), 3.4% more cell area and no setup.
 
 At the top, the router ended run top-final-7 with one short on M6 between
 a request net and the edge of ``u_bank2``, which it had carried through its

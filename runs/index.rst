@@ -281,6 +281,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,795.4
+   * - top-final-8
+     - 4ffb195
+     - bru
+     - GDS from top-final-7's tree, hold pass at the partition budgets; sign-off (failed on the recorded area only, then recorded), flat timing met with the budgets of 4ffb195, model check
+     - +25.1
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 4,829.7
 
 The runs without layout are these.
 

@@ -14,7 +14,7 @@ with 24 SRAM macros in all.
 
 ![Routed top and partition](doc/images/bru_routed.png)
 
-The picture shows the routed top of run `top-final-7`, after its route fix (left: the four
+The picture shows the routed top of run `top-final-8` (left: the four
 partitions around the spine, drawn without the supply straps and bump pads
 that cover them) and the routed partition of run `bank-final-7` (right: its
 three macro columns and its clock nets). `make images` draws both, and the
@@ -25,24 +25,23 @@ full-size pictures are `doc/images/bru_top.png` and
 
 The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
 PASS on it (run bank-final-7, 29 checks passed, and again from clean
-clones in release-run-3 and release-run-5, 30 passed). One whole `make
-signoff` from a clean clone of `6acc4da`, release-run-5, gave SIGNOFF PASS
-at both levels (the top 31 checks passed); its flat timing missed. The
-top (`bru`) of the current flow,
-run top-final-7, clocks the partitions with its own registers; its whole
-`signoff run` passed 29 checks and failed on one router short, which a
-new step after routing mends, and on the recorded cell area, which the
-new flow lowered (see its record for the checks run again after the
-mend). Flat timing across both levels now meets every path in both modes
-and corners; what still misses are the partitions' port budgets of the
-present constraints, which stand in `signoff/pending` with their figures. Both levels are built on the outline derived from 53%
+clones in release-run-3, release-run-5 and release-run-6, 30 passed). One
+whole `make signoff` from a clean clone of `6acc4da`, release-run-5, gave
+SIGNOFF PASS at both levels; its flat timing missed. The top of the
+current flow, run top-final-8 (flow `4ffb195`), passed every check of its
+whole `signoff run` except the recorded cell area, which was then
+recorded; its flat timing across both levels now meets every path and every
+partition port budget (specification, section 8.3), in both modes at SS
+and FF. That flow has had no whole `make signoff` from a clean clone yet:
+release-run-6, still running at this commit, builds the flow before it. Both levels are
+built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 10% on the macros,
 28 ps of setup uncertainty, extracted parasitics and built clock trees.
 
 The partition's figures come from bank-final-7 (RTL `17302e5`, flow
-`6e4b8f8`) and the top's from top-final-7 (flow `48f120e`, built on the
+`6e4b8f8`) and the top's from top-final-8 (flow `4ffb195`, built on the
 partition of bank-final-7's flow as rebuilt in release-run-3), unless a
 row names another run.
 
@@ -52,22 +51,22 @@ row names another run.
 | Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 |
 | Slew, partition | 320 ps | met | bank-final-7 |
-| Setup, top | slack at least 0 at 1,176 ps | +15.6 ps at SS | top-final-7 |
-| Hold, top | slack at least 0 | +6.4 ps at FF and +14.4 ps at SS, in func and shift mode | top-final-7 |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 37.7 ps, 37.8 ps | top-final-7 |
-| Slew, top | 320 ps | met | top-final-7 |
-| Flat timing across both levels | met in func and shift | every path met (func: setup +7.2 ps at SS, hold +4.8 ps at SS and +1.2 ps at FF); the partitions' port budgets of the present constraints missed, see the flat-timing row of `signoff/pending` | top-final-7 on release-run-3's partition |
+| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 |
+| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 |
+| Slew, top | 320 ps | met | top-final-8 |
+| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition |
 | Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench |
 | Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench |
 | Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
 | SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.26% VSS; sum 1.46% and 1.48% | bank-final-7, top-final-7 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
-| Power | | partition 38.4 mW, unit 165.2 mW at the sign-off workload | bank-final-7, top-final-7 |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the flow of top-final-6; the current flow's top: SIGNOFF FAIL on one router short (since mended) and the recorded cell area (since recorded) | release-run-5, top-final-7 |
+| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the flow of top-final-6 (release-run-5); the current flow's top: every check passed but the recorded cell area, since recorded (top-final-8) | release-run-5, top-final-8, release-run-6 |
 
 ## Release 1.0
 
@@ -109,9 +108,16 @@ models equal to top-final-6's. The bench passed (15 of 15), and every own
 check met its target (scan shift through all 20 chains, the four-state
 reset check, the model check at SS and FF, utilization, channels, SLVT,
 latency, IR sum) except flat timing, which missed with top-final-6's
-figures (`signoff/pending`). No release after 1.0 is tagged yet: the flat
-timing of that flow misses, and the current flow (`48f120e` on), which
-meets every flat path, has had no whole run.
+figures (`signoff/pending`).
+
+A sixth, release-run-6 (runs/release-run-6.rst), from a clean clone of
+`f4d3262` (the flow of top-final-7, with the sign-off steps run side by
+side), still running at this commit; its partition gave SIGNOFF PASS (30 passed, rebuilt and record included).
+
+No release after 1.0 is tagged yet. The flow of `4ffb195` (run
+top-final-8), which meets every check of `signoff run` at the top and
+flat timing with the partition budgets, has had no whole `make signoff`
+from a clean clone.
 
 ## Status
 
@@ -149,19 +155,22 @@ Closed:
   (`flow/common/partition_balance.tcl`). Every path of the flat netlist is met in both modes at SS
   and FF, the top's own ports and every copy's internal hold included (runs/top-final-7.rst).
 
-Open (each miss in `signoff/pending` with its figure, and each run record gives its cause):
+- The partition port budgets, derived from flat timing (specification, section 8.3): 800 ps to
+  the top and a minimum of 0 on every port in func mode, 860 ps on `scan_in`, 4,300 ps in shift
+  mode. The top's hold pass reads each copy at its budget, so the top's side holds every input
+  until the copy's mean clock arrival and counts on no output after it. Flat timing of
+  top-final-8 meets every path and every budget (runs/top-final-8.rst); the top's sign-off then
+  passed every check but the recorded cell area (+3.4%), which was recorded.
 
-- One whole `make signoff` of the current flow (`48f120e` on) from a clean checkout, with SIGNOFF PASS
-  at both levels. Release-run-5 is such a run of the previous flow (see the release section). The
-  top of the current flow has had one whole `signoff run` (top-final-7), which failed on a router
-  short and the recorded cell area; after the short was mended, ten groups (routing, LVS and
-  slack among them) passed again, while DRC, power and IR were not run again, and no whole run
-  has followed.
-- The partitions' port budgets: the revised budgets of the specification
-  (section 8.3) were derived before the partitions were clocked with the top, must be derived again
-  from top-final-7's flat figures, and are not in either level's constraints. Against the present
-  budgets flat timing finds ports over budget, all on a minimum in func mode (outputs down to
-  -82.4 ps at SS) and `scan_in` over its 4,000 ps in shift mode; every path is met.
+Open (each run record gives its cause; `signoff/pending` is empty, since the current flow's last runs
+met every check):
+
+- One whole `make signoff` of the current flow (`4ffb195` on) from a clean checkout, with SIGNOFF
+  PASS at both levels and every own check met. Top-final-8 ran from top-final-7's clock tree in a
+  clone, not from a clean checkout, and its committed top models come from it; the partition
+  budget change is in the partition's constraints, and its own timing was run again with them
+  (8 groups passed), but its whole sign-off and the rebuilt views were not.
+- Release-run-6, still running at this commit.
 
 ## Tools
 
@@ -183,7 +192,7 @@ Verilator, Icarus Verilog, KLayout and rumur (Debian package, for `make model`).
 | `make checks`, `make scan-shift`, `make xcheck`, `make check-model` | The project's own checks of targets that sign-off does not measure |
 | `make views` | Hand-off views of both levels from the routed databases |
 | `make images` | The layout pictures |
-| `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, the bench and the own checks (outside CI) |
+| `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, the bench and the own checks (outside CI); steps that do not feed each other run side by side, each flow at its own thread count, logs in `build/signoff_logs` |
 
 Build outputs go to `build/`. The specification is `doc/spec.rst`, the ports
 and registers are in `doc/interface.rst`, and the review of the plan is in
