@@ -291,6 +291,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,829.7
+   * - release-run-6
+     - f4d3262
+     - both
+     - make signoff from a clean clone: SIGNOFF PASS at both levels; bench and own checks met except flat timing (partition budgets of f4d3262); top scan shift and IR sum without a result at its record
+     - +15.6
+     - 0
+     - +6.4
+     - 0
+     - 0 (sign-off's check)
+     - 4,670.1
 
 The runs without layout are these.
 

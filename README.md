@@ -25,15 +25,16 @@ full-size pictures are `doc/images/bru_top.png` and
 
 The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
 PASS on it (run bank-final-7, 29 checks passed, and again from clean
-clones in release-run-3, release-run-5 and release-run-6, 30 passed). One
-whole `make signoff` from a clean clone of `6acc4da`, release-run-5, gave
-SIGNOFF PASS at both levels; its flat timing missed. The top of the
+clones in release-run-3, release-run-5 and release-run-6, 30 passed). Whole
+`make signoff` runs from clean clones of `6acc4da` (release-run-5) and
+`f4d3262` (release-run-6, the flow of top-final-7) gave SIGNOFF PASS at
+both levels; their flat timing missed the partition budgets of the time. The top of the
 current flow, run top-final-8 (flow `4ffb195`), passed every check of its
 whole `signoff run` except the recorded cell area, which was then
 recorded; its flat timing across both levels now meets every path and every
 partition port budget (specification, section 8.3), in both modes at SS
 and FF. That flow has had no whole `make signoff` from a clean clone yet:
-release-run-6, still running at this commit, builds the flow before it. Both levels are
+release-run-6, a clean run of the flow before it, gave SIGNOFF PASS at both levels. Both levels are
 built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
@@ -66,7 +67,7 @@ row names another run.
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
 | Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the flow of top-final-6 (release-run-5); the current flow's top: every check passed but the recorded cell area, since recorded (top-final-8) | release-run-5, top-final-8, release-run-6 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in whole `make signoff` runs of the flows of top-final-6 (release-run-5) and top-final-7 (release-run-6); the current flow's top: every check passed but the recorded cell area, since recorded (top-final-8) | release-run-5, top-final-8, release-run-6 |
 
 ## Release 1.0
 
@@ -112,7 +113,14 @@ figures (`signoff/pending`).
 
 A sixth, release-run-6 (runs/release-run-6.rst), from a clean clone of
 `f4d3262` (the flow of top-final-7, with the sign-off steps run side by
-side), still running at this commit; its partition gave SIGNOFF PASS (30 passed, rebuilt and record included).
+side), gave **SIGNOFF PASS at both levels**: the partition 30 checks
+passed, the top 31, the lock, rebuilt and record checks included, with
+both levels' LEF and models equal to the committed ones of top-final-7.
+The bench passed (15 of 15); utilization, channels, SLVT, latency, the
+four-state reset check, the model check and the partition's scan shift
+met their targets; flat timing missed the partition budgets of that
+commit with top-final-7's figures. The top's scan shift and the IR sum had
+no result when this README was written (the target was still running).
 
 No release after 1.0 is tagged yet. The flow of `4ffb195` (run
 top-final-8), which meets every check of `signoff run` at the top and
@@ -170,7 +178,10 @@ met every check):
   clone, not from a clean checkout, and its committed top models come from it; the partition
   budget change is in the partition's constraints, and its own timing was run again with them
   (8 groups passed), but its whole sign-off and the rebuilt views were not.
-- Release-run-6, still running at this commit.
+- The route-fix hook did not clear the router's one short inside the route stage of release-run-6
+  (two rounds, 51 min), though sign-off's own routing check found no violation in its final
+  layout; top-final-8 routed that net cleanly, so the hook had nothing to do there.
+- Release-run-6's top scan shift and IR sum: no result when this README was written.
 
 ## Tools
 
