@@ -181,7 +181,9 @@ met every check):
 - The route-fix hook did not clear the router's one short inside the route stage of release-run-6
   (two rounds, 51 min), though sign-off's own routing check found no violation in its final
   layout; top-final-8 routed that net cleanly, so the hook had nothing to do there.
-- Release-run-6's top scan shift and IR sum: no result when this README was written.
+- Release-run-6's top scan shift and IR sum: no result when this README was written. Top-final-8's
+  netlist has had no scan shift and no four-state reset check (its sign-off's bench, gate-level
+  simulation and equivalence checks passed).
 
 ## Tools
 
