@@ -179,3 +179,8 @@ committed from this run (its LEF is the same).
 
 The flow of this run has had no whole ``make signoff`` from a clean clone:
 release-run-6, started before it, builds the flow of top-final-7.
+
+Not run on this run's databases: the scan shift (``make scan-shift``), the
+four-state reset check (``make xcheck``) and the IR sum (``make
+check-ir-sum``); sign-off's bench, gate-level simulation and equivalence
+groups passed.
