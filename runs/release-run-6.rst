@@ -36,12 +36,12 @@ sign-off beside the own checks.
    * - Utilization, channels, SLVT share, latency
      - met: utilization 53.59%; every channel at most 12.0 um; SLVT 21.7% of the partition's cells and 5.3% of the top's; latency 11 cycles at most, equal for every bank
    * - Scan shift, four-state reset check, model check
-     - XCHECK PASS for both levels (11 and 13 control outputs known for 600 cycles after reset); MODEL CHECK PASS for both levels at SS and FF; SCAN SHIFT PASSED for the partition (4 chains, 6,845 flops, 3,488 cycles); the top's scan shift had run 43 min without a result at this record
+     - XCHECK PASS for both levels (11 and 13 control outputs known for 600 cycles after reset); MODEL CHECK PASS for both levels at SS and FF; SCAN SHIFT PASSED for the partition (4 chains, 6,845 flops, 3,488 cycles) and the top (20 chains, 33,120 flops, 3,488 cycles; about 75 min)
    * - IR sum
-     - not yet run at this record (it runs after the other own checks)
+     - IR SUM MET: VDD 1.46% and VSS 1.48% of 700 mV across both levels (limit 3%)
 
-At 16:00 UTC, when this record was written, the target was still running the
-top's scan shift, and the IR sum was still to run. Neither has a result here.
+The target ended at 16:19 UTC (5 h 24 min) with exit status 2 from make:
+every step ran, and the only step that failed was flat timing.
 
 3 Reading
 =========

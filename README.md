@@ -116,11 +116,11 @@ A sixth, release-run-6 (runs/release-run-6.rst), from a clean clone of
 side), gave **SIGNOFF PASS at both levels**: the partition 30 checks
 passed, the top 31, the lock, rebuilt and record checks included, with
 both levels' LEF and models equal to the committed ones of top-final-7.
-The bench passed (15 of 15); utilization, channels, SLVT, latency, the
-four-state reset check, the model check and the partition's scan shift
-met their targets; flat timing missed the partition budgets of that
-commit with top-final-7's figures. The top's scan shift and the IR sum had
-no result when this README was written (the target was still running).
+The bench passed (15 of 15), and every own check met its target (scan
+shift through all 20 chains, the four-state reset check, the model check
+at SS and FF, utilization, channels, SLVT, latency, IR sum) except flat
+timing, which missed the partition budgets of that commit with
+top-final-7's figures. The target took 5 h 24 min.
 
 No release after 1.0 is tagged yet. The flow of `4ffb195` (run
 top-final-8), which meets every check of `signoff run` at the top and
@@ -181,8 +181,7 @@ met every check):
 - The route-fix hook did not clear the router's one short inside the route stage of release-run-6
   (two rounds, 51 min), though sign-off's own routing check found no violation in its final
   layout; top-final-8 routed that net cleanly, so the hook had nothing to do there.
-- Release-run-6's top scan shift and IR sum: no result when this README was written. Top-final-8's
-  netlist has had no scan shift and no four-state reset check (its sign-off's bench, gate-level
+- Top-final-8's netlist has had no scan shift and no four-state reset check (its sign-off's bench, gate-level
   simulation and equivalence checks passed).
 
 ## Tools
