@@ -22,3 +22,15 @@ set_input_delay {*}$outside -max 0 [get_ports scan_en]
 # flow's margin, so their clock pins carry 12 ps more hold uncertainty here.
 # Sign-off reads only the functional SDC.
 set_clock_uncertainty -hold 20 [get_pins -hierarchical u_return.ret_data*/CLK]
+
+# ----------------------------------------------------------------------------
+# scan_in
+# ----------------------------------------------------------------------------
+# The functional SDC gives the top 860 ps to the partition's scan_in pins. The
+# flow keeps the 800 ps of every other input there, 60 ps tighter than
+# sign-off: the partition routed by this flow (release-run-3) met scan_in with
+# 114.2 ps at SS against 800 ps, so 54.2 ps against 860 ps. Timed at 860 ps,
+# scan_in became the worst path in timing-driven placement (-0.86 ns for
+# -0.80 ns in release-run-7's first start, stopped at placement), and the
+# placement no longer reproduced the layout that the committed views come from.
+set_input_delay {*}$outside -max 800 [get_ports {scan_in*}]
