@@ -743,7 +743,11 @@ flop checks its scan input without a condition on the enable, and its top
 side starts at the top's own ``scan_in`` ports with their 588 ps (section
 8.2): it reached 823.1 ps in ``u_bank3``, once the hold pass held each scan
 hop into a copy until the copy's mean. It gets 860 ps and the partition
-288 ps, 36.9 and 54.2 ps over the two uses.
+288 ps, 36.9 and 54.2 ps over the two uses. The partition's flow keeps
+800 ps on ``scan_in`` (its flow constraints), 60 ps tighter than
+sign-off: at 860 ps ``scan_in`` became the worst path of timing-driven
+placement, and the placement no longer reproduced the partition whose views
+are committed (first start of release-run-7, stopped at placement).
 
 In shift mode the top's own ``scan_in`` budget of 4,000 ps (section 8.2)
 ends at the partitions' ``scan_in`` pins, so the top's side of a shift path
