@@ -160,8 +160,8 @@ and 2.0 mW per 256x64 macro at full load, so both figures are estimates.
      - 38.4
      - bank-final-7
    * - The unit, four partitions included
-     - 165.2
-     - top-final-7, with the partitions of bank-final-7's flow
+     - 165.4
+     - top-final-8 and release-run-7, with the partitions of bank-final-7's flow
 
 The static IR-drop limit of 3% per rail covers the unit from its bumps to
 the cell rails and is shared between the levels, because their drops add.
@@ -180,18 +180,18 @@ the last measured drops are the following.
    * - Top, bumps to partition pins
      - 2.5%
      - 1.20%
-     - 1.26%
-     - top-final-7
+     - 1.27%
+     - release-run-7
    * - Partition, pins to rails
      - 0.5%
      - 0.26%
      - 0.22%
-     - bank-final-7
+     - bank-final-7 and release-run-7
    * - Sum
      - 3%
      - 1.46%
-     - 1.48%
-     - top-final-7 and bank-final-7
+     - 1.49%
+     - release-run-7
 
 The partition was over its share in bank-final-3 (0.78% and 0.81%), at the
 clock buffers of its interface band, because the M5 strap pair beside the
@@ -199,7 +199,7 @@ pending column had been cut by the macro halo. With that pair moved onto the
 rows' ends, bank-final-6 measures 0.26% and 0.22%, and bank-final-7 the same.
 The top's analysis is fed with ideal supplies on the M8 straps under the pads
 and counts each partition at the power of its own run, which was 38.4 mW
-(bank-final-7) in top-final-7.
+(bank-final-7) in top-final-8 and release-run-7.
 
 6 Clocks
 ========
@@ -242,16 +242,17 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the
 earliest and the latest register at each corner. The committed models are
-from runs bank-final-7 (partition) and top-final-7 (top, after its route
-fix, built on the views of the partition as rebuilt by bank-final-7's flow
-in release-run-3, which equal bank-final-7's). The partition's follows the
+from runs bank-final-7 (partition) and top-final-8 (top, built on the
+views of the partition as rebuilt by bank-final-7's flow in release-run-3,
+which equal bank-final-7's). Run release-run-7 rebuilt both levels from a
+clean clone and gave views equal to the committed ones. The partition's follows the
 clock plan of BRU specification, section 7.1, which aims at a mean
 insertion delay of 270 to 350 ps at SS; the routed partition's registers
 have a mean of 319.1 ps at SS and 199.1 ps at FF from its clock pin. The
 top delays each copy's clock pin so that the copies' registers are clocked
 with the top's own (BRU specification, section 10): in flat timing of
-top-final-7 the copies' means lie at 728.0 to 772.5 ps at SS and 454.8 to
-495.9 ps at FF from ``clk``. The committed models give the delays below.
+release-run-7 (equal to top-final-8's) the copies' means lie at 737.1 to
+761.8 ps at SS and 461.2 to 485.6 ps at FF from ``clk``. The committed models give the delays below.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +269,10 @@ top-final-7 the copies' means lie at 728.0 to 772.5 ps at SS and 454.8 to
      - 116
      - 241
    * - ``bru``
-     - 539
+     - 549
      - 805
-     - 359
-     - 531
+     - 365
+     - 521
 
 7 Resets
 ========
@@ -429,7 +430,7 @@ Sign-off holds the committed LEF and Liberty equal to the rebuilt ones.
 ``make check-model`` compares every port arc of each model with the full
 netlist and SPEF, within 3 ps, and a model with scaled arcs is kept as its
 failing case. The committed views are those of runs bank-final-7 (partition)
-and top-final-7 (top, after its route fix), on the partition of 109.08 x 224.64 um with the north
+and top-final-8 (top), rebuilt equal in release-run-7, on the partition of 109.08 x 224.64 um with the north
 partitions at y = 247.68 um. Both levels' models pass the check at SS and
 FF, since the output port buffers sit at their pins. The models of release
 1.0, whose buffers lay up to 103 um from their pins, missed it.
@@ -448,11 +449,10 @@ are estimates:
   timing model, except flat timing, which reads both levels' netlists and
   parasitics.
 
-The partition is signed off (SIGNOFF PASS, run bank-final-7). The top of
-the current flow (run top-final-8: setup +25.1 ps, hold +5.3 ps at FF and
-+31.3 ps at SS) passed every check of its sign-off run but the recorded
-cell area, which was then recorded, and has no whole ``make signoff`` from
-a clean clone yet (see the README). Flat timing meets every path and every
+Both levels are signed off: a whole ``make signoff`` from a clean clone
+(run release-run-7) gave SIGNOFF PASS on the partition and on the top, with
+the figures of runs bank-final-7 and top-final-8 (top setup +25.1 ps,
+hold +5.3 ps at FF and +31.3 ps at SS), and every own check met. Flat timing meets every path and every
 partition port budget of BRU specification, section 8.3. Every figure
 in these notes names its run. The partition's figures come from runs
 bank-final-3, bank-final-6 and bank-final-7, on the outline of 109.08 x

@@ -775,8 +775,9 @@ copy over its budget, in func and shift mode, at SS and FF
 (least early use +8.2 ps at FF and +42.0 ps at SS in func mode, +3.4 ps at
 FF in shift mode; most used late 823.1 ps of ``scan_in``'s 860 ps). The partition's own timing meets the same
 budgets (``signoff run signoff/bru_bank.toml --only timing``: 8 of 8 groups
-passed on the partition of release-run-3). Neither budget change has yet
-been through a whole ``make signoff`` from a clean clone.
+passed on the partition of release-run-3). Run release-run-7, a whole
+``make signoff`` from a clean clone with these budgets, repeated these
+figures and gave SIGNOFF PASS at both levels.
 
 9 Floorplan
 ===========

@@ -301,6 +301,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0 (sign-off's check)
      - 4,670.1
+   * - release-run-7
+     - 9e6ca81
+     - both
+     - make signoff from a clean clone: SIGNOFF PASS at both levels; bench and every own check met, flat timing included (2 h 21 min)
+     - +7.2 (partition), +25.1 (top)
+     - 0
+     - +0.6 (partition), +5.3 (top)
+     - 0
+     - 0
+     - 4,973.5 (partition), 4,829.7 (top)
 
 The runs without layout are these.
 

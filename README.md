@@ -23,18 +23,14 @@ full-size pictures are `doc/images/bru_top.png` and
 
 ## Targets and results
 
-The partition (`bru_bank`) is **signed off**: `signoff run` gives SIGNOFF
-PASS on it (run bank-final-7, 29 checks passed, and again from clean
-clones in release-run-3, release-run-5 and release-run-6, 30 passed). Whole
-`make signoff` runs from clean clones of `6acc4da` (release-run-5) and
-`f4d3262` (release-run-6, the flow of top-final-7) gave SIGNOFF PASS at
-both levels; their flat timing missed the partition budgets of the time. The top of the
-current flow, run top-final-8 (flow `4ffb195`), passed every check of its
-whole `signoff run` except the recorded cell area, which was then
-recorded; its flat timing across both levels now meets every path and every
-partition port budget (specification, section 8.3), in both modes at SS
-and FF. That flow has had no whole `make signoff` from a clean clone yet:
-release-run-6, a clean run of the flow before it, gave SIGNOFF PASS at both levels. Both levels are
+Both levels are **signed off**: one `make signoff` from a clean clone of
+`9e6ca81` (release-run-7, runs/release-run-7.rst) gave SIGNOFF PASS on the
+partition (`bru_bank`, 30 checks passed) and on the top (`bru`, 31 passed),
+the lock, rebuilt and record checks included, and every own check of the
+project met its target, flat timing across both levels included. The run
+rebuilt both levels from synthesis and reproduced bank-final-7's partition
+and top-final-8's top exactly, so the figures below, taken from those runs,
+are the release's. Both levels are
 built on the outline derived from 53%
 utilization (partition 109.08 x 224.64 um, top 252.288 x 504.576 um). Every
 figure names its run, and `runs/` names each run's commit. Timing is at SS
@@ -56,20 +52,27 @@ row names another run.
 | Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 |
 | Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 |
 | Slew, top | 320 ps | met | top-final-8 |
-| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition |
+| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 |
 | Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench |
 | Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench |
 | Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench |
-| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6 |
-| Channels between partitions | at most 12 um | 11.52 um | release-1.0 |
-| SLVT share | at most 35% at each level | 21.9% of cells in the partition, 5.5% at the top (`make check-slvt`) | release-1.0 |
+| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6, release-run-7 |
+| Channels between partitions | at most 12 um | 11.52 um | release-1.0, release-run-7 |
+| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 |
 | Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 |
 | Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in whole `make signoff` runs of the flows of top-final-6 (release-run-5) and top-final-7 (release-run-6); the current flow's top: every check passed but the recorded cell area, since recorded (top-final-8) | release-run-5, top-final-8, release-run-6 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) |
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 is commit `9e6ca81`, tagged `v1.1`, and is **signed off**: its
+figures are release-run-7's, which equal those of bank-final-7 and
+top-final-8 in the targets table. A CI run of the same commit from a clean
+clone with an empty HOME passed 8 of 8 in 1,244 s.
+
+## Release 1.0 and the runs after it
 
 Release 1.0 is commit `ea3987e`, tagged `v1.0`. A clean clone of it ran
 `make signoff` in 1 h 48 min (runs/release-1.0.rst). It is **not signed
@@ -122,10 +125,16 @@ at SS and FF, utilization, channels, SLVT, latency, IR sum) except flat
 timing, which missed the partition budgets of that commit with
 top-final-7's figures. The target took 5 h 24 min.
 
-No release after 1.0 is tagged yet. The flow of `4ffb195` (run
-top-final-8), which meets every check of `signoff run` at the top and
-flat timing with the partition budgets, has had no whole `make signoff`
-from a clean clone.
+A seventh, release-run-7 (runs/release-run-7.rst), from a clean clone of
+`9e6ca81` (the flow of top-final-8) on a newly booted machine, gave
+**SIGNOFF PASS at both levels with every own check met**: the partition
+30 checks passed, the top 31, with both levels' LEF and models equal to
+the committed ones; the bench passed (15 of 15); scan shift through all
+20 chains, the four-state reset check, the model check at SS and FF,
+utilization, channels, SLVT, latency and the IR sum met their targets; and
+flat timing met every path and every partition port budget in func and
+shift mode at SS and FF. The target took 2 h 21 min and ended with exit
+status 0.
 
 ## Status
 
@@ -170,19 +179,19 @@ Closed:
   top-final-8 meets every path and every budget (runs/top-final-8.rst); the top's sign-off then
   passed every check but the recorded cell area (+3.4%), which was recorded.
 
-Open (each run record gives its cause; `signoff/pending` is empty, since the current flow's last runs
-met every check):
+- Whole sign-off of the current flow from a clean checkout: release-run-7 (`9e6ca81`) gave SIGNOFF
+  PASS at both levels, the bench passed and every own check met, top-final-8's netlist's scan
+  shift and four-state reset check included (runs/release-run-7.rst). Release 1.1 is tagged on it.
+  A CI run of `9e6ca81` from a clean clone with an empty HOME passed (8 of 8).
 
-- One whole `make signoff` of the current flow (`4ffb195` on) from a clean checkout, with SIGNOFF
-  PASS at both levels and every own check met. Top-final-8 ran from top-final-7's clock tree in a
-  clone, not from a clean checkout, and its committed top models come from it; the partition
-  budget change is in the partition's constraints, and its own timing was run again with them
-  (8 groups passed), but its whole sign-off and the rebuilt views were not.
+Open (each run record gives its cause; `signoff/pending` is empty, since release-run-7 met every
+check):
+
 - The route-fix hook did not clear the router's one short inside the route stage of release-run-6
   (two rounds, 51 min), though sign-off's own routing check found no violation in its final
-  layout; top-final-8 routed that net cleanly, so the hook had nothing to do there.
-- Top-final-8's netlist has had no scan shift and no four-state reset check (its sign-off's bench, gate-level
-  simulation and equivalence checks passed).
+  layout. Top-final-8 and release-run-7 routed that net cleanly, so the hook has had nothing to do
+  since; it is untested on the current flow, and a router short that it cannot clear would stop
+  a later run.
 
 ## Tools
 
