@@ -71,3 +71,59 @@ by this run's checks of the same netlist. The run took 2 h 21 min, against
 What this run did not exercise: the route-fix hook, since the router
 ended clean. The hook's failure to clear the router's short inside the
 route stage of release-run-6 stays a listed weakness.
+
+4 The four placed contexts
+=========================
+
+Each copy in its own placed context, from ``build/flat_timing`` of this
+run, in ps: the most used of the late budget, the least margin over the
+early budget (a minimum of 0), and the copy's mean register clock from
+``clk``; then the number of ports over budget in the four runs. Func mode has 354 timed ports a copy, shift mode 22; the
+late budget is 800 ps (860 ps on ``scan_in``) in func mode and 4,300 ps in
+shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - func SS: late / early / clock
+     - func FF: late / early / clock
+     - shift SS: late / early / clock
+     - shift FF: late / early / clock
+     - Over budget
+   * - ``u_bank0``
+     - 782.6 / 46.0 / 737.1
+     - 717.1 / 11.4 / 461.2
+     - 4174.7 / 34.3 / 763.4
+     - 4115.7 / 3.4 / 479.3
+     - 0
+   * - ``u_bank1``
+     - 782.3 / 42.0 / 739.5
+     - 734.3 / 8.2 / 471.4
+     - 4174.4 / 37.7 / 765.8
+     - 4132.9 / 11.7 / 489.4
+     - 0
+   * - ``u_bank2``
+     - 797.1 / 47.4 / 754.1
+     - 708.7 / 27.4 / 481.2
+     - 4189.2 / 29.8 / 780.4
+     - 4107.3 / 11.5 / 499.3
+     - 0
+   * - ``u_bank3``
+     - 823.1 / 75.0 / 761.8
+     - 711.6 / 29.1 / 485.6
+     - 4215.2 / 49.7 / 788.0
+     - 4110.2 / 11.0 / 503.7
+     - 0
+
+The farthest copy is ``u_bank3`` (its registers clocked latest, 761.8 ps at
+SS). Its crossing paths are the worst of the unit in func mode at SS: setup
+across the boundary +90.4 ps into ``u_bank3/u_control.sts_idle`` (scan
+input) and 823.1 ps used of ``scan_in``'s 860 ps. The worst boundary hold
+is +82.4 ps at SS (into the top's ``u_head.g_bank[1].u_fifo``) and +34.4 ps at
+FF (into ``u_bank0/u_request.held_valid``).
+
+The bench's latency in the same run (``make check-latency``): 9 cycles for
+add, cancel, delete, duplicate, execute, orphan, a replace's delete half and
+snapshot order, 10 for a replace's add half in another bank and 11 in the
+same bank, each the same at every bank (limit 11).
