@@ -335,3 +335,21 @@ The runs without layout are these.
    * - mutants-2
      - mutants-2.rst
      - ``test=replay_timing`` answers the last survivors; one argued equivalent
+
+The release records are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Record
+     - State
+   * - 1.0
+     - ea3987e
+     - release-1.0.rst, with the whole runs release-run-2 to release-run-6 after it
+     - not signed off
+   * - 1.1
+     - 9e6ca81
+     - release-1.1.rst, on run release-run-7
+     - signed off at both levels

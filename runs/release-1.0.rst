@@ -1,6 +1,6 @@
-===========================================
+============================================
 release-1.0: make signoff from a clean clone
-===========================================
+============================================
 
 1 Run
 =====
@@ -97,7 +97,49 @@ The table below gives the project's own checks of the release.
 =============
 
 The release bars (``signoff run --release``) were not run, since both
-levels have open items. The README's figures of top-final-2 differ from
-the release top's (clock-pin slew 125 against 72.8 ps, shift hold -36.2
-against -19.7 ps, setup +5.8 against +22.0 ps); the README gives the
-release figures.
+levels have open items. The figures of top-final-2 differ from the release
+top's (clock-pin slew 125 against 72.8 ps, shift hold -36.2 against
+-19.7 ps, setup +5.8 against +22.0 ps), and the figures above are the
+release's.
+
+6 Whole runs after the release
+==============================
+
+Release 1.0 is commit ``ea3987e`` and is not signed off. Five more whole
+runs of ``make signoff``, each from a clean clone, led to release 1.1
+(commit ``9e6ca81``, record release-1.1, run release-run-7). The table
+below gives their verdicts, and each run's record gives the tool's lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - Run
+     - Commit
+     - Sign-off
+     - Bench and own checks
+   * - release-run-2
+     - ``246df6a``
+     - Partition, rebuilt from synthesis, SIGNOFF PASS (30 checks passed, the lock check included), with the same threshold-voltage swaps as bank-final-7. The top came out with the LEF and models of top-final-5 byte for byte. Its sign-off was cut off by a stop of the clone's processes, with no result.
+     - Not run. The target did not end.
+   * - release-run-3
+     - ``5563dc8``, on a new machine
+     - Partition SIGNOFF PASS (30 passed). Top SIGNOFF OPEN on slack only (30 passed, the hold misses of top-final-5 on its pending row). The top's LEF and models equal top-final-5's.
+     - The bench passed, and every own check met its target except flat timing. The top's scan shift, the four-state reset check and the model check had no result when the target was cut off.
+   * - release-run-4
+     - ``88cdc9c``
+     - Stopped in the top's detailed routing, with no result.
+     - Not reached.
+   * - release-run-5
+     - ``6acc4da`` (the flow of top-final-6)
+     - The first whole run with SIGNOFF PASS at both levels: partition 30 checks passed, top 31, the lock, rebuilt and record checks included. The top's LEF and models equal top-final-6's.
+     - The bench passed (15 of 15). Every own check met its target (scan shift through all 20 chains, the four-state reset check, the model check at SS and FF, utilization, channels, SLVT, latency, IR sum) except flat timing, which missed with top-final-6's figures.
+   * - release-run-6
+     - ``f4d3262`` (the flow of top-final-7, with the sign-off steps run side by side)
+     - SIGNOFF PASS at both levels: partition 30 checks passed, top 31, the lock, rebuilt and record checks included. Both levels' LEF and models equal the committed ones of top-final-7.
+     - The bench passed (15 of 15). Every own check met its target (the same list as release-run-5) except flat timing, which missed the partition budgets of that commit with top-final-7's figures. The target took 5 h 24 min.
+
+The flow of ``88cdc9c`` mends the hold misses that release-run-3 reproduced
+(run top-final-6). In release-run-6 the route-fix hook did not clear the
+router's one short inside the route stage (two rounds, 51 min), though
+sign-off's own routing check found no violation in the final layout.

@@ -67,6 +67,10 @@ run reads +157.8 ps.
 =============
 
 The clock tree, routing, hold at FF, extracted parasitics, the power grid's
-drop and flat timing across the levels come in the next milestone. OpenSTA
+drop and flat timing across the levels were not checked here. The top's
+first clock trees were built in run top-route-1, and run top-final-1 took
+the top to GDS with its sign-off (hold at FF, extracted parasitics, static
+IR drop) and the first flat timing. Flat timing first met in run
+top-final-8, and run release-run-7 repeated all of these checks. OpenSTA
 leaves the registers behind clock gates untimed in shift mode, because a
 gate whose test enable is held at 1 passes no edge there; sign-off times them.
