@@ -13,8 +13,10 @@ only faults that they could show with a failing case. The plan was fixed
 before the specification was written. The findings are listed below with the
 test, model or run that covers each. Runs of the testbench are named by their
 plusargs, the Murphi models are those of BRU protocol models (``make model``),
-and placement runs are named by their run names. Checks that come with the
-routed flow are named as next-milestone work.
+and placement, routing and sign-off runs are named by their run names.
+Checks of the routed design are covered by run release-run-7, the whole
+``make signoff`` of release 1.1 (commit ``9e6ca81``), which ran the sign-off
+command on both levels and every own check of the project.
 
 .. list-table::
    :header-rows: 1
@@ -49,17 +51,17 @@ routed flow are named as next-milestone work.
      - Both resets are released in one cycle while the divider is stopped, so the AXI synchronizer never sees an edge and the AXI domain leaves power-on unreset. A core reset in the middle of a write holds ``s_axi_wready`` high. The divider restarts with an arbitrary phase.
      - high
      - The divider's gate is held open while both resets are asserted. A core reset alone keeps ``axi_clk`` and ``axi_phase`` running and holds the AXI4-Lite readies low. ``s_axi_aresetn`` is synchronized on ``axi_clk``.
-     - ``test=resets``. A four-state reset simulation with both resets released together is next-milestone work
+     - ``test=resets``. The top's four-state reset simulation (``make xcheck``) releases ``rst_n`` and ``s_axi_aresetn`` in one cycle, and in run release-run-7 its 11 control outputs were known for 600 cycles after reset. ``test=axi_reset_release`` (case R13)
    * - R6
      - A return wire of about 400 um (250 ps), the merge (130 ps) and an inverse mix of two add-shift rounds (760 ps) exceed 1,176 ps in the last cycle.
      - high
      - The mix is linear over GF(2), so each direction is one XOR tree. The pipeline has 9 cycles, with the merge and the inverse mix in separate head stages.
-     - Placed timing of each level at SS with 5% OCV (runs bank-place-1 and top-place-1). ``test=latency``. Flat timing across the levels is next-milestone work
+     - Placed timing of each level at SS with 5% OCV (runs bank-place-1 and top-place-1). ``test=latency``. Flat timing across both levels (``make flat-timing``) in func and shift mode at SS and FF, met in runs top-final-8 and release-run-7 (setup +7.2 ps at SS, +90.4 ps across the boundary into the farthest copy)
    * - R7
      - The macros alone load the table region with about 1.2 W/mm2, and a grid fed at one point per bump 50 um apart dropped 2.7% at 1.6 W/mm2 in this kit, above the top's planned share of 2.0%.
      - high
      - The split is 2.5% at the top and 0.5% in the partition. Each bump is fed at points along the straps under its 16 um pad, with a bump of each rail over each partition's table columns.
-     - The sign-off IR check of each level and a script that adds the two levels' worst drops, both next-milestone work with the routed flow
+     - The sign-off IR check of each level, in run release-run-7 the partition 0.26% (VDD) and 0.22% (VSS), the top 1.20% and 1.27%. ``make check-ir-sum`` adds the two levels' worst drops, 1.46% and 1.49% in the same run (limit 3%)
    * - R8
      - With the earlier 10-cycle path, a replace's add half leaves 11 cycles after its message, and 12 when both halves go to one bank.
      - medium
@@ -74,7 +76,7 @@ routed flow are named as next-milestone work.
      - 7,000 scan flops, 3,800 hold buffers and the chain multiplexers need about 4,800 um2, which gives 55 to 58% in 100 x 216 um. Origins at y = 13 and 239 um put every partition pin off the top's M4 and M6 tracks.
      - medium
      - The partition outline follows from 53% utilization at first synthesis, 109.08 x 230.40 um, and the top's from it, 252.288 x 504.576 um. Origins and heights lie on multiples of 5.76 um in y (BRU specification, section 9).
-     - ``make check-floorplan`` (utilization window, outline grid, pin tracks in every copy), run bank-place-1. Top detailed routing with no pin-access error is next-milestone work
+     - ``make check-floorplan`` (utilization window, outline grid, pin tracks in every copy), run bank-place-1 and the CI run of ``9e6ca81``. The top's detailed routing ended with 0 violations, and sign-off's routing and DRC checks of the top passed, in run release-run-7
 
 The kit's fakeram simulation model ORs each write into the old word. This was
 noted during the review and is no fault of the plan, since the project's
@@ -158,7 +160,7 @@ already for CLEAR. Each is listed below with its outcome.
      - The top's static IR analysis loads the grid only with the top's own cells, so the drop at the partitions' pins leaves out the four partitions and their macros.
      - high
      - Handled in the physical design. The sign-off power figure of a level adds to each hardened partition the power of that partition's own run, and the top's grid is fed at the bump pads.
-     - Sign-off IR check of the top, which comes with the routed flow
+     - Sign-off IR check of the top, 1.20% (VDD) and 1.27% (VSS) against its 2.5% in run release-run-7, and ``make check-ir-sum`` in the same run
    * - R15
      - The case of C5, found again. In REPLAY an insert into a full set is refused although the only TOMB in the set was removed after S and no snapshot record can need it.
      - medium
@@ -197,8 +199,8 @@ reported the findings in the table.
    * - K3
      - The issue gate's enable had 11 ps of setup slack at SS in the first routed partition. Its copy on the interface side lands about 67 um from the enable's driver, across both macro columns, where no buffer can stand.
      - medium
-     - Open. Repair after the tree sees the gating check at the copy's enable pin and buffers the branch. A gate whose enable has under about 60 ps of slack would be left whole.
-     - Gating checks at SS on every clock-gate enable after the tree and after routing; the sign-off setup check in func mode
+     - No change was needed. Every gate whose registers lie on both sides of a column is copied, with no slack rule, and the issue gate has one copy (``u_issue.u_gate.u_gate_side0``). In run release-run-7 the gate's enable met setup at SS with +122.8 ps and the copy's with +137.3 ps, well above the 60 ps under which a gate would have been left whole. The enable nets of the copies had up to 371 ps of slew after routing (run bank-final-3), and repair's 25% slew margin mended them from run bank-final-6 on.
+     - Sign-off setup and hold checks at all 273 clock-gate enables, in func and shift mode at SS and FF, run release-run-7: least setup slack +122.8 ps at SS (the issue gate), least hold slack +124.3 ps at FF. Sign-off slew check of the partition, runs bank-final-6 and release-run-7
    * - K4
      - The insertion target's sum did not add up (205 ps written as 230), and the measured stages are slower: a gate 29 to 37 ps, a branch below a gate of 156 to 313 registers three levels and 94 to 133 ps, a trunk stage 32 to 38 ps.
      - low
@@ -217,3 +219,69 @@ the M6 crossing (about 1 to 2 ps), or the port registers' places. Not
 checked: the capacity of the M6 lanes for clock and signal crossings, the
 slew of a chain gate that drives its 17 registers, and the load that the
 SRAM taps add to the tree nets.
+
+5 Review of ECO 1
+=================
+
+The specification change of clear-on-read counters (BRU interface, section
+10.4) and the ECO plan (BRU specification, section 12) were reviewed before
+any layout work by a reviewer who had no part in them and had the
+requirements, the changed sections and the ECO's constraint. The reviewer
+worked the cases core cycle by core cycle, simulated the patched AXI4-Lite
+slave, counters and reset logic in Icarus with the AR ports changing at
+every ``axi_clk`` edge, and recomputed the estimate. No static timing was run
+for the review. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``rst_n`` is released in the cycle in which ``s_axi_aresetn`` falls, or one cycle after. The divider is still forced for two edges while the AXI4-Lite domain is out of reset and ``s_axi_arready`` is already high, so a read can be accepted at an ``axi_clk`` edge one core cycle after the previous one, and the counters sample the AR ports after one cycle on a path timed for two.
+     - medium
+     - The read strobes are also gated by the divider's reset, which is asserted on every edge on which the divider is forced and after whose release the AXI4-Lite domain stays in reset for at least five edges. The specification's reset section no longer claims that the readies are 0 in that window. A read taken while the divider's reset is asserted returns the value without clearing it (BRU interface, section 10.4).
+     - Bench run of resets around a read with the two resets released and asserted at offsets of 0 to 2 cycles, every counter checked afterwards; the assertions of E2 in every run
+   * - E2
+     - The assertion given for the multicycle path, a strobe only with ``axi_phase`` high, holds by construction and cannot see the case of E1.
+     - medium
+     - A second assertion checks that the core cycle before every strobe has ``axi_phase`` low, which is the premise of the exception.
+     - Every bench run on the patched RTL
+   * - E3
+     - The specification split increments between two reads by "the counter's strobe", but the counted events are registered before they count: a bank counter counts one cycle after the partition's strobe, CNT_EVENTS two cycles after the transfer. A bench written from the text mispredicts an event near a read by one or two cycles.
+     - medium
+     - Each counter's lag from its event to its strobe is stated, and the sum of successive reads is stated as exact whatever the lag.
+     - Bench run that places one event at each offset around a read and checks which read returns it
+   * - E4
+     - The row for an AXI reset between AR and R said the value is never returned, but the synchronized AXI reset reaches ``s_axi_rvalid`` about 6 cycles after the port falls, and an R handshake before then completes.
+     - low
+     - The row is defined by the synchronized AXI reset.
+     - Bench run of an AXI reset at several offsets after the AR handshake
+   * - E5
+     - The table of requests that meet still called the outcome of a read overlapping a COUNTER_CLEAR free, which the new section fixes for the counters.
+     - low
+     - The row refers to the new section for the counters.
+     - Bench run of reads at the B-valid edge, the next ``axi_clk`` edge and later around a COUNTER_CLEAR
+   * - E6
+     - The plan's count of rerouted nets (about 250) leaves out the nets that gain or lose loads: about 360 for the logic counted.
+     - low
+     - The estimate is restated from the netlist patch before the layout run (BRU specification, section 12.3).
+     - The frozen check's figures of the ECO run, against the estimate
+   * - E7
+     - Nets matched by equal simulated values alone could join a rarely set strobe to a constant net, since a single counter's strobe is high about once in 32,768 uniform vectors.
+     - low
+     - Only nets that are neither almost always 0 nor almost always 1 are matched, half the vectors accept a read at a register address, and every patched point is simulated again afterwards.
+     - Sign-off ``equiv`` of the ECO'd netlist against the synthesized patched RTL, and ``rtl`` against the patched RTL
+
+The reviewer found no fault in the decode of the 41 counters, reads of other
+and unmapped registers, the edge at which the value is taken and the
+counter restarted, back-to-back reads and delayed R, the timing of
+COUNTER_CLEAR against a read, a core reset alone, an AXI reset alone after
+the fact, the joint release, the ``-end`` choice of the multicycle path and
+the startpoints it names, shift mode, or the per-counter estimate. Not
+checked in the review: hold at FF on the new path from the AR ports, whose
+minimum input delay is 0.

@@ -952,8 +952,9 @@ read at a time, and a write and a read proceed independently.
 
 * AW and W are accepted independently, each into a one-entry register, and
   ``s_axi_awready`` or ``s_axi_wready`` is high while its register is empty
-  and no write response is pending. The write is performed at the edge at
-  which both are held, and ``s_axi_bvalid`` rises with it. The B handshake
+  and no write response is pending. The write is performed at the first
+  ``axi_clk`` edge at which both are held, one edge after the later of the two
+  handshakes, and ``s_axi_bvalid`` rises with it. The B handshake
   empties both registers.
 * A write of CONTROL reaches the core domain in the core cycle in which
   ``axi_phase`` is high, so each write gives one join command or one counter
@@ -983,7 +984,7 @@ STATUS is 0 reads as an unspecified value.
    * - 0x000
      - ID
      - RO
-     - 0x4252_5500
+     - 0x4252_5501 (release 1.1 reads 0x4252_5500)
    * - 0x004
      - CONTROL
      - W
@@ -1026,12 +1027,15 @@ STATUS is 0 reads as an unspecified value.
      - [0] incomplete (any bank), [1] stale snapshot since the last CLEAR, [2] framing error since the last CLEAR
    * - 0x040 to 0x060
      - counters
-     - RO
+     - RC
      - Spine counters (section 10.3)
    * - 0x100 + 0x20 b + 4 k
      - BANK_COUNTERS
-     - RO
+     - RC
      - Counter k of bank b (section 10.3)
+
+RO registers are read-only. RC registers are read-only and cleared by their
+read (section 10.4).
 
 10.3 Counters
 -------------
@@ -1082,6 +1086,70 @@ operation that applies counts in replayed only.
 A COUNTER_CLEAR wins over an increment in the same cycle. A write of CONTROL
 with both bits set gives one join command and clears every counter in the same
 cycle, CNT_JOINS included, so CNT_JOINS reads 0 after it.
+
+10.4 Clear on read
+------------------
+
+From release 1.2 on, every counter of section 10.3 is cleared by its read, so
+software reads the increments since its last read of that counter. Release 1.1
+reads a counter without clearing it.
+
+The read takes effect at edge A, the rising edge of ``axi_clk`` at which the AR
+handshake of the counter's address is taken. Edge A ends a core cycle in which
+``axi_phase`` is high, called the read cycle below. The read returns the
+value that the counter holds in the read cycle, which counts every increment
+up to the core cycle before it. At edge A the counter is loaded with the read
+cycle's own increment, 1 if the counter's strobe is high in the read cycle and
+0 otherwise. That increment and every later one are returned by the next read,
+so the values of successive reads add up to the number of increments, with
+none lost or counted twice, as long as no COUNTER_CLEAR or core reset comes in
+between. A counter keeps wrapping at 32 bits between reads.
+
+A counter's strobe follows the counted event by a fixed lag, which decides
+which of two reads returns an event near a read. The strobe of a bank
+counter is the partition's ``cnt_*`` output registered once, so it is high
+one cycle after that output. The strobe of CNT_EVENTS is high two cycles
+after the ``evt_valid`` and ``evt_ready`` transfer, and that of CNT_JOINS in
+the cycle after the join command's ``axi_clk`` edge (section 10.1). The other
+spine counters' strobes are registered one cycle after the spine decides the
+counted record. The sum of successive reads is exact whatever the lag.
+
+Only an AR handshake of a counter's own address clears it. A read of any other
+register, of an unmapped address (0x064 to 0x0FC among them) and every write
+leave the counters unchanged. The R channel is not involved, so when R is
+presented and when its handshake is taken does not change which increments a
+read returns.
+
+The cases in which a read meets another request on one counter have these
+outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Increment in the read cycle
+     - The read returns the value without that increment. The counter holds 1 after edge A, and the next read includes the increment
+   * - COUNTER_CLEAR and a read
+     - They never act in one core cycle. The clear acts at a core edge between two ``axi_clk`` edges, three core cycles after the edge at which the write is performed (section 10.1), while a read acts at an ``axi_clk`` edge. A read taken at the edge at which ``s_axi_bvalid`` rises or at the next ``axi_clk`` edge returns the value before the clear, and the clear then sets the counter to 0, so the increments from that read cycle up to the clear are lost as with every COUNTER_CLEAR. A read taken at a later edge returns the increments after the clear. In the core logic the clear has priority over a read, as a core reset has
+   * - Two reads of one counter back to back
+     - The second AR handshake can be taken at the earliest four core cycles after the first, once the first R handshake has emptied the read channel. The second read returns the increments of the first read cycle and of every core cycle up to the one before the second read cycle
+   * - R handshake delayed
+     - The value is taken and the counter restarted at edge A. ``s_axi_rdata`` holds that value until the R handshake, and increments in the meantime are returned by the next read
+   * - ``s_axi_aresetn`` alone between AR and R
+     - The counter was restarted at edge A. If the synchronized AXI reset reaches the AXI4-Lite domain before the R handshake, ``s_axi_rvalid`` falls, so the value taken is never returned and its increments are lost to software. The AXI4-Lite domain enters reset about 6 ``clk`` cycles after ``s_axi_aresetn`` falls (section 9), and an R handshake before then completes normally. The core and its counters run on. After the AXI reset ends, an AR handshake in the first cycle in which ``s_axi_arready`` is high reads and clears normally
+   * - Read taken while ``s_axi_aresetn`` is falling
+     - From the second ``clk`` edge after ``s_axi_aresetn`` falls, when the divider's reset asserts, until the AXI4-Lite domain is in reset, an AR handshake still returns the counter's value but does not clear it. If its R handshake completes, the next read of that counter returns those increments again
+   * - ``rst_n`` alone during a read
+     - ``s_axi_arready`` is 0 while the synchronized core reset is asserted, so no read is taken then and a read never meets the core reset in one cycle. A read taken before the core reset asserts returns its value on R as usual, because the AXI4-Lite domain keeps its state, and the reset then clears the counter. After the core reset ends, the first AR handshake (at the earliest at the first ``axi_clk`` edge at which ``s_axi_arready`` is high) reads and clears normally, for example CNT_EVENTS reads 1 once the CLEARED event of the reset has left
+
+The AR channel's ports reach the counters through the address decode within
+the read cycle, without a register, because the clear must act at the edge
+that takes the value. The master changes those ports only at ``axi_clk`` edges
+(section 2), and the decoded strobe is gated by ``axi_phase`` and by the
+divider's reset, so the path is timed from one ``axi_clk`` edge to the next
+(BRU specification, section 12.2).
 
 11 Latency and throughput
 =========================
@@ -1141,7 +1209,9 @@ Where it says the order is free, any of the outcomes named is correct.
    * - Join command while the spine is CLEARING
      - The join waits until the CLEAR under way has finished, then starts a second CLEAR with its own CLEARED event. Further joins that arrive meanwhile merge into it, and CNT_JOINS counts every one
    * - A write and a read to one AXI4-Lite register
-     - CONTROL reads 0 in either order, and every other register is read-only. A read whose AR handshake follows the B handshake of a COUNTER_CLEAR reads the cleared counter plus later counts. A read that overlaps the write reads the value before or after the clear, which is free
+     - CONTROL reads 0 in either order, and every other register is read-only. A read whose AR handshake comes at a later ``axi_clk`` edge than the B handshake of a COUNTER_CLEAR reads the cleared counter plus later counts. A read that overlaps the write reads the value before or after the clear, which is free, except for the counters, where section 10.4 gives the outcome
+   * - Counter read and an increment, COUNTER_CLEAR, a reset or a second read
+     - Section 10.4
    * - COUNTER_CLEAR and a counter strobe in one cycle
      - The clear wins and the counter reads 0 afterwards, also for the join of a write with both CONTROL bits set. Exact counts around a clear can be checked only when the unit is idle
    * - Reset during traffic

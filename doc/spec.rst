@@ -426,9 +426,12 @@ When ``s_axi_aresetn`` falls while the core reset is asserted, the gate
 passes every ``clk`` edge from the second edge after the divider's reset
 asserts, which can be up to two edges before the AXI domain is in reset. The
 AXI registers may take any value on those edges, which are not timed, and are
-reset on the next ones. The core is in reset and the AXI4-Lite readies are 0
-meanwhile, so only the AXI4-Lite outputs can show it, while
-``s_axi_aresetn`` is low.
+reset on the next ones. The AXI4-Lite readies are 0 on those edges unless the
+core reset is released in the same cycles, in which case a transfer can be
+taken on an edge that is not timed. An AXI4-Lite master drives its valid
+signals low while ``s_axi_aresetn`` is low, so only a master that breaks that
+rule is affected. From release 1.2 the counters' read strobes are held off
+while the divider's reset is asserted (section 12.2).
 
 The core reset, which resets the spine and drives the banks' ``rst_n``,
 asserts three cycles after the synchronizer's output and releases one cycle
@@ -1289,3 +1292,99 @@ The design differs from the models' decisions in the points below.
      - The walk alone issues one operation about every five cycles on a chain, since picking a chain and prefetching its head take their own cycles
    * - P3
      - The free map is not forwarded. It changes at t+2 and its lowest free slot is registered a cycle later (section 4.1)
+
+12 ECO 1: clear-on-read counters
+================================
+
+Release 1.2 is release 1.1 (commit ``9e6ca81``) with one functional ECO on
+the routed top. Every counter is cleared by its read, with the timing and the
+outcomes of BRU interface, section 10.4, and ID reads 0x4252_5501. Ports,
+partitions, latency, throughput, events and every other register are
+unchanged, and the partition's GDS, LEF and timing models are release 1.1's.
+
+12.1 Logic
+----------
+
+The AXI4-Lite slave decodes a read strobe for each of the 41 counters from
+the AR ports, high in the read cycle only, that is with the AR handshake and
+``axi_phase`` both high and the divider's reset released. Each counter takes its strobe into its clock-gate
+enable and into its clear. A core reset or COUNTER_CLEAR still loads 0, a
+read loads the read cycle's increment into bit 0 and 0 into bits 31 to 1, and
+otherwise the counter increments as before. No register is added, so the
+scan chains keep their 20 chains and their lengths.
+
+12.2 Timing
+-----------
+
+The strobe is not registered, because the clear must act at the edge that
+takes the value. Its path runs from ``s_axi_arvalid`` and ``s_axi_araddr`` at
+the foot's south edge through the decode to the 41 clock gates and the
+counters' flops, all in the foot. The ports carry the ``axi_clk`` budget of
+section 8.2 (1,176 ps outside), so a check against the next ``core_clk``
+edge would leave no time at all. The path is therefore a multicycle path of
+two core cycles for setup, with its hold check at the launching edge:
+
+* The master changes the AR ports only at ``axi_clk`` edges (BRU interface,
+  section 2).
+* In the core cycle that ends between two ``axi_clk`` edges, ``axi_phase`` is
+  low and forces every strobe to 0, so the ports cannot reach a counter at
+  that edge. An assertion in the AXI4-Lite slave checks that no strobe is
+  high without ``axi_phase``, and every bench run holds it.
+
+While both resets are asserted the divider passes every ``clk`` edge, and
+when ``s_axi_aresetn`` falls while the core reset is released, the AXI4-Lite
+domain can still accept a read on two consecutive edges. The strobes are
+therefore also gated by the divider's reset, which is asserted on every edge
+on which the divider is forced, and after whose release the AXI4-Lite domain
+stays in reset for at least five edges. A second assertion checks that the
+core cycle before every strobe has ``axi_phase`` low.
+
+The other inputs of the decode (``s_axi_rvalid``, the ready registers,
+``axi_phase`` and the divider's reset) are registers and are timed over one
+core cycle as usual.
+
+12.3 Method
+-----------
+
+The frozen design's RTL, constraints and flow are unchanged, so ``make``
+rebuilds release 1.1's databases. The RTL and testbench changes are patches
+in ``eco/``, which ``make`` applies to copies under ``build/``. The patched RTL
+is synthesized by the top's own synthesis settings, and the ECO stage
+(``eco/eco1.tcl``) brings the changed cones into the top's routed database
+of the release flow:
+
+1. The changed registers and clock gates are matched by name
+   (``eco1_patch.py``). Every net of both netlists is simulated from the
+   registers, ports and partition outputs with 16,384 vectors, half of them
+   with a read accepted at one of the register addresses and every bus
+   biased towards ones or zeros in some vectors, so that carries through all
+   32 bits of a counter occur. A net of the patched netlist whose values
+   equal those of a routed net, and that is neither almost always 0 nor
+   almost always 1, is taken as that net.
+2. Where a changed point's routed gate drives only that point and gives the
+   patched values once one of its inputs is moved to a net of the patched
+   cone, only that input is moved. This keeps the gates of every counter bit
+   and clock-gate enable whose clear enters one gate input, and moves that
+   input to the counter's new clear. The cones that still differ (bit 0, the
+   decode, the new clears and ID) are copied from the patched netlist up to
+   the first matching nets, without the synthesis buffers.
+3. Gates left without a load are removed, and the netlist is simulated again
+   against the patched one at every register, clock gate and output.
+4. In the stage, fill and decap cells are taken out, the unchanged cells are
+   locked, and each new cell is placed at the centre of the cells that it
+   connects to and legalized. A new net with more than ten loads is split
+   into groups of eight by position, each behind a BUFx4f at its centre. The
+   touched nets lose their wires and are routed again incrementally, the fill
+   and decap cells are put back except where a new cell sits, and the gaps
+   left are filled anew. The final report then runs the flow's own
+   threshold-voltage swap against the ECO's constraints.
+
+The estimate before the layout run, from the logic alone, was about 225 added
+cells: about 55 for the decode, 4 for each counter (its clear, a buffer for
+its 33 loads and the restart of bit 0) and 2 for ID. The netlist patch of the
+synthesized RTL, made before the layout run, has 434 cells and removes 104,
+because the synthesized decode and clears are larger than that count. Fanout
+buffering adds about 190 (four or five for each counter's clear). The
+estimate is therefore about 625 logic cells, all in the foot beside the
+status counters and the AXI4-Lite slave, and about 1,100 rerouted nets (the
+patch touches 1,063 nets before buffering).
