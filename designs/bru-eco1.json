@@ -65,8 +65,8 @@
     "plusargs": [
       "+test=workload",
       "+test=bank_throughput,read_back_to_back",
-      "+test=latency,read_increment",
-      "+test=late_join,read_delayed_r",
+      "+test=latency,read_increment,read_axi_reset_sweep",
+      "+test=late_join,read_delayed_r,read_reset_race",
       "+test=replay_load",
       "+test=framing,read_clear",
       "+test=limits",

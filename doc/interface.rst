@@ -1138,7 +1138,7 @@ outcomes.
    * - R handshake delayed
      - The value is taken and the counter restarted at edge A. ``s_axi_rdata`` holds that value until the R handshake, and increments in the meantime are returned by the next read
    * - ``s_axi_aresetn`` alone between AR and R
-     - The counter was restarted at edge A. If the synchronized AXI reset reaches the AXI4-Lite domain before the R handshake, ``s_axi_rvalid`` falls, so the value taken is never returned and its increments are lost to software. The AXI4-Lite domain enters reset about 6 ``clk`` cycles after ``s_axi_aresetn`` falls (section 9), and an R handshake before then completes normally. The core and its counters run on. After the AXI reset ends, an AR handshake in the first cycle in which ``s_axi_arready`` is high reads and clears normally
+     - The counter was restarted at edge A. If the synchronized AXI reset reaches the AXI4-Lite domain before the R handshake, ``s_axi_rvalid`` falls, so the value taken is never returned and its increments are lost to software. The AXI4-Lite readies fall about 6 ``clk`` cycles after ``s_axi_aresetn`` falls (section 9) and ``s_axi_rvalid`` one ``axi_clk`` edge later, so an R handshake up to about 8 cycles after the fall completes normally. The core and its counters run on. After the AXI reset ends, an AR handshake in the first cycle in which ``s_axi_arready`` is high reads and clears normally
    * - Read taken while ``s_axi_aresetn`` is falling
      - From the second ``clk`` edge after ``s_axi_aresetn`` falls, when the divider's reset asserts, until the AXI4-Lite domain is in reset, an AR handshake still returns the counter's value but does not clear it. If its R handshake completes, the next read of that counter returns those increments again
    * - ``rst_n`` alone during a read
