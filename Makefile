@@ -56,6 +56,7 @@ model:
 -include flow/bru_bank/bru_bank.mk
 -include flow/bru/bru.mk
 -include flow/views.mk
+-include flow/eco1.mk
 
 synth: bank-synth top-synth
 floorplan: bank-floorplan top-floorplan
@@ -111,7 +112,7 @@ signoff:
 	$(MAKE) --no-print-directory bank-finish
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) -k -j3 --no-print-directory signoff-top-flow signoff-bank-run sim || status=1; \
-	$(MAKE) -k -j7 --no-print-directory signoff-top-run flat-timing check-utilization check-channels \
+	$(MAKE) -k -j8 --no-print-directory signoff-top-run signoff-eco1 flat-timing check-utilization check-channels \
 	  check-slvt check-latency scan-shift xcheck check-model || status=1; \
 	$(MAKE) --no-print-directory check-ir-sum || status=1; \
 	exit $$status

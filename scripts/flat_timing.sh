@@ -5,6 +5,7 @@
 
 # Usage: scripts/flat_timing.sh [--allow-no-spef] [--ideal-clocks] [--modes "func shift"]
 #          [--corners "slow fast"] [--top-v F] [--bank-v F] [--top-spef F] [--bank-spef F] [--out DIR]
+#          [--func-sdc "F ..."]
 # An empty SPEF name runs without parasitics, which fails unless --allow-no-spef
 # is given. Exit 0 when everything is met, 1 on a miss, 2 when something can't be read.
 
@@ -17,6 +18,7 @@ bank_results=build/bru_bank/results/asap7/bru_bank/base
 top_v=$top_results/6_final.v
 bank_v=$bank_results/6_final.v
 top_spef=$top_results/6_final.spef
+func_sdc=constraints/bru_func.sdc
 bank_spef=$bank_results/6_final.spef
 out=build/flat_timing
 modes="func shift"
@@ -37,6 +39,7 @@ while [ $# -gt 0 ]; do
     --top-spef)      top_spef=$2; shift ;;
     --bank-spef)     bank_spef=$2; shift ;;
     --out)           out=$2; shift ;;
+    --func-sdc)      func_sdc=$2; shift ;;
     *) echo "flat_timing: unknown argument $1" >&2; exit 2 ;;
   esac
   shift
@@ -93,9 +96,11 @@ for mode in $modes; do
     esac
     log=$out/${mode}_$corner.log
     echo "flat_timing: $mode at $corner, log $log"
+    sdc=constraints/bru_$mode.sdc
+    [ "$mode" = func ] && sdc=$func_sdc
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out FLAT_LIBS="$libs" \
     FLAT_TOP_V=$top_v FLAT_BANK_V=$bank_v FLAT_TOP_SPEF=$top_spef FLAT_BANK_SPEF=$bank_spef \
-    FLAT_SDC=constraints/bru_$mode.sdc FLAT_BANK_SDC=constraints/bru_bank_$mode.sdc \
+    FLAT_SDC="$sdc" FLAT_BANK_SDC=constraints/bru_bank_$mode.sdc \
     FLAT_IDEAL_CLOCKS=$ideal_clocks FLAT_MAX_UNANNOTATED=$max_unannotated \
       timeout 3600 sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$log" 2>&1
     result=$?

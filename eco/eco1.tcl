@@ -1,0 +1,370 @@
+# ============================================================================
+# eco1.tcl  ECO 1 on the routed top: cones, placement, routing
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_start.odb 6_eco_start.sdc
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Netlist edits
+# ----------------------------------------------------------------------------
+# Names come from the Verilog netlist, where brackets are not escaped
+proc eco_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_inst {name} {
+  set inst [$::block findInst [eco_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    utl::error FLW 1101 "ECO: no instance $name"
+  }
+  return $inst
+}
+
+proc eco_find_net {name} {
+  set net [$::block findNet [eco_name $name]]
+  if {$net eq "NULL"} {
+    set net [$::block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 1102 "ECO: no net $name"
+  }
+  return $net
+}
+
+proc eco_touch {net} {
+  dict set ::touched_nets [$net getName] $net
+}
+
+proc eco_remove {name} {
+  set inst [eco_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      eco_touch $net
+    }
+  }
+  lappend ::removed_cells $name
+  odb::dbInst_destroy $inst
+}
+
+proc eco_net {name} {
+  eco_touch [odb::dbNet_create $::block $name]
+}
+
+proc eco_cell {name master} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1103 "ECO: cell $name of $master not created"
+  }
+  lappend ::new_cells $inst
+}
+
+proc eco_connect {name pin net_name} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  set net [eco_find_net $net_name]
+  $iterm connect $net
+  eco_touch $net
+}
+
+set touched_nets [dict create]
+set removed_cells {}
+set new_cells {}
+
+# Fill and decap give way to the new cells: remembered here, put back where
+# no new cell sits once routing is done
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  }
+}
+
+source $::env(ECO_PATCH)
+utl::info FLW 1104 "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed, [dict size $touched_nets] nets touched"
+
+foreach name [dict keys $touched_nets] {
+  set net [dict get $touched_nets $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    dict unset touched_nets $name
+    odb::dbNet_destroy $net
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Each new cell starts at the centre of the placed cells that it connects
+# to, fanning out from the first ones placed, in a few passes
+set unplaced $new_cells
+for {set pass 0} {$pass < 4 && [llength $unplaced]} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && [$peer isPlaced]} {
+          set box [$peer getBBox]
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+          lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+    if {[llength $xs]} {
+      $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $inst setPlacementStatus PLACED
+    } else {
+      lappend waiting $inst
+    }
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  utl::error FLW 1105 "ECO: [llength $unplaced] new cells connect to nothing placed"
+}
+
+# Every other cell stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+# Fanout of the new nets: loads beyond ten are split into groups of eight
+# by position, each behind a buffer at its centre
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set buffers 0
+set buffer_cells {}
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        set box [[$other getInst] getBBox]
+        lappend loads [list $other [expr {([$box yMin] / 4000) * 100000000 + [$box xMin]}]]
+      }
+    }
+    if {[llength $loads] <= 10} {
+      continue
+    }
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set group [lrange $loads $first [expr {$first + 7}]]
+      set buffer [odb::dbInst_create $block $buffer_master eco1_buffer_$buffers]
+      set output [odb::dbNet_create $block eco1_buffer_net_$buffers]
+      incr buffers
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set xs {}
+      set ys {}
+      foreach load $group {
+        set load_iterm [lindex $load 0]
+        $load_iterm disconnect
+        $load_iterm connect $output
+        set box [[$load_iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      lappend buffer_cells $buffer
+      eco_touch $output
+    }
+  }
+}
+set new_cells [concat $new_cells $buffer_cells]
+
+# Old nets that gained new loads: the new loads go behind buffers in groups
+# of eight, once the net has more than ten loads (run eco1-1
+# left 254 ps of slew on a decode net of the AXI4-Lite slave)
+set new_names [dict create]
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads 0
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      if {[dict exists $new_names [[$iterm getInst] getName]] && ![string match eco1_buffer_* [[$iterm getInst] getName]]} {
+        set box [[$iterm getInst] getBBox]
+        lappend new_loads [list $iterm [expr {([$box yMin] / 4000) * 100000000 + [$box xMin]}]]
+      }
+    }
+  }
+  if {$loads <= 10 || ![llength $new_loads]} {
+    continue
+  }
+  set new_loads [lsort -integer -index 1 $new_loads]
+  for {set first 0} {$first < [llength $new_loads]} {incr first 8} {
+    set buffer [odb::dbInst_create $block $buffer_master eco1_buffer_$buffers]
+    set output [odb::dbNet_create $block eco1_buffer_net_$buffers]
+    incr buffers
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set xs {}
+    set ys {}
+    foreach load [lrange $new_loads $first [expr {$first + 7}]] {
+      set load_iterm [lindex $load 0]
+      $load_iterm disconnect
+      $load_iterm connect $output
+      set box [[$load_iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    eco_touch $output
+  }
+}
+utl::info FLW 1107 "ECO: $buffers buffers for fanout"
+
+# Spreading: the decode and the clears all start near one spot, which left
+# 61 new cells in 5 x 5 um and 155 shorts the router could not clear. Each
+# new cell goes to the nearest 5 um bin in which the new cells take at most
+# a third of the area that the old cells leave free.
+set bin_size 5000
+set bin_area [expr {$bin_size * $bin_size}]
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [lsearch -exact $new_cells $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    for {set bx [expr {[$box xMin] / $bin_size}]} {$bx <= [$box xMax] / $bin_size} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin_size}]} {$by <= [$box yMax] / $bin_size} {incr by} {
+        dict set used "$bx,$by" $bin_area
+      }
+    }
+    continue
+  }
+  dict incr used "[expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}]" \
+    [expr {[$box getDX] * [$box getDY]}]
+}
+set core [$block getCoreArea]
+set allotted [dict create]
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set area [expr {[$box getDX] * [$box getDY]}]
+  set tx [expr {[$box xMin] / $bin_size}]
+  set ty [expr {[$box yMin] / $bin_size}]
+  set placed 0
+  for {set ring 0} {$ring <= 30 && !$placed} {incr ring} {
+    for {set dx -$ring} {$dx <= $ring && !$placed} {incr dx} {
+      for {set dy -$ring} {$dy <= $ring && !$placed} {incr dy} {
+        if {max(abs($dx), abs($dy)) != $ring} {
+          continue
+        }
+        set bx [expr {$tx + $dx}]
+        set by [expr {$ty + $dy}]
+        set x [expr {$bx * $bin_size + $bin_size / 2}]
+        set y [expr {$by * $bin_size + $bin_size / 2}]
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+          continue
+        }
+        set key "$bx,$by"
+        set free [expr {$bin_area - ([dict exists $used $key] ? [dict get $used $key] : 0)}]
+        set taken [expr {[dict exists $allotted $key] ? [dict get $allotted $key] : 0}]
+        if {$taken + $area <= $free / 3} {
+          dict set allotted $key [expr {$taken + $area}]
+          $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+          set placed 1
+        }
+      }
+    }
+  }
+  if {!$placed} {
+    utl::error FLW 1109 "ECO: no room near [$inst getName]"
+  }
+}
+
+detailed_placement
+check_placement
+
+# Hold on the new paths, which start at the AR ports with a minimum input
+# delay of 0 (-48.7 ps at FF in shift mode without this step). Only the
+# touched nets take buffers.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [llength [$block getInsts]]
+estimate_parasitics -placement
+if {[catch {repair_timing -hold -hold_margin 15} message]} {
+  utl::warn FLW 1112 "ECO: hold repair stopped: $message"
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+detailed_placement
+check_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]] \
+        && [lsearch -exact $new_cells $inst] < 0} {
+    lappend new_cells $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        eco_touch [$iterm getNet]
+      }
+    }
+  }
+}
+utl::info FLW 1113 "ECO: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Placed database and what the routing stage needs
+# ----------------------------------------------------------------------------
+proc write_list {file items} {
+  set handle [open $file w]
+  puts $handle [join $items "\n"]
+  close $handle
+}
+
+write_list $::env(RESULTS_DIR)/6_eco_nets.txt [dict keys $touched_nets]
+write_list $::env(RESULTS_DIR)/6_eco_cells.txt [lmap inst $new_cells {$inst getName}]
+write_list $::env(RESULTS_DIR)/6_eco_fill.txt $fill_cells
+write_list $::env(RESULTS_DIR)/6_eco_removed.txt $removed_cells
+orfs_write_db $::env(RESULTS_DIR)/6_eco_place.odb
