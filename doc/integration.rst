@@ -462,3 +462,32 @@ partition with the slotted pads, the strap keep-out beside the partitions'
 pins, the north scan ports and the divider balanced with the core clock.
 The open misses stand in the sign-off pending list, and the README's table
 sets every target against its last measured figure.
+
+12 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with ECO 1 on the routed top. Every counter is
+cleared by its read and ID reads 0x4252_5501, so software can tell the
+releases apart. The ports, the partitions and their views, the latency,
+throughput and events, and every other register are release 1.1's. BRU
+interface, section 10.4, gives the edge at which a read takes a counter's
+value and restarts the counter, and the outcome wherever a read meets an
+increment, COUNTER_CLEAR, a second read or a reset. Software that reads a
+counter twice to take a difference must read it once and add the values
+instead, and counts taken by a read whose R response is lost to an AXI reset
+are lost.
+
+The read strobes reach the counters from ``s_axi_arvalid`` and
+``s_axi_araddr`` without a register, as a multicycle path of two core cycles
+(BRU specification, section 12.2). The functional SDC view of release 1.2
+carries it. The top's timing models, like every model here, leave
+multicycle paths out, so their setup arcs on those ports are one core cycle
+and pessimistic.
+
+Release 1.2 is not signed off. Its first ECO run (run eco1-1, on the routed
+top of release-run-7, which equals release 1.1's) passed the frozen,
+equivalence, bench and coverage checks, but the routing stage left the ECO's
+604 new nets without wires, so timing, slew and the layout checks failed.
+Chip integration takes release 1.1's views (section 10) until the ECO'd
+top's views pass sign-off; ``make eco1-views`` writes them to
+``build/eco1/views``.

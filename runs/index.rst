@@ -311,6 +311,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,973.5 (partition), 4,829.7 (top)
+   * - eco1-1
+     - cd6af70
+     - bru with ECO 1
+     - ECO on release 1.1's routed top to GDS and sign-off: SIGNOFF FAIL, 24 passed (frozen, equiv, rtl, bench and drc among them); the 604 new nets left without wires
+     - +5.9
+     - not read
+     - -48.7
+     - not read
+     - 11 (router), 0 (sign-off's deck)
+     - 4,881.7
 
 The runs without layout are these.
 
@@ -353,3 +363,7 @@ The release records are these.
      - 9e6ca81
      - release-1.1.rst, on run release-run-7
      - signed off at both levels
+   * - 1.2
+     - not released
+     - eco1-1.rst
+     - ECO 1 not signed off

@@ -35,44 +35,57 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
 
 | Target | Limit | Measured | Run | ECO'd top (release 1.2) |
 |---|---|---|---|---|
-| Setup, partition | slack at least 0 at 1,176 ps | +7.2 ps at SS | bank-final-7 | open |
-| Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 | open |
-| Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 | open |
-| Slew, partition | 320 ps | met | bank-final-7 | open |
-| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | open |
-| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | open |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | open |
-| Slew, top | 320 ps | met | top-final-8 | open |
-| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 | open |
-| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | open |
-| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | open |
-| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | open |
-| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6, release-run-7 | open |
-| Channels between partitions | at most 12 um | 11.52 um | release-1.0, release-run-7 | open |
-| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | open |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | open |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | open |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | open |
-| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | open |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | open |
+| Setup, partition | slack at least 0 at 1,176 ps | +7.2 ps at SS | bank-final-7 | unchanged (release 1.1 partition) |
+| Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 | unchanged (release 1.1 partition) |
+| Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 | unchanged (release 1.1 partition) |
+| Slew, partition | 320 ps | met | bank-final-7 | unchanged (release 1.1 partition) |
+| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | +5.9 ps at SS, eco1-1 (new nets unrouted) |
+| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | -48.7 ps at FF, eco1-1 (open) |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | 31.9 ps, 64.1 ps: skew over, eco1-1 (open) |
+| Slew, top | 320 ps | met | top-final-8 | 574 ps, eco1-1 (open) |
+| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 | not run |
+| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | 11, spread 0 (bench of eco1-1) |
+| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | 991 (eco1-1) |
+| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | 500 (eco1-1) |
+| Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6, release-run-7 | unchanged |
+| Channels between partitions | at most 12 um | 11.52 um | release-1.0, release-run-7 | unchanged |
+| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | not run |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | top 1.27%, eco1-1 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 30 of 30 and 20 of 20, eco1-1 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | 100% lines, 99.7% branches, eco1-1 |
+| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.4 mW, eco1-1 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF FAIL, 24 passed, eco1-1 (open) |
 
 ## Release status
 
 - Release 1.1 (`9e6ca81`) is **signed off**: one `make signoff` from a clean
   clone (run release-run-7) gave SIGNOFF PASS at both levels and met every
   own check. Its record is release-1.1 in `runs/`.
-- Release 1.2: the ECO is in progress.
+- Release 1.2 (ECO 1, clear-on-read counters and ID 0x4252_5501) is **not
+  signed off**. The first ECO run on release 1.1's routed top (run eco1-1,
+  commit `cd6af70`) passed the frozen check (604 cells added, 104 removed,
+  none moved), equivalence with the patched RTL, the bench on RTL and
+  netlist, coverage, mutants and DRC, and failed routing, LVS, parasitics,
+  hold, slew, port skew, rebuilt and record, since the stage left its 604 new
+  nets without wires. Its record is eco1-1 in `runs/`; the misses stand in
+  `signoff/pending`. No whole `make signoff` has run with the ECO yet.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 
-Open (`signoff/pending` is empty, since release-run-7 met every check):
+Open:
 
 - The route-fix hook did not clear the router's one short inside the route
   stage of release-run-6 (two rounds, 51 min), though sign-off's own routing
   check found no violation in its final layout. Top-final-8 and
   release-run-7 routed that net cleanly, so the hook has had nothing to do
   since. It is untested on the current flow, and a router short that it
-  cannot clear would stop a later run.
+  cannot clear would stop a later run. In run eco1-1 the same method left
+  one net on M6 at the edge of `u_bank1` after three rounds, which supports
+  the reading that rerouting from the same guides cannot move such a net.
+- ECO 1: the route stage's fix for the unrouted nets and the placement
+  stage's buffers for old nets and hold repair are committed but have no
+  finished run. The port skew at the counters needs the changed plan given
+  in run eco1-1's record.
 
 ## Tools
 
