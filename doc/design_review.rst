@@ -245,37 +245,43 @@ for the review. The findings are listed below.
      - ``rst_n`` is released in the cycle in which ``s_axi_aresetn`` falls, or one cycle after. The divider is still forced for two edges while the AXI4-Lite domain is out of reset and ``s_axi_arready`` is already high, so a read can be accepted at an ``axi_clk`` edge one core cycle after the previous one, and the counters sample the AR ports after one cycle on a path timed for two.
      - medium
      - The read strobes are also gated by the divider's reset, which is asserted on every edge on which the divider is forced and after whose release the AXI4-Lite domain stays in reset for at least five edges. The specification's reset section no longer claims that the readies are 0 in that window. A read taken while the divider's reset is asserted returns the value without clearing it (BRU interface, section 10.4).
-     - Bench run of resets around a read with the two resets released and asserted at offsets of 0 to 2 cycles, every counter checked afterwards; the assertions of E2 in every run
+     - ``test=read_reset_race`` (36 cases of the two resets 0 to 2 cycles apart with a read pending at every ``axi_clk`` edge, every counter checked afterwards), which fails without the divider's reset in the strobe
    * - E2
      - The assertion given for the multicycle path, a strobe only with ``axi_phase`` high, holds by construction and cannot see the case of E1.
      - medium
      - A second assertion checks that the core cycle before every strobe has ``axi_phase`` low, which is the premise of the exception.
-     - Every bench run on the patched RTL
+     - Every bench run on the patched RTL, ``test=read_reset_race`` among them
    * - E3
      - The specification split increments between two reads by "the counter's strobe", but the counted events are registered before they count: a bank counter counts one cycle after the partition's strobe, CNT_EVENTS two cycles after the transfer. A bench written from the text mispredicts an event near a read by one or two cycles.
      - medium
      - Each counter's lag from its event to its strobe is stated, and the sum of successive reads is stated as exact whatever the lag.
-     - Bench run that places one event at each offset around a read and checks which read returns it
+     - ``test=read_increment`` (one increment at each offset from -8 to +3 cycles around the read, one consistent lag required)
    * - E4
      - The row for an AXI reset between AR and R said the value is never returned, but the synchronized AXI reset reaches ``s_axi_rvalid`` about 6 cycles after the port falls, and an R handshake before then completes.
      - low
      - The row is defined by the synchronized AXI reset.
-     - Bench run of an AXI reset at several offsets after the AR handshake
+     - ``test=read_axi_reset_sweep`` (AXI reset 0 to 8 cycles after the AR handshake, with R held)
    * - E5
      - The table of requests that meet still called the outcome of a read overlapping a COUNTER_CLEAR free, which the new section fixes for the counters.
      - low
      - The row refers to the new section for the counters.
-     - Bench run of reads at the B-valid edge, the next ``axi_clk`` edge and later around a COUNTER_CLEAR
+     - ``test=read_counter_clear`` (reads at every ``axi_clk`` edge from four cycles before to eight after the B-valid edge)
    * - E6
      - The plan's count of rerouted nets (about 250) leaves out the nets that gain or lose loads: about 360 for the logic counted.
      - low
      - The estimate is restated from the netlist patch before the layout run (BRU specification, section 12.3).
-     - The frozen check's figures of the ECO run, against the estimate
+     - The frozen check of run eco1-1: 794 nets rerouted and 604 cells added, against the estimate of about 1,100 and 625
    * - E7
      - Nets matched by equal simulated values alone could join a rarely set strobe to a constant net, since a single counter's strobe is high about once in 32,768 uniform vectors.
      - low
      - Only nets that are neither almost always 0 nor almost always 1 are matched, half the vectors accept a read at a register address, and every patched point is simulated again afterwards.
-     - Sign-off ``equiv`` of the ECO'd netlist against the synthesized patched RTL, and ``rtl`` against the patched RTL
+     - Sign-off ``equiv`` of the ECO'd netlist against the synthesized patched RTL, and ``rtl`` against the patched RTL, both passed in run eco1-1
+
+   * - E8
+     - Found by the sign-off of run eco1-1, not in the review. The AR ports reach the counters' flops, so sign-off counts the 1,312 counter flops as port registers of the core clock. Their gated clocks arrive up to 64 ps after the mean, and the port skew is 64.1 ps against 58.8 ps.
+     - high
+     - Open. The plan is to be changed so that a core register of the read index beside the AXI4-Lite slave takes the AR decode, the read returns the counter plus the read cycle's increment, and the counters restart one cycle later (run eco1-1, section 5).
+     - Sign-off port skew of the ECO'd top
 
 The reviewer found no fault in the decode of the 41 counters, reads of other
 and unmapped registers, the edge at which the value is taken and the

@@ -1343,6 +1343,16 @@ The other inputs of the decode (``s_axi_rvalid``, the ready registers,
 ``axi_phase`` and the divider's reset) are registers and are timed over one
 core cycle as usual.
 
+Run eco1-1 showed that this plan breaks the port skew limit: with the AR
+ports reaching the counters' flops, sign-off counts those flops as port
+registers of the core clock, and their gated clocks arrive up to 64 ps after
+the mean (BRU design review, E8). The plan is therefore to change: a core
+register of the read index beside the AXI4-Lite slave takes the decode at
+edge A, the read returns the counter plus its increment of the read cycle
+through one incrementer after the read multiplexer, and the counters
+restart at the next edge from the registered index, so that the counters
+no longer see a port.
+
 12.3 Method
 -----------
 

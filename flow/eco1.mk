@@ -205,6 +205,5 @@ $(ECO_WORK)/bru-eco1_frozen.toml: $(ECO_RESULTS)/6_eco_route.odb eco/eco1_frozen
 # Picture of the foot with the ECO's cells marked
 # ----------------------------------------------------------------------------
 doc/images/bru_eco1.png: $(ECO_RESULTS)/6_final.odb eco/eco1_image.tcl
-	LAYOUT_DB=$< LAYOUT_IMAGE=$(ECO_WORK)/bru_eco1_full.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/eco/eco1_image.tcl
-	convert $(ECO_WORK)/bru_eco1_full.png -resize x1000 -strip -depth 8 -colors 64 $@
+	LAYOUT_DB=$< LAYOUT_MVG=$(ECO_WORK)/bru_eco1.mvg openroad -no_init -no_splash -exit $(ROOT)/eco/eco1_image.tcl
+	convert mvg:$(ECO_WORK)/bru_eco1.mvg -resize x1000 -strip -depth 8 -colors 16 $@
