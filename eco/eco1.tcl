@@ -93,6 +93,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The incremental global route brackets every edit: it reroutes only the
+# nets that change inside it, in this session (run eco1-1, which edited
+# and routed in two sessions, left its 604 new nets without guides)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 source $::env(ECO_PATCH)
 utl::info FLW 1104 "ECO: [llength $new_cells] cells added, [llength $removed_cells] removed, [dict size $touched_nets] nets touched"
 
@@ -353,6 +359,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
+
+# Touched nets lose their wires, and the global router gives them guides
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
 
 # ----------------------------------------------------------------------------
 # Placed database and what the routing stage needs

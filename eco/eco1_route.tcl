@@ -17,17 +17,8 @@ proc read_list {file} {
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The touched nets lose their wires and are routed again; the router keeps
-# every other net's routes
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-foreach name [read_list $::env(RESULTS_DIR)/6_eco_nets.txt] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
+# The placement stage gave every touched net new guides and no wires; the
+# router keeps every other net's routes
 
 # The router can stop on a pin without an access point on a net that was
 # not touched (DRT-1231). That net loses its wires too and the router runs
