@@ -120,11 +120,18 @@ driven by ``_33405_`` (AND2x2), which gained loads from the new decode
 without a buffer, and the hold misses (-48.7 ps at FF) on the counters' bit
 0, behind new cells without wires.
 
-The route stage now takes each touched net's first load off and puts it
-back between the start and end of the incremental global route, so that
-each touched and new net is routed globally again. The placement stage puts
-the new loads of old nets with more than ten loads behind buffers and
-repairs hold on the touched nets. Run eco1-2 runs those stages.
+A second try (run eco1-2's first start) took each touched net's first load
+off and put it back between the start and the end of the route session's
+incremental global route, to mark the nets changed there. Its route stage
+still left all 632 new nets without wires (counted on its database), so
+the global router does not take nets that were made in an earlier session
+at all. The committed placement stage therefore makes every edit, the
+placement, the buffers and the hold repair inside one incremental global
+route, as an ECO round is meant to run, and writes its database with the new
+guides. The placement stage also puts the new loads of old nets with more
+than ten loads behind buffers (28 buffers) and repairs hold on the touched
+nets (21 buffers). Run eco1-2 was started with those stages at the end of
+the session and had not finished.
 
 The port skew is a fault of the plan, not of this layout. The AR ports now
 reach the counters' flops, so the sign-off check counts the 1,312 counter

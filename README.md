@@ -82,9 +82,9 @@ Open:
   cannot clear would stop a later run. In run eco1-1 the same method left
   one net on M6 at the edge of `u_bank1` after three rounds, which supports
   the reading that rerouting from the same guides cannot move such a net.
-- ECO 1: the route stage's fix for the unrouted nets and the placement
-  stage's buffers for old nets and hold repair are committed but have no
-  finished run. The port skew at the counters needs the changed plan given
+- ECO 1: the placement stage now makes its edits inside one incremental
+  global route (the cause of eco1-1's unrouted nets), buffers old nets that
+  gained loads and repairs hold; run eco1-2 with it had not finished. The port skew at the counters needs the changed plan given
   in run eco1-1's record.
 
 ## Tools
