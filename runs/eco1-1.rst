@@ -131,7 +131,8 @@ route, as an ECO round is meant to run, and writes its database with the new
 guides. The placement stage also puts the new loads of old nets with more
 than ten loads behind buffers (28 buffers) and repairs hold on the touched
 nets (21 buffers). Run eco1-2 was started with those stages at the end of
-the session and had not finished.
+the session: its placement stage gave all 632 new nets guides (counted on
+its database), and its routing had not finished.
 
 The port skew is a fault of the plan, not of this layout. The AR ports now
 reach the counters' flops, so the sign-off check counts the 1,312 counter

@@ -68,7 +68,9 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   netlist, coverage, mutants and DRC, and failed routing, LVS, parasitics,
   hold, slew, port skew, rebuilt and record, since the stage left its 604 new
   nets without wires. Its record is eco1-1 in `runs/`; the misses stand in
-  `signoff/pending`. No whole `make signoff` has run with the ECO yet.
+  `signoff/pending`. No whole `make signoff` has run with the ECO yet. CI
+  from a clean clone of `cd6af70` with an empty HOME passed 10 of 10 steps,
+  the ECO's function checks included, in 1,893 s on a loaded machine.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 
@@ -84,7 +86,8 @@ Open:
   the reading that rerouting from the same guides cannot move such a net.
 - ECO 1: the placement stage now makes its edits inside one incremental
   global route (the cause of eco1-1's unrouted nets), buffers old nets that
-  gained loads and repairs hold; run eco1-2 with it had not finished. The port skew at the counters needs the changed plan given
+  gained loads and repairs hold; in run eco1-2 every new net got a global
+  route, and its detailed routing had not finished. The port skew at the counters needs the changed plan given
   in run eco1-1's record.
 
 ## Tools
