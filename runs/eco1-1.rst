@@ -62,6 +62,12 @@ had 12 violations after 15 iterations and was stopped for time. The stage's
 database with the 11 violations went on to the final report, the
 threshold-voltage swap and the GDS.
 
+The picture ``doc/images/bru_eco1.png`` (``make doc/images/bru_eco1.png``)
+shows the spine between the partitions, 55.4 x 195.5 um around every new
+cell, with the old cells in grey and the ECO's 604 cells in red. The status
+counters fill the spine above the foot, so the new cells lie there rather
+than in the foot.
+
 4 Sign-off
 ==========
 
