@@ -110,6 +110,7 @@ Verilator, Icarus Verilog, KLayout and rumur (Debian package, for `make model`).
 | `make checks`, `make scan-shift`, `make xcheck`, `make check-model` | The project's own checks of targets that sign-off does not measure |
 | `make views` | Hand-off views of both levels from the routed databases |
 | `make images` | The layout pictures |
+| `make eco1-sim`, `make eco1-route`, `make eco1-finish`, `make eco1-views`, `make signoff-eco1` | ECO 1 on the routed top: bench on the patched copies, netlist patch and layout stages, final report and GDS, views, and its sign-off with the own checks |
 | `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, the bench and the own checks (outside CI); steps that do not feed each other run side by side, each flow at its own thread count, logs in `build/signoff_logs` |
 
 Build outputs go to `build/`. The BRU specification, the ports and
