@@ -69,8 +69,9 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   hold, slew, port skew, rebuilt and record, since the stage left its 604 new
   nets without wires. Its record is eco1-1 in `runs/`; the misses stand in
   `signoff/pending`. No whole `make signoff` has run with the ECO yet. CI
-  from a clean clone of `cd6af70` with an empty HOME passed 10 of 10 steps,
-  the ECO's function checks included, in 1,893 s on a loaded machine.
+  from clean clones with an empty HOME passed 10 of 10 steps, the ECO's
+  function checks included: `cd6af70` in 1,893 s and `d31d6bf` in 1,482 s,
+  on a machine loaded by the ECO runs.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 
