@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/bru/config.mk",
     "sdc": [
-      "constraints/bru_func.sdc",
-      "eco/bru_eco1_func.sdc"
+      "constraints/bru_func.sdc"
     ]
   },
   "goal": {

@@ -280,7 +280,7 @@ for the review. The findings are listed below.
    * - E8
      - Found by the sign-off of run eco1-1, not in the review. The AR ports reach the counters' flops, so sign-off counts the 1,312 counter flops as port registers of the core clock. Their gated clocks arrive up to 64 ps after the mean, and the port skew is 64.1 ps against 58.8 ps.
      - high
-     - Open. The plan is to be changed so that a core register of the read index beside the AXI4-Lite slave takes the AR decode, the read returns the counter plus the read cycle's increment, and the counters restart one cycle later (run eco1-1, section 5).
+     - The plan changed (BRU specification, section 12): eight ``axi_clk`` scan flops take the read at edge A, and the counter restarts in the next core cycle with the read cycle's increment and its own, so no port reaches a counter and the multicycle path is gone. The returned values are those of the first plan, and the bench of the first plan passes unchanged on the new RTL.
      - Sign-off port skew of the ECO'd top
 
 The reviewer found no fault in the decode of the 41 counters, reads of other
@@ -291,3 +291,62 @@ the fact, the joint release, the ``-end`` choice of the multicycle path and
 the startpoints it names, shift mode, or the per-counter estimate. Not
 checked in the review: hold at FF on the new path from the AR ports, whose
 minimum input delay is 0.
+
+5.1 Review of the registered plan
+---------------------------------
+
+The changed plan of E8 (BRU specification, section 12), the corrected
+interface section 10.4 and the new RTL patch were reviewed before its layout
+run by a second reviewer who had no part in them. The reviewer worked the
+cases of section 10.4 core cycle by core cycle, simulated the patched
+AXI4-Lite slave, counters and reset logic in Verilator for 3.8 million core
+cycles (11 seeds, about 480,000 reads with random R delay and random resets of
+either domain) against a model that restarts each counter at edge A, and
+synthesized the changed modules in Yosys for the estimate. No mismatch was
+found in counter values or read data. No static timing or layout was run for
+the review.
+
+The multicycle path of E1 and E2 is gone with this plan. A read in the
+divider-reset window of E1 is still not registered, so it does not clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E9
+     - The ECO's four-state reset check cannot compile the patched RTL, since its simulator does not parse the two implication assertions in the AXI4-Lite slave. That check is the one that shows the eight new registers, which have no reset, known after reset.
+     - medium
+     - The assertions left the RTL. Their checks are in a checker that the bench binds into the AXI4-Lite slave, as the bench already does for the clock block.
+     - ``make eco1-xcheck`` on the patched RTL
+   * - E10
+     - The two assertions could not fail. The restart strobe is built with ``axi_phase`` low, which is never low two cycles running, so both held whatever the new registers held. A mutant without the divider's reset in ``read_taken`` and one without ``read_increment`` in the restart both passed them.
+     - low
+     - The bound checker requires every restart strobe to equal the decoded counter of an AR handshake (with ``axi_phase`` high and the divider's reset released) in the core cycle before, and no strobe otherwise.
+     - Every bench run on the patched RTL; ``test=read_reset_race`` must fail without the divider's reset in ``read_taken``
+   * - E11
+     - The row for a read while ``s_axi_aresetn`` is falling put the first read that does not clear at the second ``clk`` edge after the fall. The divider's reset is sampled in the read cycle, so a read at the second edge still clears and the first one that does not is at the third.
+     - low
+     - The row gives the third edge, and notes that the port is asynchronous, so in silicon the edge can move by one.
+     - ``test=read_axi_reset_fall`` (AR handshakes at the reachable ``clk`` edges after the fall)
+   * - E12
+     - The estimate in the specification was about 320 logic cells, 5 a counter, while the netlist patch made from the patched RTL has 586 cells (8 scan flops) and removes 102, before the stage's fanout and hold buffers. About 10 cells a counter is the right figure.
+     - low
+     - The estimate is restated from the patch report (BRU specification, section 12.3).
+     - The frozen check of the next ECO run (``cells_added``, ``nets_rerouted``)
+
+The reviewer found no fault in increments in the read cycle and the cycle
+after it (a restart value of 2), COUNTER_CLEAR at the restart edge,
+back-to-back reads of one counter and of two, delayed R, a core reset before
+and after a read, the first access after each reset, the divider-reset window
+and the joint release, or in the claim that every new path is one core cycle
+and that no AR port reaches a core register. Not checked in the review: layout
+and static timing (hold at FF and port skew of the eight new ``axi_clk``
+port registers, and shift-mode hold at the new link of the scan chain),
+gate-level scan shift, clock crossings and equivalence. A hazard of release
+1.1 was noted and left as is: writes accepted in the forced-divider window
+while the AXI4-Lite domain is out of reset.

@@ -477,12 +477,11 @@ counter twice to take a difference must read it once and add the values
 instead, and counts taken by a read whose R response is lost to an AXI reset
 are lost.
 
-The read strobes reach the counters from ``s_axi_arvalid`` and
-``s_axi_araddr`` without a register, as a multicycle path of two core cycles
-(BRU specification, section 12.2). The functional SDC view of release 1.2
-carries it. The top's timing models, like every model here, leave
-multicycle paths out, so their setup arcs on those ports are one core cycle
-and pessimistic.
+The read is registered at the AR handshake by eight new ``axi_clk`` scan
+flops, and the counter restarts in the next core cycle (BRU specification,
+section 12). The ECO adds no timing exception, so the functional SDC view of
+release 1.2 equals release 1.1's. One scan chain grows by eight flops, and the
+design keeps its 20 chains.
 
 Release 1.2 is not signed off. Its first ECO run (run eco1-1, on the routed
 top of release-run-7, which equals release 1.1's) passed the frozen,

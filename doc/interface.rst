@@ -1098,9 +1098,9 @@ The read takes effect at edge A, the rising edge of ``axi_clk`` at which the AR
 handshake of the counter's address is taken. Edge A ends a core cycle in which
 ``axi_phase`` is high, called the read cycle below. The read returns the
 value that the counter holds in the read cycle, which counts every increment
-up to the core cycle before it. At edge A the counter is loaded with the read
-cycle's own increment, 1 if the counter's strobe is high in the read cycle and
-0 otherwise. That increment and every later one are returned by the next read,
+up to the core cycle before it. The counter restarts from the read cycle's own
+increment, 1 if the counter's strobe is high in the read cycle and 0
+otherwise. That increment and every later one are returned by the next read,
 so the values of successive reads add up to the number of increments, with
 none lost or counted twice, as long as no COUNTER_CLEAR or core reset comes in
 between. A counter keeps wrapping at 32 bits between reads.
@@ -1136,20 +1136,24 @@ outcomes.
    * - Two reads of one counter back to back
      - The second AR handshake can be taken at the earliest four core cycles after the first, once the first R handshake has emptied the read channel. The second read returns the increments of the first read cycle and of every core cycle up to the one before the second read cycle
    * - R handshake delayed
-     - The value is taken and the counter restarted at edge A. ``s_axi_rdata`` holds that value until the R handshake, and increments in the meantime are returned by the next read
+     - The value is taken at edge A and the counter restarted. ``s_axi_rdata`` holds that value until the R handshake, and increments in the meantime are returned by the next read
    * - ``s_axi_aresetn`` alone between AR and R
-     - The counter was restarted at edge A. If the synchronized AXI reset reaches the AXI4-Lite domain before the R handshake, ``s_axi_rvalid`` falls, so the value taken is never returned and its increments are lost to software. The AXI4-Lite readies fall about 6 ``clk`` cycles after ``s_axi_aresetn`` falls (section 9) and ``s_axi_rvalid`` one ``axi_clk`` edge later, so an R handshake up to about 8 cycles after the fall completes normally. The core and its counters run on. After the AXI reset ends, an AR handshake in the first cycle in which ``s_axi_arready`` is high reads and clears normally
+     - The counter was restarted after edge A. If the synchronized AXI reset reaches the AXI4-Lite domain before the R handshake, ``s_axi_rvalid`` falls, so the value taken is never returned and its increments are lost to software. The AXI4-Lite readies fall about 6 ``clk`` cycles after ``s_axi_aresetn`` falls (section 9) and ``s_axi_rvalid`` one ``axi_clk`` edge later, so an R handshake up to about 8 cycles after the fall completes normally. The core and its counters run on. After the AXI reset ends, an AR handshake in the first cycle in which ``s_axi_arready`` is high reads and clears normally
    * - Read taken while ``s_axi_aresetn`` is falling
-     - From the second ``clk`` edge after ``s_axi_aresetn`` falls, when the divider's reset asserts, until the AXI4-Lite domain is in reset, an AR handshake still returns the counter's value but does not clear it. If its R handshake completes, the next read of that counter returns those increments again
+     - The divider's reset is asserted from the second ``clk`` edge after ``s_axi_aresetn`` falls, so it is asserted in the read cycle of an AR handshake taken at the third ``clk`` edge after the fall or later. From then until the AXI4-Lite domain is in reset, an AR handshake still returns the counter's value but does not clear it, while a read taken at an earlier edge clears as usual. The port is asynchronous, so in silicon the first such edge can be one edge earlier or later. If its R handshake completes, the next read of that counter returns those increments again
    * - ``rst_n`` alone during a read
      - ``s_axi_arready`` is 0 while the synchronized core reset is asserted, so no read is taken then and a read never meets the core reset in one cycle. A read taken before the core reset asserts returns its value on R as usual, because the AXI4-Lite domain keeps its state, and the reset then clears the counter. After the core reset ends, the first AR handshake (at the earliest at the first ``axi_clk`` edge at which ``s_axi_arready`` is high) reads and clears normally, for example CNT_EVENTS reads 1 once the CLEARED event of the reset has left
 
-The AR channel's ports reach the counters through the address decode within
-the read cycle, without a register, because the clear must act at the edge
-that takes the value. The master changes those ports only at ``axi_clk`` edges
-(section 2), and the decoded strobe is gated by ``axi_phase`` and by the
-divider's reset, so the path is timed from one ``axi_clk`` edge to the next
-(BRU specification, section 12.2).
+In the logic, edge A registers which counter was read, and the counter is
+restarted at the next core edge, in the core cycle after the read cycle: it
+then holds the read cycle's increment plus that of the core cycle after it,
+which is what it would hold had it been restarted at edge A and counted on.
+No read or other request can act on the counter at that edge (the next AR
+handshake comes four core cycles after edge A at the earliest, once the R
+handshake has emptied the read channel, and a
+COUNTER_CLEAR or core reset there wins as it would over an increment), so the
+outcomes above hold at every ``axi_clk`` edge. The AR ports reach the counters
+only through registers (BRU specification, section 12).
 
 11 Latency and throughput
 =========================

@@ -1305,53 +1305,58 @@ unchanged, and the partition's GDS, LEF and timing models are release 1.1's.
 12.1 Logic
 ----------
 
-The AXI4-Lite slave decodes a read strobe for each of the 41 counters from
-the AR ports, high in the read cycle only, that is with the AR handshake and
-``axi_phase`` both high and the divider's reset released. Each counter takes its strobe into its clock-gate
-enable and into its clear. A core reset or COUNTER_CLEAR still loads 0, a
-read loads the read cycle's increment into bit 0 and 0 into bits 31 to 1, and
-otherwise the counter increments as before. No register is added, so the
-scan chains keep their 20 chains and their lengths.
+The plan of release 1.2 registers the counter read beside the AXI4-Lite
+slave (the first plan, which decoded the AR ports straight into the
+counters, is described in section 12.2 with the reason it was replaced).
+
+* At edge A, the ``axi_clk`` edge of an AR handshake to a counter's address,
+  eight new ``axi_clk`` registers take the read: a flag that a counter was
+  read, with the divider's reset released; which group (spine or bank); the
+  index within the group (five bits); and the counter's own increment in the
+  read cycle, selected from the 41 increments by the same decode.
+* In the next core cycle, the only one in which the flag is high and
+  ``axi_phase`` is low, a decode of the registered index gives that counter
+  a restart strobe. The strobe enters the counter's clock-gate enable and its
+  clear. The counter then loads the registered increment plus its own
+  increment of that cycle (0, 1 or 2) into bits 1 and 0, and 0 into bits 31
+  to 2. A core reset or COUNTER_CLEAR still loads 0 and wins over the
+  restart, and otherwise the counter increments as before.
+* At edge A the counter has counted the read cycle's increment as before,
+  and the read returns the value without it, so the restart one cycle later
+  gives each counter the same value after it as a restart at edge A would:
+  software cannot tell the two apart (BRU interface, section 10.4), since no
+  other read of the counter can be taken at that edge.
+
+The eight registers are scan flops on ``axi_clk``, stitched as one run into
+an existing scan chain ahead of a register of the AXI4-Lite slave, so the
+design keeps its 20 chains; that chain grows by eight flops.
 
 12.2 Timing
 -----------
 
-The strobe is not registered, because the clear must act at the edge that
-takes the value. Its path runs from ``s_axi_arvalid`` and ``s_axi_araddr`` at
-the foot's south edge through the decode to the 41 clock gates and the
-counters' flops, all in the foot. The ports carry the ``axi_clk`` budget of
-section 8.2 (1,176 ps outside), so a check against the next ``core_clk``
-edge would leave no time at all. The path is therefore a multicycle path of
-two core cycles for setup, with its hold check at the launching edge:
+Every new path is timed over one core cycle, and the ECO adds no timing
+exception:
 
-* The master changes the AR ports only at ``axi_clk`` edges (BRU interface,
-  section 2).
-* In the core cycle that ends between two ``axi_clk`` edges, ``axi_phase`` is
-  low and forces every strobe to 0, so the ports cannot reach a counter at
-  that edge. An assertion in the AXI4-Lite slave checks that no strobe is
-  high without ``axi_phase``, and every bench run holds it.
+* AR ports to the new registers: the same ``axi_clk`` input budget as the
+  read data register, which the same decode feeds.
+* The 41 increments (core registers) to the increment register: a path from
+  ``core_clk`` to ``axi_clk`` of one core cycle, like the counters into the
+  read data register.
+* The new registers to the counters' clock gates and flops: from edge A to
+  the next core edge, one core cycle. A checker that the bench binds into the
+  AXI4-Lite slave checks in every RTL bench run that each restart strobe
+  equals the decoded counter of an AR handshake in the core cycle before
+  (with ``axi_phase`` high and the divider's reset released), and that no
+  strobe is high otherwise.
 
-While both resets are asserted the divider passes every ``clk`` edge, and
-when ``s_axi_aresetn`` falls while the core reset is released, the AXI4-Lite
-domain can still accept a read on two consecutive edges. The strobes are
-therefore also gated by the divider's reset, which is asserted on every edge
-on which the divider is forced, and after whose release the AXI4-Lite domain
-stays in reset for at least five edges. A second assertion checks that the
-core cycle before every strobe has ``axi_phase`` low.
-
-The other inputs of the decode (``s_axi_rvalid``, the ready registers,
-``axi_phase`` and the divider's reset) are registers and are timed over one
-core cycle as usual.
-
-Run eco1-1 showed that this plan breaks the port skew limit: with the AR
-ports reaching the counters' flops, sign-off counts those flops as port
+The first plan did not register the read: the AR ports reached the 41 clock
+gates and counters through the decode, gated by ``axi_phase`` and the
+divider's reset, under a multicycle path of two core cycles with its two
+assertions. Run eco1-1 showed that it breaks the port skew limit: with the
+AR ports reaching the counters' flops, sign-off counts those flops as port
 registers of the core clock, and their gated clocks arrive up to 64 ps after
-the mean (BRU design review, E8). The plan is therefore to change: a core
-register of the read index beside the AXI4-Lite slave takes the decode at
-edge A, the read returns the counter plus its increment of the read cycle
-through one incrementer after the read multiplexer, and the counters
-restart at the next edge from the registered index, so that the counters
-no longer see a port.
+the mean (BRU design review, E8). With the read registered, no port reaches a
+counter, and the multicycle path is gone.
 
 12.3 Method
 -----------
@@ -1383,18 +1388,22 @@ of the release flow:
 4. In the stage, fill and decap cells are taken out, the unchanged cells are
    locked, and each new cell is placed at the centre of the cells that it
    connects to and legalized. A new net with more than ten loads is split
-   into groups of eight by position, each behind a BUFx4f at its centre. The
+   into groups of eight by position, each behind a BUFx4f at its centre. Each
+   new flop takes the leaf of the ``axi_clk`` tree whose buffer is nearest
+   (at most four new sinks a leaf) and the scan enable of its nearest
+   register of that clock, and the new flops are stitched as one run ahead of
+   the register of that clock nearest their centre. The
    touched nets lose their wires and are routed again incrementally, the fill
    and decap cells are put back except where a new cell sits, and the gaps
    left are filled anew. The final report then runs the flow's own
    threshold-voltage swap against the ECO's constraints.
 
-The estimate before the layout run, from the logic alone, was about 225 added
-cells: about 55 for the decode, 4 for each counter (its clear, a buffer for
-its 33 loads and the restart of bit 0) and 2 for ID. The netlist patch of the
-synthesized RTL, made before the layout run, has 434 cells and removes 104,
-because the synthesized decode and clears are larger than that count. Fanout
-buffering adds about 190 (four or five for each counter's clear). The
-estimate is therefore about 625 logic cells, all in the foot beside the
-status counters and the AXI4-Lite slave, and about 1,100 rerouted nets (the
-patch touches 1,063 nets before buffering).
+The estimate of the registered plan before its layout run is taken from the
+netlist patch of the synthesized patched RTL: 586 cells added (8 of them the
+new scan flops), 102 removed and 961 nets touched, about 10 cells a counter
+for its clear, the two restart bits and its share of the decode. The stage
+adds about 200 fanout buffers (four or five for each counter's clear) and a
+few hold buffers, so the ECO is expected at about 800 added cells, all in the
+foot beside the status counters and the AXI4-Lite slave, and about 1,200
+rerouted nets. The goals of the frozen check are 1,250 added cells and 2,200
+rerouted nets.

@@ -4,7 +4,6 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_start.odb 6_eco_start.sdc
-source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -60,7 +59,7 @@ proc eco_net {name} {
 }
 
 proc eco_cell {name master} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] [eco_name $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 1103 "ECO: cell $name of $master not created"
   }
@@ -79,9 +78,35 @@ proc eco_connect {name pin net_name} {
   eco_touch $net
 }
 
+# A new scan flop, with the routed registers of its clock: its clock, scan
+# enable and place in a chain are chosen once it is placed
+proc eco_flop {name peers} {
+  lappend ::new_flops [list [eco_inst $name] $peers]
+}
+
+proc eco_connect_iterm {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    eco_touch $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  eco_touch $net
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
 set touched_nets [dict create]
 set removed_cells {}
 set new_cells {}
+set new_flops {}
 
 # Fill and decap give way to the new cells: remembered here, put back where
 # no new cell sits once routing is done
@@ -322,6 +347,90 @@ foreach inst $new_cells {
 detailed_placement
 check_placement
 
+# ----------------------------------------------------------------------------
+# New scan flops
+# ----------------------------------------------------------------------------
+# Each new flop takes the clock leaf of its clock whose buffer is nearest,
+# with at most four new sinks on a leaf, and the scan enable of its nearest
+# peer. The new flops join one chain as a run ahead of the peer nearest their
+# centre, a register of the same clock, so the chain count stays 20 and no
+# clock domain changes inside the chain.
+set leaf_added [dict create]
+set flop_names {}
+foreach entry $new_flops {
+  lassign $entry flop peers
+  set here [eco_centre $flop]
+  set best_leaf ""
+  set best_leaf_distance 1e18
+  set best_peer ""
+  set best_peer_distance 1e18
+  foreach peer $peers {
+    set peer_inst [eco_inst $peer]
+    set peer_distance [eco_distance $here [eco_centre $peer_inst]]
+    if {$peer_distance < $best_peer_distance} {
+      set best_peer $peer_inst
+      set best_peer_distance $peer_distance
+    }
+    set leaf [[$peer_inst findITerm CLK] getNet]
+    set count [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+    if {$count >= 4} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_distance [eco_distance $here [eco_centre [$iterm getInst]]]
+        if {$leaf_distance < $best_leaf_distance} {
+          set best_leaf $leaf
+          set best_leaf_distance $leaf_distance
+        }
+      }
+    }
+  }
+  if {$best_leaf eq "" || $best_peer eq ""} {
+    utl::error FLW 1114 "ECO: no clock leaf for [$flop getName]"
+  }
+  dict incr leaf_added [$best_leaf getName]
+  eco_connect_iterm [$flop findITerm CLK] $best_leaf
+  eco_connect_iterm [$flop findITerm SE] [[$best_peer findITerm SE] getNet]
+  lappend flop_names [$flop getName]
+  utl::info FLW 1115 "ECO: flop [$flop getName] on clock leaf [$best_leaf getName], scan enable of [$best_peer getName]"
+}
+if {[llength $new_flops]} {
+  set xs 0
+  set ys 0
+  foreach entry $new_flops {
+    lassign [eco_centre [lindex $entry 0]] x y
+    incr xs $x
+    incr ys $y
+  }
+  set centre [list [expr {$xs / [llength $new_flops]}] [expr {$ys / [llength $new_flops]}]]
+  set anchor ""
+  set anchor_distance 1e18
+  foreach peer [lindex $new_flops 0 1] {
+    set peer_inst [eco_inst $peer]
+    set distance [eco_distance $centre [eco_centre $peer_inst]]
+    if {$distance < $anchor_distance} {
+      set anchor $peer_inst
+      set anchor_distance $distance
+    }
+  }
+  # Farthest from the anchor first, so that the run ends next to it
+  set order {}
+  foreach entry $new_flops {
+    set flop [lindex $entry 0]
+    lappend order [list $flop [eco_distance [eco_centre $anchor] [eco_centre $flop]]]
+  }
+  set order [lsort -integer -decreasing -index 1 $order]
+  set chain_net [[$anchor findITerm SI] getNet]
+  foreach item $order {
+    set flop [lindex $item 0]
+    eco_connect_iterm [$flop findITerm SI] $chain_net
+    set chain_net [[$flop findITerm QN] getNet]
+  }
+  eco_connect_iterm [$anchor findITerm SI] $chain_net
+  utl::info FLW 1116 "ECO: [llength $new_flops] new flops in the chain ahead of [$anchor getName]"
+}
+
 # Hold on the new paths, which start at the AR ports with a minimum input
 # delay of 0 (-48.7 ps at FF in shift mode without this step). Only the
 # touched nets take buffers.
@@ -382,4 +491,5 @@ write_list $::env(RESULTS_DIR)/6_eco_nets.txt [dict keys $touched_nets]
 write_list $::env(RESULTS_DIR)/6_eco_cells.txt [lmap inst $new_cells {$inst getName}]
 write_list $::env(RESULTS_DIR)/6_eco_fill.txt $fill_cells
 write_list $::env(RESULTS_DIR)/6_eco_removed.txt $removed_cells
+write_list $::env(RESULTS_DIR)/6_eco_flops.txt $flop_names
 orfs_write_db $::env(RESULTS_DIR)/6_eco_place.odb

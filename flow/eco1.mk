@@ -82,17 +82,18 @@ $(ECO_ENGINE)/patch.tcl: $(ECO_ENGINE)/routed.v $(ECO_RESULTS)/1_synth.v eco/eco
 
 eco1-patch: $(ECO_ENGINE)/patch.tcl
 
-# Sign-off's functional constraints with the ECO's additions, for the stage
-# and the threshold-voltage swap before the final report
-$(ECO_FUNC_SDC): constraints/bru_func.sdc eco/bru_eco1_func.sdc
+# Sign-off's functional constraints, for the threshold-voltage swap before
+# the final report and the views. ECO 1 adds no constraint: every new path is
+# timed in one clk cycle (BRU specification, section 12.2).
+$(ECO_FUNC_SDC): constraints/bru_func.sdc
 	mkdir -p $(ECO_WORK)
 	cat $^ > $@
 
-$(ECO_RESULTS)/6_eco_place.odb: $(ECO_ENGINE)/patch.tcl eco/eco1.tcl $(ECO_FUNC_SDC)
+$(ECO_RESULTS)/6_eco_place.odb: $(ECO_ENGINE)/patch.tcl eco/eco1.tcl
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
 	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/eco1.tcl RUN_LOG_NAME_STEM=6_eco_place \
-	  ECO_PATCH=$(ROOT)/$(ECO_ENGINE)/patch.tcl ECO_SDC=$(ROOT)/eco/bru_eco1_func.sdc
+	  ECO_PATCH=$(ROOT)/$(ECO_ENGINE)/patch.tcl
 	test -f $@
 
 $(ECO_RESULTS)/6_eco_route.odb: $(ECO_RESULTS)/6_eco_place.odb eco/eco1_route.tcl
@@ -105,7 +106,7 @@ $(ECO_RESULTS)/6_eco_fix.odb: $(ECO_RESULTS)/6_eco_route.odb eco/eco1_fix.tcl
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_fix.odb
 	cp $< $@
-	cat $(TOP_RESULTS)/6_final.sdc eco/bru_eco1_func.sdc > $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 eco1-route: $(ECO_RESULTS)/6_1_fill.odb
 
@@ -145,7 +146,7 @@ ECO_FINAL := $(ECO_RESULTS)/6_final.odb
 
 eco1-flat-timing: $(ECO_FUNC_SDC)
 	scripts/flat_timing.sh --top-v $(ECO_RESULTS)/6_final.v --top-spef $(ECO_RESULTS)/6_final.spef \
-	  --func-sdc "constraints/bru_func.sdc eco/bru_eco1_func.sdc" --out $(ECO_WORK)/flat_timing
+	  --func-sdc constraints/bru_func.sdc --out $(ECO_WORK)/flat_timing
 
 eco1-scan-shift:
 	python3 scripts/scan_shift.py --top bru --netlist $(ECO_RESULTS)/6_final.v \
@@ -195,11 +196,12 @@ signoff-eco1:
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# The cells that the stage removed, logic and the fill under new cells, as
-# the sign-off configuration's [frozen] table; the committed copy is held
-# equal to this one.
+# The cells that the stage removed and the flops that it added, as the
+# sign-off configuration's [frozen] table; the committed copy is held equal
+# to this one.
 $(ECO_WORK)/bru-eco1_frozen.toml: $(ECO_RESULTS)/6_eco_route.odb eco/eco1_frozen.py
-	python3 eco/eco1_frozen.py $(TOP_WORK)/reports/asap7/bru/eco1/6_eco_removed.txt $@
+	python3 eco/eco1_frozen.py $(TOP_WORK)/reports/asap7/bru/eco1/6_eco_removed.txt \
+	  $(ECO_RESULTS)/6_eco_flops.txt $@
 
 # ----------------------------------------------------------------------------
 # Picture of the foot with the ECO's cells marked

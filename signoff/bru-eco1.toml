@@ -20,7 +20,7 @@ gds   = "build/bru/results/asap7/bru/eco1/6_final.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/bru_func.sdc", "eco/bru_eco1_func.sdc"]
+sdc  = ["constraints/bru_func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -29,9 +29,10 @@ sdc  = ["constraints/bru_shift.sdc"]
 # ----------------------------------------------------------------------------
 # Frozen layout and the ECO's own targets
 # ----------------------------------------------------------------------------
-# The removed cells are listed in the included frozen table, which the ECO
-# stage writes. The estimate before the layout run was about 625 logic cells
-# and about 1,100 rerouted nets (BRU specification, section 12.3).
+# The removed cells and the new flops are listed in the included frozen
+# table, which the ECO stage writes. The estimate before the layout run was
+# about 800 added cells and about 1,200 rerouted nets (BRU specification,
+# section 12.3).
 [[rebuilt]]
 committed = "signoff/bru-eco1_frozen.toml"
 built     = "build/eco1/bru-eco1_frozen.toml"
