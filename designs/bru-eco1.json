@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=fields,read_counter_clear",
       "+test=clear_stale_start,reset_clear_event",
-      "+test=replay_tomb,replay_timing,read_sum"
+      "+test=replay_tomb,replay_timing,read_sum",
+      "+test=read_axi_reset_fall"
     ],
     "timescale": "1ns/1ps"
   },

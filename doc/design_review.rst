@@ -327,12 +327,12 @@ divider-reset window of E1 is still not registered, so it does not clear.
      - The two assertions could not fail. The restart strobe is built with ``axi_phase`` low, which is never low two cycles running, so both held whatever the new registers held. A mutant without the divider's reset in ``read_taken`` and one without ``read_increment`` in the restart both passed them.
      - low
      - The bound checker requires every restart strobe to equal the decoded counter of an AR handshake (with ``axi_phase`` high and the divider's reset released) in the core cycle before, and no strobe otherwise.
-     - Every bench run on the patched RTL; ``test=read_reset_race`` must fail without the divider's reset in ``read_taken``
+     - Every run of ``make eco1-sim`` on the patched RTL (the checker is left out of the netlist runs); ``test=read_reset_race`` fails on a copy without the divider's reset in ``read_taken``, at the checker
    * - E11
      - The row for a read while ``s_axi_aresetn`` is falling put the first read that does not clear at the second ``clk`` edge after the fall. The divider's reset is sampled in the read cycle, so a read at the second edge still clears and the first one that does not is at the third.
      - low
      - The row gives the third edge, and notes that the port is asynchronous, so in silicon the edge can move by one.
-     - ``test=read_axi_reset_fall`` (AR handshakes at the reachable ``clk`` edges after the fall)
+     - ``test=read_axi_reset_fall`` (AR handshakes at the 1st to 6th ``clk`` edge after the fall, three counters each; it fails on copies without the divider's reset in ``read_taken``, with that reset delayed by one edge, and with it one edge early). It fixes the fall in simulation, so the move of one edge allowed in silicon is not exercised, and its reader keeps ``s_axi_arvalid`` high during the AXI reset, as the row assumes a master can
    * - E12
      - The estimate in the specification was about 320 logic cells, 5 a counter, while the netlist patch made from the patched RTL has 586 cells (8 scan flops) and removes 102, before the stage's fanout and hold buffers. About 10 cells a counter is the right figure.
      - low

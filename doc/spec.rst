@@ -1344,7 +1344,8 @@ exception:
   read data register.
 * The new registers to the counters' clock gates and flops: from edge A to
   the next core edge, one core cycle. A checker that the bench binds into the
-  AXI4-Lite slave checks in every RTL bench run that each restart strobe
+  AXI4-Lite slave checks in every run of ``make eco1-sim`` (RTL only, so not
+  in sign-off's bench, which also runs the netlist) that each restart strobe
   equals the decoded counter of an AR handshake in the core cycle before
   (with ``axi_phase`` high and the divider's reset released), and that no
   strobe is high otherwise.
