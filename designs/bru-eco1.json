@@ -69,13 +69,12 @@
       "+test=late_join,read_delayed_r,read_reset_race",
       "+test=replay_load",
       "+test=framing,read_clear",
-      "+test=limits",
+      "+test=limits,read_axi_reset_fall",
       "+test=resets,axi_reset_release,read_axi_reset,read_core_reset",
       "+test=backpressure",
       "+test=fields,read_counter_clear",
       "+test=clear_stale_start,reset_clear_event",
-      "+test=replay_tomb,replay_timing,read_sum",
-      "+test=read_axi_reset_fall"
+      "+test=replay_tomb,replay_timing,read_sum"
     ],
     "timescale": "1ns/1ps"
   },

@@ -174,6 +174,44 @@ if {[llength $unplaced]} {
   utl::error FLW 1105 "ECO: [llength $unplaced] new cells connect to nothing placed"
 }
 
+# Each new flop takes the leaf of its clock whose buffer is nearest, with at
+# most four new sinks on a leaf, and moves next to that buffer: placed at
+# their logic, the flops' clock pins were up to 130 ps of slew from their
+# leaves in run eco1-3 (limit 60 ps)
+set leaf_added [dict create]
+set flop_leaf [dict create]
+foreach entry $new_flops {
+  lassign $entry flop peers
+  set here [eco_centre $flop]
+  set best_leaf ""
+  set best_driver ""
+  set best_distance 1e18
+  foreach peer $peers {
+    set leaf [[[eco_inst $peer] findITerm CLK] getNet]
+    set count [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
+    if {$count >= 4} {
+      continue
+    }
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set distance [eco_distance $here [eco_centre [$iterm getInst]]]
+        if {$distance < $best_distance} {
+          set best_leaf $leaf
+          set best_driver [$iterm getInst]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best_leaf eq ""} {
+    utl::error FLW 1114 "ECO: no clock leaf for [$flop getName]"
+  }
+  dict incr leaf_added [$best_leaf getName]
+  dict set flop_leaf [$flop getName] $best_leaf
+  lassign [eco_centre $best_driver] x y
+  $flop setLocation $x $y
+}
+
 # Every other cell stays where it is
 set locked {}
 foreach inst [$block getInsts] {
@@ -350,18 +388,14 @@ check_placement
 # ----------------------------------------------------------------------------
 # New scan flops
 # ----------------------------------------------------------------------------
-# Each new flop takes the clock leaf of its clock whose buffer is nearest,
-# with at most four new sinks on a leaf, and the scan enable of its nearest
-# peer. The new flops join one chain as a run ahead of the peer nearest their
-# centre, a register of the same clock, so the chain count stays 20 and no
-# clock domain changes inside the chain.
-set leaf_added [dict create]
+# Each new flop gets the leaf chosen above and the scan enable of its
+# nearest peer. The new flops join one chain as a run ahead of the peer
+# nearest their centre, a register of the same clock, so the chain count
+# stays 20 and no clock domain changes inside the chain.
 set flop_names {}
 foreach entry $new_flops {
   lassign $entry flop peers
   set here [eco_centre $flop]
-  set best_leaf ""
-  set best_leaf_distance 1e18
   set best_peer ""
   set best_peer_distance 1e18
   foreach peer $peers {
@@ -371,29 +405,12 @@ foreach entry $new_flops {
       set best_peer $peer_inst
       set best_peer_distance $peer_distance
     }
-    set leaf [[$peer_inst findITerm CLK] getNet]
-    set count [expr {[dict exists $leaf_added [$leaf getName]] ? [dict get $leaf_added [$leaf getName]] : 0}]
-    if {$count >= 4} {
-      continue
-    }
-    foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf_distance [eco_distance $here [eco_centre [$iterm getInst]]]
-        if {$leaf_distance < $best_leaf_distance} {
-          set best_leaf $leaf
-          set best_leaf_distance $leaf_distance
-        }
-      }
-    }
   }
-  if {$best_leaf eq "" || $best_peer eq ""} {
-    utl::error FLW 1114 "ECO: no clock leaf for [$flop getName]"
-  }
-  dict incr leaf_added [$best_leaf getName]
-  eco_connect_iterm [$flop findITerm CLK] $best_leaf
+  set leaf [dict get $flop_leaf [$flop getName]]
+  eco_connect_iterm [$flop findITerm CLK] $leaf
   eco_connect_iterm [$flop findITerm SE] [[$best_peer findITerm SE] getNet]
   lappend flop_names [$flop getName]
-  utl::info FLW 1115 "ECO: flop [$flop getName] on clock leaf [$best_leaf getName], scan enable of [$best_peer getName]"
+  utl::info FLW 1115 "ECO: flop [$flop getName] on clock leaf [$leaf getName], scan enable of [$best_peer getName]"
 }
 if {[llength $new_flops]} {
   set xs 0
@@ -431,9 +448,7 @@ if {[llength $new_flops]} {
   utl::info FLW 1116 "ECO: [llength $new_flops] new flops in the chain ahead of [$anchor getName]"
 }
 
-# Hold on the new paths, which start at the AR ports with a minimum input
-# delay of 0 (-48.7 ps at FF in shift mode without this step). Only the
-# touched nets take buffers.
+# Repair of the new paths, in which only the touched nets take buffers
 set held {}
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $touched_nets [$net getName]]} {
@@ -443,6 +458,24 @@ foreach net [$block getNets] {
 }
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
+
+# Slew and capacitance of the touched nets: the decode's x1 gates reach
+# counters across the foot, up to 345 ps over the slew limit in run eco1-3
+if {[catch {repair_design} message]} {
+  utl::warn FLW 1118 "ECO: design repair stopped: $message"
+}
+utl::info FLW 1119 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design repair"
+
+# Shift mode bounds the AXI4-Lite inputs at the core clock's mean arrival,
+# earlier than axi_clk's, and two AR ports that drive new flops directly
+# missed hold there by up to 18 ps at FF (run eco1-3). For this repair only,
+# the inputs' minimum delay moves by the difference of the two means.
+source /opt/signoff/sdc.tcl
+set shift_min [expr {[mean_clock_arrival core_clk fast] - [mean_clock_arrival axi_clk fast]}]
+utl::info FLW 1117 [format "ECO: AXI4-Lite inputs held %.1f ps from axi_clk's mean arrival, as in shift mode" $shift_min]
+set_input_delay {*}[at_mean_arrival axi_clk] -min [expr {min(0.0, $shift_min)}] \
+  [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+              s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
 if {[catch {repair_timing -hold -hold_margin 15} message]} {
   utl::warn FLW 1112 "ECO: hold repair stopped: $message"
 }
@@ -462,7 +495,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 1113 "ECO: [expr {[llength [$block getInsts]] - $before}] hold buffers"
+utl::info FLW 1113 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design and hold repair"
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED

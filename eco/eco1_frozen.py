@@ -32,7 +32,15 @@ lines = [
     'keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]',
     "except = [",
 ]
-lines += [f'  "{name}",' for name in logic + flops]
+# A bus bit's name holds brackets, escaped in the database, and the check's
+# names are patterns: the bus goes in as its prefix and a star
+patterns = []
+for name in flops:
+    if "[" in name:
+        name = name.split("[")[0].rstrip("\\") + "*"
+    if name not in patterns:
+        patterns.append(name)
+lines += [f'  "{name}",' for name in logic + patterns]
 lines += [
     "]",
     'reason = "gates of the cones that ECO 1 replaced, left without a load and removed; '
