@@ -1371,8 +1371,9 @@ of the release flow:
 
 1. The changed registers and clock gates are matched by name
    (``eco1_patch.py``). Every net of both netlists is simulated from the
-   registers, ports and partition outputs with 16,384 vectors, half of them
-   with a read accepted at one of the register addresses and every bus
+   registers, ports and partition outputs with 65,536 vectors, half of them
+   with a read accepted at one of the register addresses, a quarter with a
+   registered read restarting one counter, and every bus
    biased towards ones or zeros in some vectors, so that carries through all
    32 bits of a counter occur. A net of the patched netlist whose values
    equal those of a routed net, and that is neither almost always 0 nor
@@ -1385,7 +1386,10 @@ of the release flow:
    decode, the new clears and ID) are copied from the patched netlist up to
    the first matching nets, without the synthesis buffers.
 3. Gates left without a load are removed, and the netlist is simulated again
-   against the patched one at every register, clock gate and output.
+   against the patched one at every register, clock gate and output, on the
+   same vectors and on 65,536 vectors of another seed. Run eco1-3 showed why:
+   with restarts only in random vectors, kept gates matched counter clears
+   that differed in 209 registers, which sign-off's equivalence check found.
 4. In the stage, fill and decap cells are taken out, the unchanged cells are
    locked, and each new cell is placed at the centre of the cells that it
    connects to and legalized. A new net with more than ten loads is split
@@ -1400,8 +1404,8 @@ of the release flow:
    threshold-voltage swap against the ECO's constraints.
 
 The estimate of the registered plan before its layout run is taken from the
-netlist patch of the synthesized patched RTL: 586 cells added (8 of them the
-new scan flops), 102 removed and 961 nets touched, about 10 cells a counter
+netlist patch of the synthesized patched RTL: 614 cells added (8 of them the
+new scan flops), 120 removed and 1,005 nets touched, about 10 cells a counter
 for its clear, the two restart bits and its share of the decode. The stage
 adds about 200 fanout buffers (four or five for each counter's clear) and a
 few hold buffers, so the ECO is expected at about 800 added cells, all in the

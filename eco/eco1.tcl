@@ -460,8 +460,10 @@ set before [llength [$block getInsts]]
 estimate_parasitics -placement
 
 # Slew and capacitance of the touched nets: the decode's x1 gates reach
-# counters across the foot, up to 345 ps over the slew limit in run eco1-3
-if {[catch {repair_design} message]} {
+# counters across the foot, up to 345 ps over the slew limit in run eco1-3.
+# The margins cover routed wires, which left three counter bits' nets 6 to
+# 18 ps over at SS after a repair without them (run eco1-4).
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   utl::warn FLW 1118 "ECO: design repair stopped: $message"
 }
 utl::info FLW 1119 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design repair"

@@ -73,7 +73,7 @@ ECO_FUNC_SDC := $(ECO_WORK)/bru_eco1_func.sdc
 
 $(ECO_ENGINE)/routed.v: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(ECO_ENGINE)
-	echo "read_db $(ROOT)/$<; write_verilog $(ROOT)/$@" > $(ECO_ENGINE)/write_routed.tcl
+	echo "read_db $(abspath $<); write_verilog $(abspath $@)" > $(ECO_ENGINE)/write_routed.tcl
 	openroad -no_init -no_splash -exit $(ECO_ENGINE)/write_routed.tcl > $(ECO_ENGINE)/write_routed.log 2>&1
 
 $(ECO_ENGINE)/patch.tcl: $(ECO_ENGINE)/routed.v $(ECO_RESULTS)/1_synth.v eco/eco1_patch.py
