@@ -483,8 +483,20 @@ def main():
 
     # Routed nets by value, the driver nearest the source first
     by_value = {}
+    # A port that enters through one buffer is taken after it: new logic on
+    # the port's own net breaks sign-off's port buffer rule (run eco1-4,
+    # s_axi_araddr[7] to [11])
+    port_buffered = {}
+    for port in routed.netlist.inputs:
+        loads = routed.loads.get(port, [])
+        if len(loads) == 1:
+            name, pin = loads[0]
+            master, pins = routed.netlist.instances[name]
+            cell = cells.get(master)
+            if cell is not None and cell.inputs == ["A"] and list(cell.outputs.values()) == ["A"]:
+                port_buffered[port] = routed.netlist.net(pins[list(cell.outputs)[0]])
     for net, value in routed.values.items():
-        if net.startswith("CONST") or not informative(value):
+        if net.startswith("CONST") or not informative(value) or net in port_buffered:
             continue
         by_value.setdefault(key(value), []).append(net)
     for nets in by_value.values():
@@ -496,7 +508,7 @@ def main():
         if routed.is_source(name):
             routed_sources[(register_name(name), pin)] = net
     for port in routed.netlist.inputs:
-        routed_sources[("port", port)] = port
+        routed_sources[("port", port)] = port_buffered.get(port, port)
 
     new_cells = []
     new_nets = []
