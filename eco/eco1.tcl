@@ -456,6 +456,16 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+
+# The locked cells keep their masters too: resized in place with 20% slew
+# margin, 29 of them overlapped their neighbours and stopped the stage
+set held_cells {}
+foreach inst $locked {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
 
@@ -483,6 +493,9 @@ if {[catch {repair_timing -hold -hold_margin 15} message]} {
 }
 foreach net $held {
   $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement
