@@ -271,8 +271,8 @@ foreach inst $new_cells {
 set new_cells [concat $new_cells $buffer_cells]
 
 # Old nets that gained new loads: the new loads go behind buffers in groups
-# of eight, once the net has more than ten loads (run eco1-1
-# left 254 ps of slew on a decode net of the AXI4-Lite slave)
+# of eight (run eco1-1 left 254 ps of slew on a decode net of the AXI4-Lite
+# slave)
 set new_names [dict create]
 foreach inst $new_cells {
   dict set new_names [$inst getName] 1
@@ -293,7 +293,16 @@ foreach name [dict keys $touched_nets] {
       }
     }
   }
-  if {$loads <= 10 || ![llength $new_loads]} {
+  # An old driver sees the new loads only through buffers, whatever their
+  # number: the bit-0 nets of three counters, left to the repair below, were
+  # 6 to 18 ps over the slew limit once routed (run eco1-4)
+  set old_driver 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
+      set old_driver 0
+    }
+  }
+  if {![llength $new_loads] || (!$old_driver && $loads <= 10)} {
     continue
   }
   set new_loads [lsort -integer -index 1 $new_loads]
@@ -457,15 +466,7 @@ foreach net [$block getNets] {
   }
 }
 
-# The locked cells keep their masters too: resized in place with 20% slew
-# margin, 29 of them overlapped their neighbours and stopped the stage
-set held_cells {}
-foreach inst $locked {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
+
 set before [llength [$block getInsts]]
 estimate_parasitics -placement
 
@@ -473,8 +474,20 @@ estimate_parasitics -placement
 # counters across the foot, up to 345 ps over the slew limit in run eco1-3.
 # The margins cover routed wires, which left three counter bits' nets 6 to
 # 18 ps over at SS after a repair without them (run eco1-4).
+# The locked cells keep their masters: resized in place with these margins,
+# 29 of them overlapped their neighbours and stopped the stage
+set held_cells {}
+foreach inst $locked {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   utl::warn FLW 1118 "ECO: design repair stopped: $message"
+}
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
 }
 utl::info FLW 1119 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design repair"
 
@@ -493,9 +506,6 @@ if {[catch {repair_timing -hold -hold_margin 15} message]} {
 }
 foreach net $held {
   $net setDoNotTouch 0
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement
