@@ -293,16 +293,17 @@ foreach name [dict keys $touched_nets] {
       }
     }
   }
-  # An old driver sees the new loads only through buffers, whatever their
+  # An old register sees the new loads only through buffers, whatever their
   # number: the bit-0 nets of three counters, left to the repair below, were
   # 6 to 18 ps over the slew limit once routed (run eco1-4)
-  set old_driver 1
+  set register_driver 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [dict exists $new_names [[$iterm getInst] getName]]} {
-      set old_driver 0
+    if {[$iterm isOutputSignal] && ![dict exists $new_names [[$iterm getInst] getName]] \
+          && [[[$iterm getInst] getMaster] isSequential]} {
+      set register_driver 1
     }
   }
-  if {![llength $new_loads] || (!$old_driver && $loads <= 10)} {
+  if {![llength $new_loads] || (!$register_driver && $loads <= 10)} {
     continue
   }
   set new_loads [lsort -integer -index 1 $new_loads]
@@ -472,22 +473,10 @@ estimate_parasitics -placement
 
 # Slew and capacitance of the touched nets: the decode's x1 gates reach
 # counters across the foot, up to 345 ps over the slew limit in run eco1-3.
-# The margins cover routed wires, which left three counter bits' nets 6 to
-# 18 ps over at SS after a repair without them (run eco1-4).
-# The locked cells keep their masters: resized in place with these margins,
-# 29 of them overlapped their neighbours and stopped the stage
-set held_cells {}
-foreach inst $locked {
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend held_cells $inst
-  }
-}
-if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+# Margins were tried in run eco1-5: the resizer then grew 29 locked cells
+# into their neighbours, and with those cells held it could not buffer.
+if {[catch {repair_design} message]} {
   utl::warn FLW 1118 "ECO: design repair stopped: $message"
-}
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
 }
 utl::info FLW 1119 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design repair"
 
