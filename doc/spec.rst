@@ -1392,16 +1392,21 @@ of the release flow:
    that differed in 209 registers, which sign-off's equivalence check found.
 4. In the stage, fill and decap cells are taken out, the unchanged cells are
    locked, and each new cell is placed at the centre of the cells that it
-   connects to and legalized. A new net with more than ten loads is split
-   into groups of eight by position, each behind a BUFx4f at its centre. Each
-   new flop takes the leaf of the ``axi_clk`` tree whose buffer is nearest
-   (at most four new sinks a leaf) and the scan enable of its nearest
-   register of that clock, and the new flops are stitched as one run ahead of
-   the register of that clock nearest their centre. The
-   touched nets lose their wires and are routed again incrementally, the fill
-   and decap cells are put back except where a new cell sits, and the gaps
-   left are filled anew. The final report then runs the flow's own
-   threshold-voltage swap against the ECO's constraints.
+   connects to. Each new flop takes the leaf of the ``axi_clk`` tree whose
+   buffer is nearest (at most four new sinks a leaf) and is placed next to
+   that buffer. A net with more than ten loads, and an old register's net
+   with any new load, has its new loads split into groups of eight by
+   position, each behind a BUFx4f at its centre. The new cells are spread so
+   that they take at most a third of the free area of each 5 um bin, and
+   legalized. Each new flop gets the scan enable of its nearest register of
+   that clock, and the new flops are stitched as one run ahead of the
+   register of that clock nearest their centre. The resizer then repairs
+   slew and capacitance and, with shift mode's bound on the AXI4-Lite inputs,
+   hold, in both cases on the touched nets only. The touched nets lose their
+   wires and are routed again incrementally, the fill and decap cells are put
+   back except where a new cell sits, and the gaps left are filled anew. The
+   final report then runs the flow's own threshold-voltage swap against the
+   sign-off constraints.
 
 The estimate of the registered plan before its layout run is taken from the
 netlist patch of the synthesized patched RTL: 614 cells added (8 of them the

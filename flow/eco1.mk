@@ -111,7 +111,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_eco_fix.odb
 eco1-route: $(ECO_RESULTS)/6_1_fill.odb
 
 # Final report, threshold-voltage swap and GDS of the ECO'd top
-eco1-finish: $(ECO_RESULTS)/6_1_fill.odb $(TOP_WORK)/bru_bump.gds
+eco1-finish: $(ECO_RESULTS)/6_1_fill.odb $(TOP_WORK)/bru_bump.gds $(ECO_FUNC_SDC)
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) ECO_MODES="func=$(ROOT)/$(ECO_FUNC_SDC) shift=$(ROOT)/constraints/bru_shift.sdc" do-6_report do-gds
 
