@@ -129,7 +129,7 @@ $(ECO_VIEWS)/bru_func.sdc: $(ECO_FUNC_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-eco1-views: $(ECO_VIEWS)/bru_func.sdc
+eco1-views: $(ECO_VIEWS)/bru_func.sdc $(ECO_WORK)/bru-eco1_frozen.toml
 	$(MAKE) --no-print-directory views-top VIEWS_TOP_RESULTS=$(ECO_RESULTS) VIEWS_TOP_DIR=$(ECO_VIEWS)
 
 eco1-views-update: eco1-views

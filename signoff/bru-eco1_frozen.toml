@@ -3,9 +3,9 @@
 # ============================================================================
 
 # Written by eco/eco1_frozen.py from the cells that eco/eco1.tcl removed
-# (the 102 gates of the replaced cones) and the 8 scan flops that it
+# (the 120 gates of the replaced cones) and the 8 scan flops that it
 # added (the registered counter read, each a new sink of the axi_clk tree
-# and a link of one scan chain). The 880 fill and decap cells under the
+# and a link of one scan chain). The 1292 fill and decap cells under the
 # new cells are not listed, since the check does not count fill.
 [frozen]
 start  = "build/bru/results/asap7/bru/base/6_final.odb"
@@ -16,6 +16,10 @@ except = [
   "_19404_",
   "_19413_",
   "_19470_",
+  "_19474_",
+  "_19476_",
+  "_19477_",
+  "_19509_",
   "_19540_",
   "_19541_",
   "_19576_",
@@ -24,6 +28,7 @@ except = [
   "_19797_",
   "_19856_",
   "_19879_",
+  "_19891_",
   "_20343_",
   "_20344_",
   "_20858_",
@@ -37,10 +42,14 @@ except = [
   "_21619_",
   "_21702_",
   "_21703_",
+  "_21752_",
   "_21758_",
   "_21759_",
   "_21777_",
+  "_21786_",
   "_21791_",
+  "_21804_",
+  "_21805_",
   "_21904_",
   "_21905_",
   "_21995_",
@@ -52,6 +61,7 @@ except = [
   "_22275_",
   "_22321_",
   "_22347_",
+  "_22363_",
   "_22372_",
   "_22373_",
   "_22434_",
@@ -109,8 +119,16 @@ except = [
   "place3693",
   "place4023",
   "place4024",
+  "place4025",
+  "place4026",
   "place4028",
+  "place4029",
   "place4030",
+  "place4031",
+  "place4032",
+  "place4033",
+  "place4034",
+  "place4037",
   "place4040",
   "place4043",
   "u_axi.read_bank$_DFF_P_",
