@@ -281,7 +281,7 @@ for the review. The findings are listed below.
      - Found by the sign-off of run eco1-1, not in the review. The AR ports reach the counters' flops, so sign-off counts the 1,312 counter flops as port registers of the core clock. Their gated clocks arrive up to 64 ps after the mean, and the port skew is 64.1 ps against 58.8 ps.
      - high
      - The plan changed (BRU specification, section 12): eight ``axi_clk`` scan flops take the read at edge A, and the counter restarts in the next core cycle with the read cycle's increment and its own, so no port reaches a counter and the multicycle path is gone. The returned values are those of the first plan, and the bench of the first plan passes unchanged on the new RTL.
-     - Sign-off port skew of the ECO'd top
+     - Sign-off port skew of the ECO'd top: 39.6 ps against 58.8 ps in run eco1-6
 
 The reviewer found no fault in the decode of the 41 counters, reads of other
 and unmapped registers, the edge at which the value is taken and the
@@ -322,7 +322,7 @@ divider-reset window of E1 is still not registered, so it does not clear.
      - The ECO's four-state reset check cannot compile the patched RTL, since its simulator does not parse the two implication assertions in the AXI4-Lite slave. That check is the one that shows the eight new registers, which have no reset, known after reset.
      - medium
      - The assertions left the RTL. Their checks are in a checker that the bench binds into the AXI4-Lite slave, as the bench already does for the clock block.
-     - ``make eco1-xcheck`` on the patched RTL
+     - ``make eco1-xcheck`` on the patched RTL, which passed in run eco1-6
    * - E10
      - The two assertions could not fail. The restart strobe is built with ``axi_phase`` low, which is never low two cycles running, so both held whatever the new registers held. A mutant without the divider's reset in ``read_taken`` and one without ``read_increment`` in the restart both passed them.
      - low

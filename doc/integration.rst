@@ -483,10 +483,11 @@ section 12). The ECO adds no timing exception, so the functional SDC view of
 release 1.2 equals release 1.1's. One scan chain grows by eight flops, and the
 design keeps its 20 chains.
 
-Release 1.2 is not signed off. Its first ECO run (run eco1-1, on the routed
-top of release-run-7, which equals release 1.1's) passed the frozen,
-equivalence, bench and coverage checks, but the routing stage left the ECO's
-604 new nets without wires, so timing, slew and the layout checks failed.
-Chip integration takes release 1.1's views (section 10) until the ECO'd
-top's views pass sign-off; ``make eco1-views`` writes them to
-``build/eco1/views``.
+Release 1.2 is not signed off. Its last ECO run (run eco1-6, commit
+``9b4cd43``, on the top that a clean ``make signoff`` rebuilt equal to
+release 1.1's) passed 30 sign-off checks and left one pin 11.3 ps over the
+slew limit, and the flat timing check found 10 inputs of ``u_bank1`` up to
+5.3 ps earlier than the partition's budget. Chip integration takes release
+1.1's views (section 10) until release 1.2 is signed off. The ECO'd top's LEF
+and SS and FF models of that run are in ``views/eco1``, and ``make
+eco1-views`` writes all of its views to ``build/eco1/views``.

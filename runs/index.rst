@@ -321,6 +321,56 @@ and FF for hold. Overflow and DRC counts come with routing.
      - not read
      - 11 (router), 0 (sign-off's deck)
      - 4,881.7
+   * - eco1-3
+     - 65c0073
+     - bru with ECO 1
+     - registered read, first layout and sign-off: equiv and gatesim failed (weak net matching), slew, clock pin slew and shift hold failed; port skew met
+     - +8.1
+     - not read
+     - -18.3 (shift)
+     - not read
+     - 0 (router), 0 (sign-off's deck)
+     - not read
+   * - eco1-4
+     - 8920182
+     - bru with ECO 1
+     - sign-off on a cache copy: equiv, gatesim, slack and clocks passed; slew (4 pins, 338.2 ps) and the port buffer rule failed
+     - +5.4
+     - not read
+     - +5.2
+     - not read
+     - 0 (router), 0 (sign-off's deck)
+     - not read
+   * - eco1-5
+     - b156786 to 04d6ca3
+     - bru with ECO 1
+     - three starts of the placement stage with repair margins, stopped before routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - release-run-8
+     - 65c0073
+     - both
+     - make signoff from a clean clone: release 1.1 reproduced (SIGNOFF PASS at both levels, own checks met); stopped at the ECO's first rule
+     - +7.2 (partition), +25.1 (top)
+     - 0
+     - +0.6 (partition), +5.3 (top)
+     - 0
+     - 0
+     - 4,973.5 (partition), 4,829.7 (top)
+   * - eco1-6
+     - 9b4cd43
+     - bru with ECO 1
+     - ECO in release-run-8's tree: SIGNOFF OPEN, 30 passed, one slew pin open (331.3 ps); flat timing missed 10 budgets of u_bank1 by up to 5.3 ps
+     - +8.0
+     - 0
+     - +5.1
+     - not read
+     - 0 (router), 0 (sign-off's deck)
+     - 4,947.3
 
 The runs without layout are these.
 
@@ -365,5 +415,5 @@ The release records are these.
      - signed off at both levels
    * - 1.2
      - not released
-     - eco1-1.rst
-     - ECO 1 not signed off
+     - eco1-1.rst, eco1-3.rst to eco1-6.rst, release-run-8.rst
+     - ECO 1 not signed off: one slew pin open, flat timing missed

@@ -16,6 +16,23 @@ bru,setup_slack_ns,0.025115
 bru,synth_cells,20410
 bru,timed_endpoints,25052
 bru,wire_length_um,355699
+bru-eco1,bench_bank_ops_per_kcycle,500
+bru-eco1,bench_latency_cycles,11
+bru-eco1,bench_latency_spread_cycles,0
+bru-eco1,bench_spine_ops_per_kcycle,991
+bru-eco1,cell_area_um2,4947.33
+bru-eco1,core_area_um2,126699
+bru-eco1,die_area_um2,127298
+bru-eco1,excepted_endpoints,8
+bru-eco1,exceptions,6
+bru-eco1,hold_slack_ns,0.005061
+bru-eco1,max_delays_ns,12.352
+bru-eco1,period_ns,1.176
+bru-eco1,power_mw,165.517
+bru-eco1,setup_slack_ns,0.00797
+bru-eco1,synth_cells,20597
+bru-eco1,timed_endpoints,25084
+bru-eco1,wire_length_um,391059
 bru_bank,bench_bank_ops_per_kcycle,500
 bru_bank,bench_latency_cycles,11
 bru_bank,bench_latency_spread_cycles,0

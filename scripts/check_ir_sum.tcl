@@ -39,7 +39,9 @@ proc rail_drops {file level} {
     fail "$file is not JSON: $report"
   }
   close $handle
-  if {![dict exists $report name] || [dict get $report name] ne $level} {
+  # A variant of a level, such as the ECO'd top bru-eco1, counts as that level
+  if {![dict exists $report name] || ([dict get $report name] ne $level
+        && ![string match "${level}-*" [dict get $report name]])} {
     fail "$file is not the report of $level"
   }
   if {![dict exists $report checks ir items]} {

@@ -21,6 +21,10 @@ three macro columns and its clock nets). `make images` draws both, and the
 full-size pictures are `doc/images/bru_top.png` and
 `doc/images/bru_bank_clock.png`.
 
+The ECO'd top of release 1.2 (run eco1-6) is drawn in
+`doc/images/bru_eco1.png`: the spine between the partitions, with the ECO's
+cells in red (`make doc/images/bru_eco1.png`).
+
 ## Targets and results
 
 Every figure below names its run, and the run records in `runs/` give each
@@ -39,22 +43,22 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
 | Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 | unchanged (release 1.1 partition) |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 | unchanged (release 1.1 partition) |
 | Slew, partition | 320 ps | met | bank-final-7 | unchanged (release 1.1 partition) |
-| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | +5.9 ps at SS, eco1-1 (new nets unrouted) |
-| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | -48.7 ps at FF, eco1-1 (open) |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | 31.9 ps, 64.1 ps: skew over, eco1-1 (open) |
-| Slew, top | 320 ps | met | top-final-8 | 574 ps, eco1-1 (open) |
-| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 | not run |
-| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | 11, spread 0 (bench of eco1-1) |
-| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | 991 (eco1-1) |
-| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | 500 (eco1-1) |
+| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | +8.0 ps at SS, eco1-6 |
+| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | +5.1 ps at FF and +28.9 ps at SS, eco1-6 |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | met, 39.6 ps, eco1-6 |
+| Slew, top | 320 ps | met | top-final-8 | one pin at 331.3 ps, eco1-6 (open, pending) |
+| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 and release-run-8 | missed: every path met, but 10 inputs of `u_bank1` up to 5.3 ps earlier than the partition's budget at FF, eco1-6 (open) |
+| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | 11, spread 0 (eco1-6) |
+| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | 991 (eco1-6) |
+| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | 500 (eco1-6) |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6, release-run-7 | unchanged |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0, release-run-7 | unchanged |
-| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | not run |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | top 1.27%, eco1-1 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 30 of 30 and 20 of 20, eco1-1 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | 100% lines, 99.7% branches, eco1-1 |
-| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.4 mW, eco1-1 |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF FAIL, 24 passed, eco1-1 (open) |
+| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | 4.9%, eco1-6 |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | top 1.27%; sum 1.46% and 1.49%, eco1-6 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 100% and 100%, eco1-6 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | passed, eco1-6 |
+| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.5 mW, eco1-6 |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF OPEN, 30 passed, electrical open, eco1-6 (`9b4cd43`) |
 
 ## Release status
 
@@ -62,16 +66,23 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   clone (run release-run-7) gave SIGNOFF PASS at both levels and met every
   own check. Its record is release-1.1 in `runs/`.
 - Release 1.2 (ECO 1, clear-on-read counters and ID 0x4252_5501) is **not
-  signed off**. The first ECO run on release 1.1's routed top (run eco1-1,
-  commit `cd6af70`) passed the frozen check (604 cells added, 104 removed,
-  none moved), equivalence with the patched RTL, the bench on RTL and
-  netlist, coverage, mutants and DRC, and failed routing, LVS, parasitics,
-  hold, slew, port skew, rebuilt and record, since the stage left its 604 new
-  nets without wires. Its record is eco1-1 in `runs/`; the misses stand in
-  `signoff/pending`. No whole `make signoff` has run with the ECO yet. CI
-  from clean clones with an empty HOME passed 10 of 10 steps, the ECO's
-  function checks included: `cd6af70` in 1,893 s and `d31d6bf` in 1,482 s,
-  on a machine loaded by the ECO runs.
+  signed off**. Its plan registers each counter read beside the AXI4-Lite
+  slave (eight new scan flops) and restarts the counter one core cycle
+  later, with no timing exception. Its last run, eco1-6 (commit `9b4cd43`,
+  on the top that release-run-8 rebuilt from a clean clone), gave `SIGNOFF
+  OPEN bru-eco1: 30 passed; open: electrical`: frozen (1,175 cells added, 120
+  removed, none moved, 2,073 nets rerouted), equivalence, bench, gate-level
+  runs, coverage, mutants, timing, clocks, routing, LVS, DRC, power and IR
+  passed, and one pin stays over the slew limit (331.3 ps against 320 ps), a
+  row of `signoff/pending`. Of the own checks of the ECO'd top, flat timing
+  missed the partition budget on 10 inputs of `u_bank1` by up to 5.3 ps; the
+  rest met. Its records are eco1-3 to eco1-6 and release-run-8 in `runs/`.
+- Release-run-8, a clean `make signoff` of `65c0073`, reproduced release 1.1
+  again (both levels SIGNOFF PASS, every own check met, the top's database
+  equal byte for byte) and stopped at the ECO's first rule, since mended; the
+  ECO steps were then run in its tree. No single `make signoff` from one
+  commit has covered release 1.1 and the ECO together yet. CI from a clean
+  clone with an empty HOME passed 10 of 10 steps for `8920182` in 1,150 s.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 
@@ -85,11 +96,12 @@ Open:
   cannot clear would stop a later run. In run eco1-1 the same method left
   one net on M6 at the edge of `u_bank1` after three rounds, which supports
   the reading that rerouting from the same guides cannot move such a net.
-- ECO 1: the placement stage now makes its edits inside one incremental
-  global route (the cause of eco1-1's unrouted nets), buffers old nets that
-  gained loads and repairs hold; in run eco1-2 every new net got a global
-  route, and its detailed routing had not finished. The port skew at the counters needs the changed plan given
-  in run eco1-1's record.
+- ECO 1: one pin over the slew limit (pending row), and the early inputs
+  of `u_bank1` in flat timing, not yet diagnosed (run eco1-6). Both need
+  another layout run of the ECO, then one whole `make signoff`.
+- The ECO's detailed route stops twice on pins without access point
+  (DRT-1231) on nets it did not touch; the stage routes again each time,
+  which costs about 25 minutes a stop.
 
 ## Tools
 
