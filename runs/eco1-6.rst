@@ -100,21 +100,28 @@ IR and rebuilt passed. The open check:
    * - Flat timing across both levels
      - missed: every path met (func hold +26.0 ps across the boundary at FF), but 10 inputs of ``u_bank1`` (``req_data[85]`` to ``[97]``) arrive up to 5.3 ps earlier than the partition's budget allows at FF in func mode, and one in shift mode. Release 1.1's least early use was +8.2 ps
    * - Scan shift through the 20 chains
-     - see section 5
+     - passed: 33,128 flops (release 1.1: 33,120); chain 19 has 1,443 flops with the eight new ones, odd inversions, the pattern back after 1,443 cycles
 
 The IR sum script rejected the ECO'd top's report at first, since it asked
 for the report of ``bru`` by name. It now takes a variant of a level (its
 ECO'd top) as that level, and still fails when given the partition's
 report for the top's.
 
-The early inputs of ``u_bank1`` were not diagnosed in this session. The
-ECO's route fix and DRT-1231 reroutes take the wires off old nets beside
-the violations, and the swap stage made five of the launch register's input
-paths slower for hold, so a rerouted ``req_data`` net is the likely cause;
-neither was checked.
+The early inputs of ``u_bank1`` come with its clock. The flat timing check
+measures a port's early use against the mean clock arrival at the copy's
+registers, and that mean rose at FF from 471.4 ps (release-run-8's top
+before the ECO) to 493.2 ps, while ``req_data[93]`` arrives only about 8 ps
+later than before (used early +8.4 ps before, -5.3 ps after). The other three
+copies moved by less and stayed within budget. The route fix took the wires
+off clock nets with violations (``clknet_leaf_12_clk_regs``, leaves of the
+status counters' gated clocks and ``delaynet_71_core_clk``), but none of them
+lies on ``u_bank1``'s clock path as traced through the buffer names
+(``clknet_leaf_10_clk`` and ``partdelay_net_4`` to ``10``). The cause was not
+found in this session.
 
-5 Not run or not finished
-=========================
+5 Not run
+=========
 
-The scan shift check of the ECO'd netlist was still running at the time of
-this record (see the README for its outcome if it landed later).
+No whole ``make signoff`` from one commit has run with this ECO (see
+release-run-8). The early partition inputs and the slew pin would need
+another layout run of the ECO.

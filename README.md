@@ -76,7 +76,7 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   passed, and one pin stays over the slew limit (331.3 ps against 320 ps), a
   row of `signoff/pending`. Of the own checks of the ECO'd top, flat timing
   missed the partition budget on 10 inputs of `u_bank1` by up to 5.3 ps; the
-  rest met. Its records are eco1-3 to eco1-6 and release-run-8 in `runs/`.
+  rest met, scan shift through all 20 chains (33,128 flops) included. Its records are eco1-3 to eco1-6 and release-run-8 in `runs/`.
 - Release-run-8, a clean `make signoff` of `65c0073`, reproduced release 1.1
   again (both levels SIGNOFF PASS, every own check met, the top's database
   equal byte for byte) and stopped at the ECO's first rule, since mended; the
