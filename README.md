@@ -82,7 +82,8 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   equal byte for byte) and stopped at the ECO's first rule, since mended; the
   ECO steps were then run in its tree. No single `make signoff` from one
   commit has covered release 1.1 and the ECO together yet. CI from a clean
-  clone with an empty HOME passed 10 of 10 steps for `8920182` in 1,150 s.
+  clone with an empty HOME passed 10 of 10 steps for `8920182` in 1,150 s
+  and for `3a986dd` in 1,327 s.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 
