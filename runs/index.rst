@@ -371,6 +371,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - not read
      - 0 (router), 0 (sign-off's deck)
      - 4,947.3
+   * - eco1-7
+     - b030441 with an uncommitted stage change
+     - bru with ECO 1
+     - trial of the slew fix, to the final report only: counter 26's pin mended, another new net 10.5 ps over; not committed
+     - +5.2
+     - not read
+     - +5.0
+     - not read
+     - 0 (router)
+     - not read
 
 The runs without layout are these.
 
