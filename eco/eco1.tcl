@@ -300,10 +300,10 @@ foreach name [dict keys $touched_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && ![dict exists $new_names [[$iterm getInst] getName]] \
           && [[[$iterm getInst] getMaster] isSequential]} {
-      set register_driver 1
+      set register_driver [$iterm getInst]
     }
   }
-  if {![llength $new_loads] || (!$register_driver && $loads <= 10)} {
+  if {![llength $new_loads] || ($register_driver eq "0" && $loads <= 10)} {
     continue
   }
   set new_loads [lsort -integer -index 1 $new_loads]
@@ -323,8 +323,15 @@ foreach name [dict keys $touched_nets] {
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                        [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    # A register's buffer stands beside the register, so that the
+    # register's own net stays short: placed at its loads, counter 26's
+    # buffer put 331 ps of slew on the register's net (run eco1-6)
+    if {$register_driver ne "0"} {
+      $buffer setLocation {*}[eco_centre $register_driver]
+    } else {
+      $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                          [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    }
     $buffer setPlacementStatus PLACED
     lappend new_cells $buffer
     eco_touch $output
@@ -479,6 +486,87 @@ if {[catch {repair_design} message]} {
   utl::warn FLW 1118 "ECO: design repair stopped: $message"
 }
 utl::info FLW 1119 "ECO: [expr {[llength [$block getInsts]] - $before}] cells from design repair"
+
+# Margin on the new cells' slew. The repair above meets the limit by the
+# placement estimate only, and the routed nets came out up to 11 ps over it
+# at SS (runs eco1-4 to eco1-7: new nets to 317 ps, and 331 ps on a new
+# AO21x1's net). Each new cell whose net reaches more than the margin is
+# swapped for the next larger size of its function and threshold voltage;
+# the locked cells keep their size.
+set slew_margin_ps 240.0
+set sizes [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name -> function flavor]} {
+      continue
+    }
+    set banned 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set banned 1
+      }
+    }
+    if {!$banned} {
+      dict lappend sizes $function$flavor [list [$master getWidth] $master]
+    }
+  }
+}
+proc eco_net_slew {inst} {
+  set worst 0.0
+  set cell [get_cells -quiet [$inst getName]]
+  if {![llength $cell]} {
+    utl::error FLW 1122 "ECO: no timing cell for [$inst getName]"
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set upsized 0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set swaps 0
+  set stuck {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set slew [eco_net_slew $inst]
+    if {$slew <= $slew_margin_ps} {
+      continue
+    }
+    set name [[$inst getMaster] getName]
+    set larger ""
+    if {[regexp {^([A-Za-z0-9]+?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name -> function flavor] \
+          && [dict exists $sizes $function$flavor]} {
+      foreach entry [lsort -integer -index 0 [dict get $sizes $function$flavor]] {
+        if {[lindex $entry 0] > [[$inst getMaster] getWidth]} {
+          set larger [lindex $entry 1]
+          break
+        }
+      }
+    }
+    if {$larger eq ""} {
+      lappend stuck [format "%s (%s, %.1f ps)" [$inst getName] $name $slew]
+      continue
+    }
+    $inst swapMaster $larger
+    incr swaps
+  }
+  incr upsized $swaps
+  utl::info FLW 1120 "ECO: slew margin round $round, $swaps new cells upsized, [llength $stuck] without a larger size"
+  if {!$swaps} {
+    break
+  }
+}
+foreach item $stuck {
+  utl::warn FLW 1121 "ECO: new cell over the slew margin with no larger size: $item"
+}
+estimate_parasitics -placement
 
 # Shift mode bounds the AXI4-Lite inputs at the core clock's mean arrival,
 # earlier than axi_clk's, and two AR ports that drive new flops directly

@@ -100,7 +100,7 @@ $(ECO_RESULTS)/6_eco_route.odb: $(ECO_RESULTS)/6_eco_place.odb eco/eco1_route.tc
 	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/eco1_route.tcl RUN_LOG_NAME_STEM=6_eco_route
 	test -f $@
 
-$(ECO_RESULTS)/6_eco_fix.odb: $(ECO_RESULTS)/6_eco_route.odb eco/eco1_fix.tcl
+$(ECO_RESULTS)/6_eco_fix.odb: $(ECO_RESULTS)/6_eco_route.odb eco/eco1_fix.tcl eco/eco1_clock_space.tcl
 	$(ECO_FLOW) run RUN_SCRIPT=$(ROOT)/eco/eco1_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix
 	test -f $@
 

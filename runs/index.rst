@@ -381,6 +381,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - not read
      - 0 (router)
      - not read
+   * - eco1-8
+     - the commit of its record
+     - bru with ECO 1
+     - slew margin on new cells, nets kept off clock wires; partial sign-off: frozen, electrical, slack, clocks passed; flat timing met
+     - +8.1
+     - not read
+     - +5.1
+     - not read
+     - 0 (router)
+     - not read
 
 The runs without layout are these.
 

@@ -5,7 +5,7 @@
 # Written by eco/eco1_frozen.py from the cells that eco/eco1.tcl removed
 # (the 120 gates of the replaced cones) and the 8 scan flops that it
 # added (the registered counter read, each a new sink of the axi_clk tree
-# and a link of one scan chain). The 1292 fill and decap cells under the
+# and a link of one scan chain). The 1313 fill and decap cells under the
 # new cells are not listed, since the check does not count fill.
 [frozen]
 start  = "build/bru/results/asap7/bru/base/6_final.odb"
