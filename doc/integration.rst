@@ -483,11 +483,16 @@ section 12). The ECO adds no timing exception, so the functional SDC view of
 release 1.2 equals release 1.1's. One scan chain grows by eight flops, and the
 design keeps its 20 chains.
 
-Release 1.2 is not signed off. Its last ECO run (run eco1-6, commit
-``9b4cd43``, on the top that a clean ``make signoff`` rebuilt equal to
-release 1.1's) passed 30 sign-off checks and left one pin 11.3 ps over the
-slew limit, and the flat timing check found 10 inputs of ``u_bank1`` up to
-5.3 ps earlier than the partition's budget. Chip integration takes release
-1.1's views (section 10) until release 1.2 is signed off. The ECO'd top's LEF
-and SS and FF models of that run are in ``views/eco1``, and ``make
-eco1-views`` writes all of its views to ``build/eco1/views``.
+Release 1.2 is signed off at commit ``8378c2b``: in run release-run-9,
+``make signoff`` gave SIGNOFF PASS for the partition, the top and the ECO'd
+top, and every own check of the ECO'd top was met, flat timing across both
+levels in func and shift mode at SS and FF included. Against release 1.1,
+setup at SS is +8.1 ps (was +25.1 ps), hold at FF +5.1 ps (was +5.3 ps),
+power 165.5 mW (was 165.4 mW) and the top's static IR drop unchanged
+(1.20% VDD, 1.27% VSS). ``u_bank1``'s clock arrives 8.1 ps later at FF than
+in release 1.1, within the partition's budget. Chip integration takes
+release 1.2's views of the top and release 1.1's partition views: the
+ECO'd top's LEF and SS and FF models are in ``views/eco1`` (equal to the
+ones that ``make eco1-views`` writes, with the GDS, netlist, SPEF and SDC,
+to ``build/eco1/views``), and its functional and shift SDC equal release
+1.1's.

@@ -382,7 +382,7 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0 (router)
      - not read
    * - eco1-8
-     - the commit of its record
+     - 8378c2b
      - bru with ECO 1
      - slew margin on new cells, nets kept off clock wires; partial sign-off: frozen, electrical, slack, clocks passed; flat timing met
      - +8.1
@@ -391,6 +391,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - not read
      - 0 (router)
      - not read
+   * - release-run-9
+     - 9b2fa5d, then 8378c2b
+     - all three
+     - make signoff at 8378c2b over the release 1.1 layouts built in the same tree at 9b2fa5d: SIGNOFF PASS for bru_bank, bru and bru-eco1; every own check met
+     - +7.2 (partition), +25.1 (top), +8.1 (ECO'd top)
+     - 0
+     - +0.6 (partition), +5.3 (top), +5.1 (ECO'd top)
+     - 0
+     - 0
+     - 4,973.5 (partition), 4,829.7 (top), 4,948.8 (ECO'd top)
 
 The runs without layout are these.
 
@@ -434,6 +444,6 @@ The release records are these.
      - release-1.1.rst, on run release-run-7
      - signed off at both levels
    * - 1.2
-     - not released
-     - eco1-1.rst, eco1-3.rst to eco1-6.rst, release-run-8.rst
-     - ECO 1 not signed off: one slew pin open, flat timing missed
+     - 8378c2b
+     - release-1.2.rst, on run release-run-9; eco1-1.rst, eco1-3.rst to eco1-8.rst, release-run-8.rst
+     - signed off at all three levels

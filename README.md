@@ -21,9 +21,10 @@ three macro columns and its clock nets). `make images` draws both, and the
 full-size pictures are `doc/images/bru_top.png` and
 `doc/images/bru_bank_clock.png`.
 
-The ECO'd top of release 1.2 (run eco1-6) is drawn in
-`doc/images/bru_eco1.png`: the spine between the partitions, with the ECO's
-cells in red (`make doc/images/bru_eco1.png`).
+The ECO'd top of release 1.2 (run eco1-8, whose database equals
+release-run-9's byte for byte) is drawn in `doc/images/bru_eco1.png`: the
+spine between the partitions, with the ECO's cells in red (`make
+doc/images/bru_eco1.png`).
 
 ## Targets and results
 
@@ -34,7 +35,9 @@ parasitics and built clock trees. Both levels are built on the outline
 derived from 53% utilization (partition 109.08 x 224.64 um, top 252.288 x
 504.576 um). The whole sign-off of release 1.1 (run release-run-7)
 reproduced the partition of bank-final-7 and the top of top-final-8
-exactly, so their figures are the release's. Figures that rest on the SRAM
+exactly, so their figures are the release's; release-run-9 reproduced them
+again. The column of the ECO'd top gives release-run-9 (`8378c2b`). Figures
+that rest on the SRAM
 macros' typical-only views are estimates (BRU specification, section 8.1).
 
 | Target | Limit | Measured | Run | ECO'd top (release 1.2) |
@@ -43,66 +46,56 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
 | Hold, partition | slack at least 0 | +0.6 ps at FF | bank-final-7 | unchanged (release 1.1 partition) |
 | Port-register skew and clock-pin slew, partition | 58.8 ps, 60 ps at TT | 51.7 ps, 37.0 ps | bank-final-7 | unchanged (release 1.1 partition) |
 | Slew, partition | 320 ps | met | bank-final-7 | unchanged (release 1.1 partition) |
-| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | +8.0 ps at SS, eco1-6 |
-| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | +5.1 ps at FF and +28.9 ps at SS, eco1-6 |
-| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | met, 39.6 ps, eco1-6 |
-| Slew, top | 320 ps | met | top-final-8 | one pin at 331.3 ps, eco1-6 (open, pending) |
-| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 and release-run-8 | missed: every path met, but 10 inputs of `u_bank1` up to 5.3 ps earlier than the partition's budget at FF, eco1-6 (open) |
-| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | 11, spread 0 (eco1-6) |
-| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | 991 (eco1-6) |
-| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | 500 (eco1-6) |
+| Setup, top | slack at least 0 at 1,176 ps | +25.1 ps at SS | top-final-8 | +8.1 ps at SS |
+| Hold, top | slack at least 0 | +5.3 ps at FF and +31.3 ps at SS, in func and shift mode | top-final-8 | +5.1 ps at FF and +31.6 ps at SS |
+| Clock-pin slew and port-register skew, top | 60 ps at TT, 58.8 ps | 31.9 ps, 40.7 ps | top-final-8 | 32.1 ps, 39.7 ps |
+| Slew, top | 320 ps | met | top-final-8 | met, worst 315.4 ps (an old cell) |
+| Flat timing across both levels | met in func and shift | met: every path (func: setup +7.2 ps at SS, hold +24.9 ps at SS and +5.3 ps at FF; shift hold +7.4 ps at FF) and every partition port budget of `4ffb195` (least early use +8.2 ps at FF, most used late 823.1 ps of `scan_in`'s 860 ps) | top-final-8 on release-run-3's partition; again in release-run-7 to release-run-9 | met: every path and every budget (least early use +5.0 ps at FF, `u_bank1`) |
+| Access latency | at most 11 cycles, equal for every bank | 11 at worst, spread 0 | bank-final-7 bench | 11, spread 0 |
+| Spine throughput | at least 950 operations per 1,000 cycles | 991 | bank-final-7 bench | 991 |
+| Bank throughput | at least 495 operations per 1,000 cycles | 500 | bank-final-7 bench | 500 |
 | Partition utilization | 53% | 53.59% with taps and macros (`make check-utilization`) | bank-final-6, release-run-7 | unchanged |
 | Channels between partitions | at most 12 um | 11.52 um | release-1.0, release-run-7 | unchanged |
-| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | 4.9%, eco1-6 |
-| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | top 1.27%; sum 1.46% and 1.49%, eco1-6 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 100% and 100%, eco1-6 |
-| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | passed, eco1-6 |
-| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.5 mW, eco1-6 |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF OPEN, 30 passed, electrical open, eco1-6 (`9b4cd43`) |
+| SLVT share | at most 35% at each level | 21.7% of cells in the partition, 4.9% at the top (`make check-slvt`) | release-run-7 | 4.9% |
+| Static IR drop | at most 3% per rail (2.5% top, 0.5% partition) | partition 0.26% VDD, 0.22% VSS; top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% | bank-final-7, top-final-8 | top 1.20% VDD, 1.27% VSS; sum 1.46% and 1.49% |
+| Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 30 of 30 and 20 of 20 |
+| Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | 100% and 99.7% |
+| Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.5 mW |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF PASS for `bru_bank`, `bru` and `bru-eco1` (32 passed) in release-run-9, every own check met |
 
 ## Release status
 
 - Release 1.1 (`9e6ca81`) is **signed off**: one `make signoff` from a clean
   clone (run release-run-7) gave SIGNOFF PASS at both levels and met every
   own check. Its record is release-1.1 in `runs/`.
-- Release 1.2 (ECO 1, clear-on-read counters and ID 0x4252_5501) is **not
-  signed off**. Its plan registers each counter read beside the AXI4-Lite
-  slave (eight new scan flops) and restarts the counter one core cycle
-  later, with no timing exception. Its last run, eco1-6 (commit `9b4cd43`,
-  on the top that release-run-8 rebuilt from a clean clone), gave `SIGNOFF
-  OPEN bru-eco1: 30 passed; open: electrical`: frozen (1,175 cells added, 120
-  removed, none moved, 2,073 nets rerouted), equivalence, bench, gate-level
-  runs, coverage, mutants, timing, clocks, routing, LVS, DRC, power and IR
-  passed, and one pin stays over the slew limit (331.3 ps against 320 ps), a
-  row of `signoff/pending`. Of the own checks of the ECO'd top, flat timing
-  missed the partition budget on 10 inputs of `u_bank1` by up to 5.3 ps; the
-  rest met, scan shift through all 20 chains (33,128 flops) included. Its records are eco1-3 to eco1-6 and release-run-8 in `runs/`.
-- Release-run-8, a clean `make signoff` of `65c0073`, reproduced release 1.1
-  again (both levels SIGNOFF PASS, every own check met, the top's database
-  equal byte for byte) and stopped at the ECO's first rule, since mended; the
-  ECO steps were then run in its tree. No single `make signoff` from one
-  commit has covered release 1.1 and the ECO together yet. CI from a clean
-  clone with an empty HOME passed 10 of 10 steps for `8920182` in 1,150 s
-  and for `3a986dd` in 1,327 s.
+- Release 1.2 (`8378c2b`: release 1.1 with ECO 1, clear-on-read counters
+  and ID 0x4252_5501) is **signed off**: in release-run-9, `make signoff`
+  at `8378c2b` gave SIGNOFF PASS for `bru_bank` (30 passed), `bru` (31
+  passed) and `bru-eco1` (32 passed) and met every own check of both tops.
+  The ECO registers each counter read beside the AXI4-Lite slave (eight new
+  scan flops) and restarts the counter one core cycle later, with no timing
+  exception. Frozen: 1,182 cells added, 120 removed, none moved, 2,061 nets
+  rerouted. That make ran over release 1.1 layouts that the same tree had
+  built at `9b2fa5d` an hour before from the same inputs (its record says
+  so), not from an empty folder. Its records are release-1.2, release-run-9
+  and eco1-1 to eco1-8 in `runs/`.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
+- CI from a clean clone with an empty HOME passed 10 of 10 steps for
+  `8378c2b` (2,699 s, beside release-run-9 on the same cores).
 
 Open:
 
-- The route-fix hook did not clear the router's one short inside the route
-  stage of release-run-6 (two rounds, 51 min), though sign-off's own routing
-  check found no violation in its final layout. Top-final-8 and
-  release-run-7 routed that net cleanly, so the hook has had nothing to do
-  since. It is untested on the current flow, and a router short that it
-  cannot clear would stop a later run. In run eco1-1 the same method left
-  one net on M6 at the edge of `u_bank1` after three rounds, which supports
-  the reading that rerouting from the same guides cannot move such a net.
-- ECO 1: one pin over the slew limit (pending row), and the early inputs
-  of `u_bank1` in flat timing, not yet diagnosed (run eco1-6). Both need
-  another layout run of the ECO, then one whole `make signoff`.
+- The route-fix hook of the release flows has had no violation to clear
+  since release-run-6, so it is untested on the current flow; a router
+  short that it cannot clear would stop a later run.
 - The ECO's detailed route stops twice on pins without access point
-  (DRT-1231) on nets it did not touch; the stage routes again each time,
-  which costs about 25 minutes a stop.
+  (DRT-1231) on nets it did not touch, and routes again each time (about
+  25 minutes of its 40).
+- After the ECO, 27 rerouted nets still run within two tracks of a clock
+  wire for 3 um or more (on M2, where the stage leaves them, or two tracks
+  away); `u_bank1`'s clock arrives 8.1 ps later at FF than in release 1.1,
+  and its least early input use is +5.0 ps.
 
 ## Tools
 
