@@ -193,7 +193,12 @@ if {$annotated} {
     if {[llength [get_ports -quiet $name]]} {
       set net [get_nets -quiet $name]
     } elseif {[llength [get_pins -quiet $name]]} {
+      # A pin without a net (the output of a clock tree's dummy load) gives
+      # NULL, which names no net and so has no load
       set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq "NULL"} {
+        set net {}
+      }
     } else {
       fail "unannotated driver $name is neither a port nor a pin"
     }
