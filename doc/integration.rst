@@ -483,8 +483,8 @@ section 12). The ECO adds no timing exception, so the functional SDC view of
 release 1.2 equals release 1.1's. One scan chain grows by eight flops, and the
 design keeps its 20 chains.
 
-Release 1.2 is signed off at commit ``8378c2b``: in run release-run-9,
-``make signoff`` gave SIGNOFF PASS for the partition, the top and the ECO'd
+Release 1.2 is signed off at commit ``8378c2b``: in run release-run-10,
+one ``make signoff`` from a clean clone gave SIGNOFF PASS for the partition, the top and the ECO'd
 top, and every own check of the ECO'd top was met, flat timing across both
 levels in func and shift mode at SS and FF included. Against release 1.1,
 setup at SS is +8.1 ps (was +25.1 ps), hold at FF +5.1 ps (was +5.3 ps),

@@ -401,6 +401,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,973.5 (partition), 4,829.7 (top), 4,948.8 (ECO'd top)
+   * - release-run-10
+     - 8378c2b
+     - all three
+     - one make signoff from a clean clone with an empty build folder: SIGNOFF PASS for bru_bank, bru and bru-eco1; every own check met; figures equal release-run-9's
+     - +7.2 (partition), +25.1 (top), +8.1 (ECO'd top)
+     - 0
+     - +0.6 (partition), +5.3 (top), +5.1 (ECO'd top)
+     - 0
+     - 0
+     - 4,973.5 (partition), 4,829.7 (top), 4,948.8 (ECO'd top)
 
 The runs without layout are these.
 
@@ -445,5 +455,5 @@ The release records are these.
      - signed off at both levels
    * - 1.2
      - 8378c2b
-     - release-1.2.rst, on run release-run-9; eco1-1.rst, eco1-3.rst to eco1-8.rst, release-run-8.rst
+     - release-1.2.rst, on run release-run-10 (and release-run-9); eco1-1.rst, eco1-3.rst to eco1-8.rst, release-run-8.rst
      - signed off at all three levels

@@ -6,20 +6,22 @@ release-1.2: ECO 1 signed off at commit 8378c2b
 =========
 
 Release 1.2 is release 1.1 with ECO 1 (clear-on-read counters, ID
-0x4252_5501), at commit ``8378c2b``. In run release-run-9, ``make
-signoff`` at that commit gave SIGNOFF PASS for the partition (``bru_bank``,
-30 passed), the top (``bru``, 31 passed) and the ECO'd top (``bru-eco1``,
-32 passed, its frozen, goals, rebuilt and record checks included), and every
-own check of both tops was met: bench, four-state reset, model check at SS
-and FF, channels, SLVT, latency, IR sum, scan shift through all 20 chains
-and flat timing in func and shift mode at SS and FF. The make ran over
-release 1.1 layouts that the same tree had built an hour before at
-``9b2fa5d`` from the same inputs; release-run-9 gives the details. A CI
-run of ``8378c2b`` from a clean clone with an empty HOME passed 10 of 10.
+0x4252_5501), at commit ``8378c2b``. In run release-run-10, one ``make
+signoff`` at that commit from a clean clone with an empty ``build/`` gave
+SIGNOFF PASS for the partition (``bru_bank``, 30 passed), the top (``bru``,
+31 passed) and the ECO'd top (``bru-eco1``, 32 passed, its frozen, goals,
+rebuilt and record checks included), and every own check of both tops was
+met: bench, four-state reset, model check at SS and FF, channels, SLVT,
+latency, IR sum, scan shift through all 20 chains and flat timing in func
+and shift mode at SS and FF. Release-run-9 had given the same figures over
+release 1.1 layouts that its tree had built an hour before at ``9b2fa5d``.
+CI runs of ``8378c2b`` and ``976b71c`` from a clean clone with an empty
+HOME passed 10 of 10.
 
-``signoff run signoff/bru-eco1.toml --release`` was started in the same
-tree after release-run-9 and did not finish: the machine was stopped while
-it ran, and no result of it was read.
+``signoff run --release`` on the same tree after release-run-10 gave
+SIGNOFF PASS for ``bru-eco1``, ``bru_bank`` and ``bru``, run one at a time
+(release-run-10, section 5). A ``--release`` run of ``bru-eco1`` started
+after release-run-9 did not finish: that machine was stopped while it ran.
 
 2 Contents
 ==========
@@ -49,5 +51,5 @@ Views
 3 Figures
 =========
 
-Release-run-9, section 3, sets the ECO'd top against release 1.1 for the
+Release-run-10, section 3, sets the ECO'd top against release 1.1 for the
 frozen check, setup, hold, power and IR.

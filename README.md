@@ -21,10 +21,10 @@ three macro columns and its clock nets). `make images` draws both, and the
 full-size pictures are `doc/images/bru_top.png` and
 `doc/images/bru_bank_clock.png`.
 
-The ECO'd top of release 1.2 (run eco1-8, whose database equals
-release-run-9's byte for byte) is drawn in `doc/images/bru_eco1.png`: the
-spine between the partitions, with the ECO's cells in red (`make
-doc/images/bru_eco1.png`).
+The ECO'd top of release 1.2 (run release-run-10; drawn from run eco1-8's
+database the picture is the same byte for byte) is in
+`doc/images/bru_eco1.png`: the spine between the partitions, with the ECO's
+cells in red (`make doc/images/bru_eco1.png`).
 
 ## Targets and results
 
@@ -35,10 +35,10 @@ parasitics and built clock trees. Both levels are built on the outline
 derived from 53% utilization (partition 109.08 x 224.64 um, top 252.288 x
 504.576 um). The whole sign-off of release 1.1 (run release-run-7)
 reproduced the partition of bank-final-7 and the top of top-final-8
-exactly, so their figures are the release's; release-run-9 reproduced them
-again. The column of the ECO'd top gives release-run-9 (`8378c2b`). Figures
-that rest on the SRAM
-macros' typical-only views are estimates (BRU specification, section 8.1).
+exactly, so their figures are the release's; release-run-9 and
+release-run-10 gave them again. The column of the ECO'd top gives
+release-run-10 (`8378c2b`), whose figures equal release-run-9's. Figures
+that rest on the SRAM macros' typical-only views are estimates (BRU specification, section 8.1).
 
 | Target | Limit | Measured | Run | ECO'd top (release 1.2) |
 |---|---|---|---|---|
@@ -61,7 +61,7 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
 | Mutants | 26 of 30, and 14 of 20 in control logic | partition 29 of 30 (the survivor argued equivalent) and 20 of 20; top 30 of 30 and 20 of 20 | mutants-2 | 30 of 30 and 20 of 20 |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7%, with three reasoned exclusions | bank-final-7, release-1.0 | 100% and 99.7% |
 | Power | | partition 38.4 mW, unit 165.4 mW at the sign-off workload | bank-final-7, top-final-8 | unit 165.5 mW |
-| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF PASS for `bru_bank`, `bru` and `bru-eco1` (32 passed) in release-run-9, every own check met |
+| Sign-off | SIGNOFF PASS at every level | both levels SIGNOFF PASS in one whole `make signoff` of the current flow, with every own check met | release-run-7 (`9e6ca81`) | SIGNOFF PASS for `bru_bank`, `bru` and `bru-eco1` (32 passed) in one `make signoff` from a clean clone, release-run-10 (`8378c2b`), every own check met |
 
 ## Release status
 
@@ -69,20 +69,24 @@ macros' typical-only views are estimates (BRU specification, section 8.1).
   clone (run release-run-7) gave SIGNOFF PASS at both levels and met every
   own check. Its record is release-1.1 in `runs/`.
 - Release 1.2 (`8378c2b`: release 1.1 with ECO 1, clear-on-read counters
-  and ID 0x4252_5501) is **signed off**: in release-run-9, `make signoff`
-  at `8378c2b` gave SIGNOFF PASS for `bru_bank` (30 passed), `bru` (31
+  and ID 0x4252_5501) is **signed off**: one `make signoff` at `8378c2b`
+  from a clean clone with an empty `build/` (run release-run-10, 3 h 44 min,
+  exit status 0) gave SIGNOFF PASS for `bru_bank` (30 passed), `bru` (31
   passed) and `bru-eco1` (32 passed) and met every own check of both tops.
   The ECO registers each counter read beside the AXI4-Lite slave (eight new
   scan flops) and restarts the counter one core cycle later, with no timing
   exception. Frozen: 1,182 cells added, 120 removed, none moved, 2,061 nets
-  rerouted. That make ran over release 1.1 layouts that the same tree had
-  built at `9b2fa5d` an hour before from the same inputs (its record says
-  so), not from an empty folder. Its records are release-1.2, release-run-9
-  and eco1-1 to eco1-8 in `runs/`.
+  rerouted. `signoff run --release` on that tree then passed at all three
+  levels. Release-run-9 had reached the same figures over layouts built
+  earlier in its tree. The records are release-1.2, release-run-9,
+  release-run-10 and eco1-1 to eco1-8 in `runs/`. Commits after `8378c2b`
+  change only documents, records and the flat timing check's handling of
+  pins without a net (its summaries unchanged, release-run-10, section 6).
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 - CI from a clean clone with an empty HOME passed 10 of 10 steps for
-  `8378c2b` (2,699 s, beside release-run-9 on the same cores).
+  `8378c2b` (2,699 s, beside release-run-9 on the same cores) and for
+  `976b71c` (1,726 s, beside release-run-10).
 
 Open:
 
@@ -96,6 +100,12 @@ Open:
   wire for 3 um or more (on M2, where the stage leaves them, or two tracks
   away); `u_bank1`'s clock arrives 8.1 ps later at FF than in release 1.1,
   and its least early input use is +5.0 ps.
+- Sign-off's equivalence check of both tops rests 4 of its compare points
+  (`u_head.u_merge.output_data[26]`, `[33]`, `[63]` and one more) on
+  20,000 random cycles, not on a proof; the check passes with that note.
+  Its other notes (LVS traces metal and vias to the cells' pins and
+  extracts no device; power leaves out glitches) are listed in
+  release-run-10, section 4.
 
 ## Tools
 
