@@ -1,6 +1,6 @@
-=====================================================
+===============================================
 release-1.2: ECO 1 signed off at commit 8378c2b
-=====================================================
+===============================================
 
 1 Release
 =========

@@ -1,6 +1,6 @@
-==================================================================
+=============================================================================
 release-run-10: make signoff from a clean clone, SIGNOFF PASS at three levels
-==================================================================
+=============================================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=================================================================
+====================================================================
 release-run-9: make signoff with ECO 1, SIGNOFF PASS at three levels
-=================================================================
+====================================================================
 
 1 Run
 =====
