@@ -86,7 +86,8 @@ that rest on the SRAM macros' typical-only views are estimates (BRU specificatio
   `runs/`, also gives the whole runs that followed it.
 - CI from a clean clone with an empty HOME passed 10 of 10 steps for
   `8378c2b` (2,699 s, beside release-run-9 on the same cores) and for
-  `976b71c` (1,726 s, beside release-run-10).
+  `976b71c` (1,726 s, beside release-run-10) and for `7870319` (1,210 s,
+  alone).
 
 Open:
 
