@@ -15,7 +15,9 @@ RTL          := $(PKG) $(WRAPPERS) $(BANK_RTL) $(TOP_RTL)
 SRAM_MODELS  := tests/models/fakeram_256x128.v tests/models/fakeram_256x64.v
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH        := $(sort $(wildcard tb/*.sv))
-BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing limits resets backpressure fields clear_stale_start reset_clear_event axi_reset_release replay_tomb replay_timing
+BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing limits resets backpressure fields clear_stale_start reset_clear_event axi_reset_release replay_tomb replay_timing \
+                read_back_to_back read_increment read_axi_reset_sweep read_delayed_r read_reset_race read_clear read_axi_reset_fall \
+                read_axi_reset read_core_reset read_counter_clear read_sum
 
 .PHONY: all rtl sim model synth floorplan place images signoff ci clean
 
@@ -56,7 +58,6 @@ model:
 -include flow/bru_bank/bru_bank.mk
 -include flow/bru/bru.mk
 -include flow/views.mk
--include flow/eco1.mk
 
 synth: bank-synth top-synth
 floorplan: bank-floorplan top-floorplan
@@ -112,7 +113,7 @@ signoff:
 	$(MAKE) --no-print-directory bank-finish
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) -k -j3 --no-print-directory signoff-top-flow signoff-bank-run sim || status=1; \
-	$(MAKE) -k -j8 --no-print-directory signoff-top-run signoff-eco1 flat-timing check-utilization check-channels \
+	$(MAKE) -k -j8 --no-print-directory signoff-top-run flat-timing check-utilization check-channels \
 	  check-slvt check-latency scan-shift xcheck check-model || status=1; \
 	$(MAKE) --no-print-directory check-ir-sum || status=1; \
 	exit $$status

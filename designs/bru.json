@@ -64,17 +64,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bank_throughput",
-      "+test=latency",
-      "+test=late_join",
+      "+test=bank_throughput,read_back_to_back",
+      "+test=latency,read_increment,read_axi_reset_sweep",
+      "+test=late_join,read_delayed_r,read_reset_race",
       "+test=replay_load",
-      "+test=framing",
-      "+test=limits",
-      "+test=resets,axi_reset_release",
+      "+test=framing,read_clear",
+      "+test=limits,read_axi_reset_fall",
+      "+test=resets,axi_reset_release,read_axi_reset,read_core_reset",
       "+test=backpressure",
-      "+test=fields",
+      "+test=fields,read_counter_clear",
       "+test=clear_stale_start,reset_clear_event",
-      "+test=replay_tomb,replay_timing"
+      "+test=replay_tomb,replay_timing,read_sum"
     ],
     "timescale": "1ns/1ps"
   },

@@ -72,6 +72,7 @@ module bru
   logic axi_clk;
   logic axi_reset_n;
   logic axi_core_ready;
+  logic divider_reset_n;
 
   bru_clocks u_clocks (
     .clk            (clk),
@@ -84,7 +85,8 @@ module bru
     .axi_clk        (axi_clk),
     .axi_reset_n    (axi_reset_n),
     .axi_core_ready (axi_core_ready),
-    .axi_phase      (axi_phase)
+    .axi_phase      (axi_phase),
+    .divider_reset_n (divider_reset_n)
   );
 
   // --------------------------------------------------------------------------
@@ -258,6 +260,8 @@ module bru
   logic [BANKS-1:0]           bank_incomplete;
   logic [COUNTERS-1:0][31:0]  counter;
   logic                       counter_clear;
+  logic [COUNTERS-1:0]        counter_read;
+  logic [COUNTERS-1:0]        read_select;
   logic                       event_sent;
 
   bru_foot_status u_status (
@@ -278,6 +282,9 @@ module bru
     .event_sent      (event_sent),
     .count_bad_type  (count_bad_type),
     .counter_clear   (counter_clear),
+    .counter_read    (counter_read),
+    .axi_clk         (axi_clk),
+    .read_select     (read_select),
     .bank_state      (bank_state),
     .bank_idle       (bank_idle),
     .bank_incomplete (bank_incomplete),
@@ -294,6 +301,7 @@ module bru
     .core_reset_n    (core_reset_n),
     .axi_core_ready  (axi_core_ready),
     .axi_phase       (axi_phase),
+    .divider_reset_n (divider_reset_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),
@@ -326,7 +334,9 @@ module bru
     .bank_incomplete (bank_incomplete),
     .counter         (counter),
     .join_command    (join_command),
-    .counter_clear   (counter_clear)
+    .counter_clear   (counter_clear),
+    .counter_read    (counter_read),
+    .read_select     (read_select)
   );
 
   // --------------------------------------------------------------------------

@@ -13,6 +13,7 @@ module bru_axi_slave
   input  logic                      core_reset_n,
   input  logic                      axi_core_ready,
   input  logic                      axi_phase,
+  input  logic                      divider_reset_n,
 
   // AXI4-Lite
   input  logic                      s_axi_awvalid,
@@ -59,7 +60,9 @@ module bru_axi_slave
 
   // Core-domain commands
   output logic                      join_command,
-  output logic                      counter_clear
+  output logic                      counter_clear,
+  output logic [COUNTERS-1:0]       counter_read,
+  output logic [COUNTERS-1:0]       read_select
 );
 
   // --------------------------------------------------------------------------
@@ -79,7 +82,7 @@ module bru_axi_slave
   localparam logic [9:0] ADDR_SPINE_COUNT  = 10'h010;
   localparam logic [9:0] ADDR_BANK_COUNT   = 10'h040;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4252_5500;
+  localparam logic [31:0] ID_VALUE         = 32'h4252_5501;
   localparam int          SPINE_COUNTERS   = 9;
 
   // --------------------------------------------------------------------------
@@ -204,6 +207,49 @@ module bru_axi_slave
         end
       end
     endcase
+  end
+
+  // --------------------------------------------------------------------------
+  // Clear on read
+  // --------------------------------------------------------------------------
+  // The AR handshake of a counter's address at edge A registers the counter's
+  // index beside this slave. The status unit registers the counter's
+  // increment of the read cycle at the same edge, selected by read_select.
+  // In the core cycle after edge A, which is the one with axi_phase low, the
+  // index restarts that counter with the read cycle's increment and its own.
+  // No AR port reaches a counter without a register, and each path is timed
+  // in one clk cycle. While the divider's reset is asserted (both resets
+  // together let the divider pass consecutive clk edges, and the AXI domain
+  // can still be out of reset for a few cycles after s_axi_aresetn falls) a
+  // read is not registered, so it does not clear.
+  logic                read_taken;
+  logic                read_bank;
+  logic [4:0]          read_index;
+
+  always_comb begin
+    read_select = '0;
+    if ((read_word[9:4] == ADDR_SPINE_COUNT[9:4]) && (read_word[3:0] < 4'(SPINE_COUNTERS))) begin
+      read_select[6'(read_word[3:0])] = 1'b1;
+    end else if (read_word[9:5] == ADDR_BANK_COUNT[9:5]) begin
+      read_select[6'(SPINE_COUNTERS) + 6'(read_word[4:0])] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    read_taken     <= s_axi_arvalid && s_axi_arready && divider_reset_n && (read_select != '0);
+    read_bank      <= (read_word[9:5] == ADDR_BANK_COUNT[9:5]);
+    read_index     <= read_word[4:0];
+  end
+
+  always_comb begin
+    counter_read = '0;
+    if (read_taken && !axi_phase) begin
+      if (read_bank) begin
+        counter_read[6'(SPINE_COUNTERS) + 6'(read_index)] = 1'b1;
+      end else begin
+        counter_read[6'(read_index[3:0])] = 1'b1;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------

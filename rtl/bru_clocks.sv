@@ -13,11 +13,11 @@ module bru_clocks (
   output logic axi_clk,
   output logic axi_reset_n,
   output logic axi_core_ready,
-  output logic axi_phase
+  output logic axi_phase,
+  output logic divider_reset_n
 );
 
   logic       core_sync_n;
-  logic       divider_reset_n;
   logic       toggle;
   logic [2:0] axi_release;
 

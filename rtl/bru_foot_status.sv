@@ -30,6 +30,9 @@ module bru_foot_status
   input  logic                                event_sent,
   input  logic                                count_bad_type,
   input  logic                                counter_clear,
+  input  logic [COUNTERS-1:0]                 counter_read,
+  input  logic                                axi_clk,
+  input  logic [COUNTERS-1:0]                 read_select,
 
   // Captured status and counter values
   output logic [BANKS-1:0][2:0]               bank_state,
@@ -64,7 +67,12 @@ module bru_foot_status
   // Counters
   // --------------------------------------------------------------------------
   // Counter order follows the register map: spine counters first, then eight
-  // per bank. A clear wins over an increment in the same cycle.
+  // per bank. A clear wins over an increment in the same cycle. A read
+  // restarts the counter one cycle after its read cycle (counter_read, from
+  // the AXI4-Lite slave), with the increments of the read cycle and of its own
+  // cycle, which the read value does not include: the read cycle's increment
+  // was counted at edge A and is taken out with the value. It is registered
+  // at edge A (read_increment) from the AR decode of the AXI4-Lite slave.
   logic [COUNTERS-1:0] increment;
 
   assign increment = {bank_strobe_seen,
@@ -78,12 +86,18 @@ module bru_foot_status
                       count_duplicate,
                       count_message};
 
+  logic read_increment;
+
+  always_ff @(posedge axi_clk) begin
+    read_increment <= |(read_select & increment);
+  end
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        counter_enable;
     logic        counter_clk;
     logic [31:0] value;
 
-    assign counter_enable = increment[index] || counter_clear || !reset_n;
+    assign counter_enable = increment[index] || counter_clear || counter_read[index] || !reset_n;
 
     bru_clock_gate u_gate (
       .clk         (clk),
@@ -95,6 +109,8 @@ module bru_foot_status
     always_ff @(posedge counter_clk) begin
       if (!reset_n || counter_clear) begin
         value <= '0;
+      end else if (counter_read[index]) begin
+        value <= {30'd0, read_increment && increment[index], read_increment ^ increment[index]};
       end else begin
         value <= value + 1'b1;
       end

@@ -28,10 +28,6 @@ step() {
 step bank_function signoff run signoff/bru_bank.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bru_bank
 step top_function  signoff run signoff/bru.toml      --only lock,design,bench,coverage,mutants --out build/signoff/ci_bru
 
-# Function of the top with ECO 1, on the patched copies of the RTL and bench
-step eco1_sources  make eco1-sources
-step eco1_function signoff run signoff/bru-eco1.toml --only lock,design,bench --out build/signoff/ci_bru-eco1
-
 # Four-state reset check, both levels
 step xcheck        make xcheck
 

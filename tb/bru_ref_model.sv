@@ -81,6 +81,10 @@ package bru_ref_model;
   localparam int WAYS          = 4;
   localparam int PENDING_SLOTS = 256;
 
+  // Counters in register order
+  localparam int SPINE_COUNTERS = 9;
+  localparam int COUNTERS       = SPINE_COUNTERS + 8 * BANKS;
+
   // ==========================================================================
   // Stream formats
   // ==========================================================================
@@ -475,6 +479,36 @@ package bru_ref_model;
     function void join_request();
       count[COUNT_JOINS]++;
       clear_keeping_e();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Counter reads
+    // ------------------------------------------------------------------------
+    // Counter n in register order: the spine's nine, then eight for each bank.
+    // Every count of the model holds the increments since that counter's last
+    // read, COUNTER_CLEAR or core reset, which is what its next read returns.
+
+    function longint due(int n);
+      if (n < SPINE_COUNTERS)
+        return count[n];
+      return bank[(n - SPINE_COUNTERS) / 8].count[(n - SPINE_COUNTERS) % 8];
+    endfunction
+
+    // A read returned value, and the counter restarted behind it
+    function void taken(int n, longint value);
+      if (n < SPINE_COUNTERS)
+        count[n] -= value;
+      else
+        bank[(n - SPINE_COUNTERS) / 8].count[(n - SPINE_COUNTERS) % 8] -= value;
+    endfunction
+
+    // A read whose AR is taken at clk edge edge_number after s_axi_aresetn
+    // falls (0 or less for an edge before the fall). The divider's reset is
+    // asserted in the read cycle from the third edge on, and the read then
+    // returns the count without restarting it.
+    function void taken_at_fall(int n, longint value, int edge_number);
+      if (edge_number < 3)
+        taken(n, value);
     endfunction
 
     // The spine and every bank report NORMAL again after the walk

@@ -1,5 +1,5 @@
 // ============================================================================
-// bru_release_check.sv  axi_clk spacing after the AXI reset release
+// bru_release_check.sv  Bound checks of axi_clk spacing and counter reads
 // ============================================================================
 
 // This file is bound into the clock and reset block and reports through the
@@ -9,7 +9,9 @@
 module bru_release_check (
   input logic clk,
   input logic axi_clk,
-  input logic axi_reset_n
+  input logic axi_reset_n,
+  input logic core_reset_n,
+  input logic divider_reset_n
 );
 
   timeunit 1ns;
@@ -37,6 +39,12 @@ module bru_release_check (
   always @(negedge axi_reset_n)
     released = 1'b0;
 
+  // Both resets asserted again force the divider, which may pass edges one
+  // clk period apart before the AXI domain is back in reset
+  always @(posedge clk)
+    if (!core_reset_n && !divider_reset_n)
+      released = 1'b0;
+
   // From that edge on, every axi_clk period spans two clk periods
   always @(posedge axi_clk) begin
     spaced = !released || axi_last < released_at || clk_period == 0.0 ||
@@ -50,7 +58,55 @@ module bru_release_check (
 endmodule
 
 bind bru_clocks bru_release_check u_release_check (
-  .clk         (clk),
-  .axi_clk     (axi_clk),
-  .axi_reset_n (axi_reset_n)
+  .clk             (clk),
+  .axi_clk         (axi_clk),
+  .axi_reset_n     (axi_reset_n),
+  .core_reset_n    (core_reset_n),
+  .divider_reset_n (divider_reset_n)
+);
+
+// ============================================================================
+// Counter restarts after their reads
+// ============================================================================
+
+// Bound into the AXI4-Lite slave of release 1.2. Every restart comes in the
+// core cycle after its AR handshake, for the counter read only, and never
+// without a read that the divider's reset let through.
+module bru_read_check
+  import bru_pkg::*;
+#(
+  parameter int COUNTERS = 9 + BANKS * 8
+) (
+  input logic                clk,
+  input logic                axi_phase,
+  input logic                divider_reset_n,
+  input logic                s_axi_arvalid,
+  input logic                s_axi_arready,
+  input logic [COUNTERS-1:0] read_select,
+  input logic [COUNTERS-1:0] counter_read
+);
+
+  logic                read_seen   = 1'b0;
+  logic [COUNTERS-1:0] select_seen = '0;
+  logic [COUNTERS-1:0] expected;
+
+  always @(posedge clk) begin
+    expected = read_seen ? select_seen : '0;
+    assert (counter_read == expected)
+    else bru_tb.fail($sformatf("counter restart strobes %h, expected %h one cycle after the read",
+                               counter_read, expected));
+    read_seen   <= s_axi_arvalid && s_axi_arready && axi_phase && divider_reset_n && (read_select != '0);
+    select_seen <= read_select;
+  end
+
+endmodule
+
+bind bru_axi_slave bru_read_check u_read_check (
+  .clk             (clk),
+  .axi_phase       (axi_phase),
+  .divider_reset_n (divider_reset_n),
+  .s_axi_arvalid   (s_axi_arvalid),
+  .s_axi_arready   (s_axi_arready),
+  .read_select     (read_select),
+  .counter_read    (counter_read)
 );

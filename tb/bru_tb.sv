@@ -28,7 +28,7 @@ module bru_tb;
   localparam logic [11:0] REG_COUNTERS      = 12'h040;
   localparam logic [11:0] REG_BANK_COUNTERS = 12'h100;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4252_5500;
+  localparam logic [31:0] ID_VALUE          = 32'h4252_5501;
   localparam logic [31:0] CONTROL_JOIN      = 32'h0000_0001;
   localparam logic [31:0] CONTROL_CLEAR     = 32'h0000_0002;
 
@@ -38,6 +38,7 @@ module bru_tb;
   localparam int READY_STRETCH = 2;
   localparam int READY_HOLD    = 3;
   localparam int READY_TOGGLE  = 4;
+  localparam int READY_PULSE   = 5;
 
   // Reset settling times
   localparam int CORE_RESET_SETTLE = 5;
@@ -166,7 +167,6 @@ module bru_tb;
   longint       msg_handshakes  = 0;
   longint       snap_handshakes = 0;
   longint       evt_handshakes  = 0;
-  longint       events_counted  = 0;
   longint       ops_accepted    = 0;
   logic         measure         = 1'b0;
   longint       measure_cycles  = 0;
@@ -193,6 +193,13 @@ module bru_tb;
   message_log_t msg_log[$];
   record_log_t  snap_log[$];
   event_log_t   evt_log[$];
+
+  // Handshake edges, and edges chosen for the next ones
+  longint       msg_last_edge    = -1;
+  longint       msg_in_axi_reset = 0;
+  longint       evt_last_edge    = -1;
+  longint       msg_from         = 0;
+  longint       evt_pulse_at     = -1;
 
   // Event stream protocol
   logic         evt_stalled     = 1'b0;
@@ -269,7 +276,6 @@ module bru_tb;
       model.core_reset();
       model.forget_outstanding();
       model.reset_cleared();
-      events_counted  = 0;
       evt_stalled     = 0;
       cleared_pending = 1;
       if (!started)
@@ -308,6 +314,9 @@ module bru_tb;
       model.message(m);
       ops = (m.kind == MSG_REPLACE) ? 2 : 1;
       msg_handshakes++;
+      msg_last_edge = edge_count;
+      if (axi_reset_age > AXI_RESET_SETTLE)
+        msg_in_axi_reset++;
       ops_accepted += ops;
       if (logging)
         msg_log.push_back('{edge_count, m});
@@ -352,7 +361,8 @@ module bru_tb;
         if (problem != "")
           fail(problem);
         evt_handshakes++;
-        events_counted++;
+        evt_last_edge = edge_count;
+        model.count[COUNT_EVENTS]++;
         if (logging)
           evt_log.push_back('{edge_count, ev});
       end
@@ -364,7 +374,7 @@ module bru_tb;
       if (problem != "")
         fail(problem);
       evt_handshakes++;
-      events_counted++;
+      model.count[COUNT_EVENTS]++;
     end
 
     // Cycles without evt_ready
@@ -378,7 +388,7 @@ module bru_tb;
       msg_valid <= 1'b0;
     else if (msg_valid && !msg_taken)
       msg_valid <= 1'b1;
-    else if (!msg_hold && msg_queue.size() != 0) begin
+    else if (!msg_hold && msg_queue.size() != 0 && edge_count + 1 >= msg_from) begin
       msg_valid <= 1'b1;
       msg_data  <= message_bits(msg_queue[0]);
     end else
@@ -403,6 +413,8 @@ module bru_tb;
         evt_ready <= 1'b0;
       READY_TOGGLE:
         evt_ready <= !evt_ready;
+      READY_PULSE:
+        evt_ready <= edge_count + 1 == evt_pulse_at;
       READY_STRETCH: begin
         if (ready_run > 0)
           ready_run = ready_run - 1;
@@ -478,7 +490,7 @@ module bru_tb;
   endfunction
 
   always @(posedge clk) begin : axi_master
-    if (!s_axi_aresetn) begin
+    if (!s_axi_aresetn && !race_on) begin
       s_axi_awvalid <= 1'b0;
       s_axi_wvalid  <= 1'b0;
       s_axi_arvalid <= 1'b0;
@@ -565,6 +577,289 @@ module bru_tb;
       s_axi_rready <= axi_random_ready ? ready_rng.chance(60) : 1'b1;
     end
   end
+
+  // ==========================================================================
+  // Scheduled AXI4-Lite accesses
+  // ==========================================================================
+
+  // The clear-on-read runs turn the master off and place each handshake at a
+  // chosen core edge, named by its edge_count. Like a master on axi_clk, the
+  // scheduler changes the ports only after an axi_clk edge. It does so half a
+  // core cycle later, to stay clear of the edge, so AR is also offered in the
+  // core cycle before the edge that takes it.
+
+  logic         schedule_on     = 1'b0;
+  longint       last_axi_edge   = 0;
+  longint       axi_released    = -1;
+  longint       arready_rise    = -1;
+  logic         arready_before  = 1'b0;
+
+  // Reads, each with the first edges at which its AR and its R may be taken
+  int           reads_planned   = 0;
+  int           read_ar_next    = 0;
+  int           read_r_next     = 0;
+  logic [11:0]  read_address[int];
+  longint       read_ar_from[int];
+  longint       read_r_from[int];
+  longint       read_ar_edge[int];
+  longint       read_r_edge[int];
+  logic [31:0]  read_value[int];
+  logic         read_lost[int];
+  logic         r_shown         = 1'b0;
+  logic [31:0]  r_shown_data    = '0;
+
+  // Writes, with AW and W offered together
+  int           writes_planned  = 0;
+  int           write_next      = 0;
+  logic [11:0]  write_address[int];
+  logic [31:0]  write_data[int];
+  longint       write_from[int];
+  longint       write_edge[int];
+  logic         write_aw_taken  = 1'b0;
+  logic         write_w_taken   = 1'b0;
+  logic         bvalid_before   = 1'b0;
+
+  // Handshakes at each axi_clk edge
+  always @(posedge clk) begin : schedule_monitor
+    if (axi_phase) begin
+      last_axi_edge = edge_count;
+      if (s_axi_arready && !arready_before)
+        arready_rise = edge_count;
+      arready_before = s_axi_arready;
+    end
+
+    if (schedule_on && axi_phase) begin
+
+      // A read in flight when the AXI4-Lite domain is reset never returns
+      if (axi_reset_age > AXI_RESET_SETTLE)
+        while (read_r_next < read_ar_next) begin
+          read_lost[read_r_next] = 1'b1;
+          read_r_next++;
+          r_shown = 1'b0;
+        end
+
+      if (s_axi_arready && read_r_next < read_ar_next)
+        fail("arready high while a read is outstanding");
+
+      // R
+      if (s_axi_rvalid) begin
+        if (read_r_next >= read_ar_next)
+          fail("R response without a read");
+        else begin
+          if (r_shown && s_axi_rdata !== r_shown_data)
+            fail($sformatf("rdata changed from %08h to %08h while rready was low", r_shown_data, s_axi_rdata));
+          r_shown      = 1'b1;
+          r_shown_data = s_axi_rdata;
+          if (s_axi_rready) begin
+            read_value[read_r_next]  = s_axi_rdata;
+            read_r_edge[read_r_next] = edge_count;
+            read_r_next++;
+            r_shown = 1'b0;
+          end
+        end
+      end else if (read_r_next < read_ar_next && edge_count == read_ar_edge[read_r_next] + 2 &&
+                   axi_reset_age == 0)
+        fail("R not presented in the axi_clk cycle after the AR handshake");
+
+      // AR
+      if (s_axi_arvalid && s_axi_arready) begin
+        read_ar_edge[read_ar_next] = edge_count;
+        read_ar_next++;
+      end
+
+      // AW, W and B
+      if (s_axi_awvalid && s_axi_awready)
+        write_aw_taken = 1'b1;
+      if (s_axi_wvalid && s_axi_wready)
+        write_w_taken = 1'b1;
+      if (s_axi_bvalid && !bvalid_before && write_next < writes_planned)
+        write_edge[write_next] = edge_count - 2;
+      if (s_axi_bvalid && s_axi_bready && write_next < writes_planned) begin
+        write_next++;
+        write_aw_taken = 1'b0;
+        write_w_taken  = 1'b0;
+      end
+    end
+
+    if (axi_phase)
+      bvalid_before = s_axi_bvalid;
+  end
+
+  // Ports for the next axi_clk edge, which is edge_count + 1
+  always @(negedge clk) begin : schedule_driver
+    longint next_edge;
+    if (schedule_on && !axi_phase) begin
+      next_edge = edge_count + 1;
+      s_axi_arvalid = s_axi_aresetn && read_ar_next < reads_planned && read_ar_from[read_ar_next] <= next_edge;
+      if (read_ar_next < reads_planned)
+        s_axi_araddr = read_address[read_ar_next];
+      s_axi_rready = !(read_r_next < read_ar_next && read_r_from[read_r_next] > next_edge);
+      s_axi_awvalid = s_axi_aresetn && write_next < writes_planned && !write_aw_taken &&
+                      write_from[write_next] <= next_edge;
+      s_axi_wvalid  = s_axi_aresetn && write_next < writes_planned && !write_w_taken &&
+                      write_from[write_next] <= next_edge;
+      if (write_next < writes_planned) begin
+        s_axi_awaddr = write_address[write_next];
+        s_axi_wdata  = write_data[write_next];
+        s_axi_wstrb  = 4'hF;
+      end
+      s_axi_bready = 1'b1;
+    end
+  end
+
+  function automatic int plan_read(logic [11:0] address, longint ar_from, longint r_from = 0);
+    read_address[reads_planned] = address;
+    read_ar_from[reads_planned] = ar_from;
+    read_r_from[reads_planned]  = r_from;
+    read_ar_edge[reads_planned] = -1;
+    read_r_edge[reads_planned]  = -1;
+    read_value[reads_planned]   = '0;
+    read_lost[reads_planned]    = 1'b0;
+    reads_planned++;
+    return reads_planned - 1;
+  endfunction
+
+  function automatic int plan_write(logic [11:0] address, logic [31:0] data, longint from);
+    write_address[writes_planned] = address;
+    write_data[writes_planned]    = data;
+    write_from[writes_planned]    = from;
+    write_edge[writes_planned]    = -1;
+    writes_planned++;
+    return writes_planned - 1;
+  endfunction
+
+  task automatic wait_read(int ticket);
+    while (read_r_next <= ticket)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_write(int ticket);
+    while (write_next <= ticket)
+      @(posedge clk);
+  endtask
+
+  // The first axi_clk edge at or after an edge
+  function automatic longint axi_edge_from(longint earliest);
+    longint found;
+    found = last_axi_edge;
+    while (found < earliest)
+      found += 2;
+    return found;
+  endfunction
+
+  // Ports to the scheduler or back to the master, once both are idle
+  task automatic schedule_ports(logic on);
+    while (axi_busy || axi_queue.size() != 0 || read_r_next < reads_planned || write_next < writes_planned)
+      @(posedge clk);
+    cycles(2);
+    axi_on      = !on;
+    schedule_on = on;
+    cycles(2);
+  endtask
+
+  // ==========================================================================
+  // Racing AXI4-Lite reader
+  // ==========================================================================
+
+  // The reset race runs hand AR and R to this reader. Like a master on
+  // axi_clk, it changes its ports only at axi_clk edges, and these come at
+  // every clk edge while the divider is forced. AR is offered with a counter
+  // address whenever the reader may offer one, and the address moves on at
+  // every axi_clk edge at which no AR is pending. A compliant reader keeps
+  // arvalid low while s_axi_aresetn is low, the other one keeps it high.
+  // A read clears its counter unless the divider's reset is asserted in the
+  // read cycle, that is from the second clk edge after s_axi_aresetn falls.
+
+  logic         race_on         = 1'b0;
+  logic         race_stop       = 1'b0;
+  logic         race_compliant  = 1'b1;
+  int           race_counters[$];
+  int           race_next       = 0;
+  logic         race_pending    = 1'b0;
+  int           race_counter    = 0;
+  logic [31:0]  race_expect     = '0;
+  longint       race_axi_edge   = -1;
+  longint       race_reset_edge = -100;
+  int           race_reads      = 0;
+  int           race_tight      = 0;
+  int           race_kept       = 0;
+  int           race_dropped    = 0;
+  logic [1:0]   divider_view    = 2'b00;
+
+  always @(posedge clk) begin : race_reader
+    logic divider_released;
+    logic tight;
+
+    // s_axi_aresetn as the divider's reset sees it, two clk edges later
+    divider_released = divider_view[1];
+    divider_view     = {divider_view[0], s_axi_aresetn};
+    if (!s_axi_aresetn)
+      race_reset_edge = edge_count;
+
+    if (race_on && axi_phase) begin
+      tight         = race_axi_edge == edge_count - 1;
+      race_axi_edge = edge_count;
+
+      // R, which only the AXI reset may drop
+      if (race_pending && s_axi_rvalid && s_axi_rready) begin
+        if (s_axi_rdata !== race_expect)
+          fail($sformatf("read of the counter at %03h in a reset race returned %0d, expected %0d",
+                         counter_address(race_counter), s_axi_rdata, race_expect));
+        race_pending = 1'b0;
+      end else if (race_pending && !s_axi_rvalid) begin
+        if (edge_count - race_reset_edge > 16)
+          fail("R not presented in the axi_clk cycle after the AR handshake");
+        race_pending = 1'b0;
+        race_dropped++;
+      end else if (s_axi_rvalid && s_axi_rready)
+        fail("R response without a read");
+
+      // AR
+      if (s_axi_arvalid && s_axi_arready) begin
+        if (race_pending)
+          fail("arready high while a read is outstanding");
+        race_counter = race_counters[race_next];
+        race_expect  = 32'(model.due(race_counter));
+        if (divider_released)
+          model.taken(race_counter, model.due(race_counter));
+        else
+          race_kept++;
+        if (tight)
+          race_tight++;
+        race_pending = 1'b1;
+        race_reads++;
+        race_next = (race_next + 1) % race_counters.size();
+      end else if (!s_axi_arvalid)
+        race_next = (race_next + 1) % race_counters.size();
+
+      // Ports for the next axi_clk edge
+      s_axi_arvalid <= !race_stop && (s_axi_aresetn || !race_compliant);
+      s_axi_araddr  <= counter_address(race_counters[race_next]);
+      s_axi_rready  <= 1'b1;
+    end
+  end
+
+  // The reader takes the ports from the scheduler, and gives them back once
+  // its last read has ended
+  task automatic race_ports(logic on);
+    if (on) begin
+      while (read_r_next < reads_planned || write_next < writes_planned)
+        @(posedge clk);
+      @(negedge clk);
+      schedule_on  = 1'b0;
+      race_stop    = 1'b0;
+      race_pending = 1'b0;
+      race_on      = 1'b1;
+    end else begin
+      race_stop = 1'b1;
+      do
+        @(posedge clk);
+      while (race_pending || s_axi_arvalid);
+      @(negedge clk);
+      race_on     = 1'b0;
+      schedule_on = 1'b1;
+    end
+  endtask
 
   // ==========================================================================
   // Sequencer helpers
@@ -737,7 +1032,6 @@ module bru_tb;
   task automatic counter_clear();
     write_reg(REG_CONTROL, CONTROL_CLEAR);
     model.counter_clear();
-    events_counted = 0;
   endtask
 
   // Wait for the end of REPLAY
@@ -778,17 +1072,19 @@ module bru_tb;
   endtask
 
   // Bank counters whose split between direct and walked operations depends on timing
-  // are held to the sums that do not.
+  // are held to the sums that do not. Each read clears its counter, so the
+  // model's count restarts with it.
   task automatic counter_registers(input logic [3:0] skip_banks);
     logic [31:0] value;
     logic [31:0] seen[8];
     longint      want;
-    for (int k = 0; k < 9; k++) begin
+    for (int k = 0; k < SPINE_COUNTERS; k++) begin
       read_reg(REG_COUNTERS + 12'(4 * k), value);
-      want = (k == COUNT_EVENTS) ? events_counted : model.count[k];
+      want = model.due(k);
       if (value !== 32'(want))
         fail($sformatf("spine counter at %03h: expected %0d, read %0d", REG_COUNTERS + 12'(4 * k),
                        32'(want), value));
+      model.taken(k, want);
     end
     for (int b = 0; b < BANKS; b++) begin
       if (skip_banks[b])
@@ -813,6 +1109,9 @@ module bru_tb;
                          b, seen[COUNT_PARKED], seen[COUNT_REPLAYED],
                          seen[COUNT_REPLAYED] + seen[COUNT_COVERED] + seen[COUNT_ORPHAN]));
       end
+      for (int k = 0; k < 8; k++)
+        model.taken(SPINE_COUNTERS + 8 * b + k, model.bank[b].count[k]);
+      model.bank[b].exact_split = 1;
     end
   endtask
 
@@ -1505,6 +1804,7 @@ module bru_tb;
     logic [63:0] ids[16];
     logic [47:0] seq;
     logic [47:0] recovery;
+    logic [47:0] snapshot_seq;
     logic [31:0] value;
     int          state;
 
@@ -1601,24 +1901,39 @@ module bru_tb;
     check_status();
     check_counters();
 
-    // Records during a long walk
-    for (int k = 0; k < 200; k++) begin
-      send(make_message(MSG_EXECUTE, seq, id_in_bank(0), 24'd1));
-      seq++;
+    // Records during a long walk in every bank. In the later episodes each
+    // bank's parks share one chain, and the START that brings the CLEAR in
+    // REPLAY is moved by one cycle each time, so that in some episode every
+    // bank's walk becomes ready in the cycle after its CLEAR issues.
+    for (int round = 0; round < 5; round++) begin
+      if (round > 0) begin
+        send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+        quiesce();
+        finish_episode();
+        join_command();
+      end
+      for (int k = 0; k < ((round == 0) ? 200 : 60); k++)
+        for (int b = 0; b < BANKS; b++) begin
+          send(make_message(MSG_EXECUTE, seq, (round == 0) ? id_in_bank(b) : id_in(b, 40 + b), 24'd1));
+          seq++;
+        end
+      quiesce();
+      snapshot_seq = seq - 48'd1;
+      send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+      send_record(make_record(SNAP_ORDER, '0, ids[8], 24'd10));
+      send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+      wait_sent();
+      wait_state(STATE_REPLAY, 200);
+      if (round > 0)
+        cycles(round - 1);
+      send_record(make_record(SNAP_ORDER, '0, ids[9], 24'd10));
+      send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+      send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+      send_record(make_record(SNAP_ORDER, '0, ids[10], 24'd10));
+      quiesce();
+      check_status();
+      check_counters(4'b1111);
     end
-    quiesce();
-    send_record(make_record(SNAP_START, seq - 48'd1, feed.spare_id()));
-    send_record(make_record(SNAP_ORDER, '0, ids[8], 24'd10));
-    send_record(make_record(SNAP_END, seq - 48'd1, feed.spare_id()));
-    wait_sent();
-    wait_state(STATE_REPLAY, 200);
-    send_record(make_record(SNAP_ORDER, '0, ids[9], 24'd10));
-    send_record(make_record(SNAP_END, seq - 48'd1, feed.spare_id()));
-    send_record(make_record(SNAP_START, seq - 48'd1, feed.spare_id()));
-    send_record(make_record(SNAP_ORDER, '0, ids[10], 24'd10));
-    quiesce();
-    check_status();
-    check_counters(4'b0001);
     counter_clear();
 
     // Join in LOADING
@@ -1827,9 +2142,57 @@ module bru_tb;
     seq++;
     quiesce();
 
+    // Evictions alone above S, in every bank
+    evict_every_bank(seq);
+
     // Sequences above bit 32
     limits_high();
     finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Incomplete flag from evictions alone
+  // --------------------------------------------------------------------------
+  // In one set of each bank four TOMBs are left before START and two of them
+  // are evicted. S falls between the two evicted removals, so every bank
+  // flags the episode incomplete at START, with no set-full drop to do it.
+  task automatic evict_every_bank(inout logic [47:0] seq);
+    logic [63:0] ids[BANKS][6];
+    logic [47:0] snapshot_seq;
+
+    foreach (ids[b, k])
+      ids[b][k] = id_in(b, 60 + b);
+    join_command();
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_ADD, seq, ids[b][k], 24'd40));
+        seq++;
+        send(make_message(MSG_CANCEL, seq, ids[b][k], 24'd40));
+        seq++;
+      end
+      if (k == 0)
+        snapshot_seq = seq;
+    end
+    for (int k = 4; k < 6; k++)
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_ADD, seq, ids[b][k], 24'd10));
+        seq++;
+      end
+    quiesce();
+    send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    quiesce();
+    check_status();
+    send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+    quiesce();
+    finish_episode();
+    check_status();
+    for (int b = 0; b < BANKS; b++)
+      for (int k = 4; k < 6; k++) begin
+        send(make_message(MSG_DELETE, seq, ids[b][k], 24'd0));
+        seq++;
+      end
+    quiesce();
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2236,7 +2599,6 @@ module bru_tb;
     core_reset_pulse(12);
     write_reg(REG_CONTROL, CONTROL_CLEAR);
     model.counter_clear();
-    events_counted = 0;
     quiesce();
     send_feed(100);
     finish_run();
@@ -2452,7 +2814,6 @@ module bru_tb;
     quiesce();
     write_reg(REG_CONTROL + 12'd3, CONTROL_CLEAR);
     model.counter_clear();
-    events_counted = 0;
     check_counters();
     finish_run();
   endtask
@@ -2471,8 +2832,12 @@ module bru_tb;
     return found;
   endfunction
 
+  // The count since the last read of that counter
   task automatic expect_counter(int index, longint want, string what);
+    if (model.due(index) != want)
+      fail($sformatf("bench: %s is %0d in the model, not %0d", what, model.due(index), want));
     expect_reg(REG_COUNTERS + 12'(4 * index), 32'(want), what);
+    model.taken(index, model.due(index));
   endtask
 
   // A START waits in its input while the message that finds a gap is decided.
@@ -2524,7 +2889,7 @@ module bru_tb;
     // The kept message opens a second gap when the START lies below it
     if (snapshot_seq + 48'd1 < gap_seq && model.count[COUNT_GAPS] != gaps + 2)
       fail("bench: START below the kept message did not give a second gap in the model");
-    expect_counter(COUNT_GAPS, model.count[COUNT_GAPS], "CNT_GAPS after a START decided ahead of a kept message");
+    expect_counter(COUNT_GAPS, model.due(COUNT_GAPS), "CNT_GAPS after a START decided ahead of a kept message");
     if (model.spine_state == STATE_RECOVERING) begin
       send_record(make_record(SNAP_ORDER, '0, resting, 24'd60, 1'b0, 15'd3, 32'd300));
       send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
@@ -2599,7 +2964,7 @@ module bru_tb;
     send_record(make_record(SNAP_START, 48'd5099, feed.spare_id()));
     send_record(make_record(SNAP_END, 48'd5099, feed.spare_id()));
     quiesce();
-    expect_counter(COUNT_STALE, 2, "CNT_STALE after START 5099");
+    expect_counter(COUNT_STALE, 1, "CNT_STALE after START 5099, since its read after START 5050");
     send(make_message(MSG_EXECUTE, 48'd5101, ids[1], 24'd7));
     quiesce();
     send_record(make_record(SNAP_START, 48'd5100, feed.spare_id()));
@@ -2861,9 +3226,10 @@ module bru_tb;
     write_reg(REG_CONTROL, CONTROL_JOIN);
     model.join_request();
     read_reg(REG_COUNTERS + 12'(4 * COUNT_JOINS), value);
-    if (value !== 32'(model.count[COUNT_JOINS]))
+    if (value !== 32'(model.due(COUNT_JOINS)))
       fail($sformatf("CNT_JOINS after a join written right after the release: %0d, expected %0d", value,
-                     model.count[COUNT_JOINS]));
+                     model.due(COUNT_JOINS)));
+    model.taken(COUNT_JOINS, model.due(COUNT_JOINS));
     wait_state(STATE_RECOVERING, 2000);
     quiesce();
     check_status();
@@ -3313,6 +3679,1222 @@ module bru_tb;
   endtask
 
   // ==========================================================================
+  // Clear-on-read helpers
+  // ==========================================================================
+
+  // Counter n in register order: the spine's nine, then eight for each bank
+  function automatic logic [11:0] counter_address(int n);
+    if (n < SPINE_COUNTERS)
+      return REG_COUNTERS + 12'(4 * n);
+    return REG_BANK_COUNTERS + 12'(32 * ((n - SPINE_COUNTERS) / 8) + 4 * ((n - SPINE_COUNTERS) % 8));
+  endfunction
+
+  // A read of an idle unit returns exactly the increments since the last read
+  function automatic void check_read(int n, logic [31:0] value, string what);
+    if (value !== 32'(model.due(n)))
+      fail($sformatf("%s: counter at %03h read %0d, expected %0d", what, counter_address(n), value,
+                     32'(model.due(n))));
+    model.taken(n, model.due(n));
+  endfunction
+
+  // What a read at edge read_edge and the next read return, for a count
+  // held_count of an idle counter, a COUNTER_CLEAR acting at edge clear_edge
+  // (-1 for none) and one increment taken at edge increment_edge
+  function automatic void predict(input longint read_edge, input longint clear_edge, input longint increment_edge,
+                                  input longint held_count, output longint first, output longint second);
+    first  = (read_edge < clear_edge) ? held_count : 0;
+    first += (increment_edge < read_edge && (read_edge < clear_edge || increment_edge > clear_edge)) ? 1 : 0;
+    second = (increment_edge >= read_edge && increment_edge > clear_edge) ? 1 : 0;
+  endfunction
+
+  // One scheduled read, taken at the first axi_clk edge that can take it
+  task automatic read_now(input logic [11:0] address, output logic [31:0] value);
+    int ticket;
+    ticket = plan_read(address, edge_count + 2);
+    wait_read(ticket);
+    value = read_value[ticket];
+  endtask
+
+  task automatic axi_reset_pulse(int length);
+    @(negedge clk);
+    s_axi_aresetn = 1'b0;
+    repeat (length) @(negedge clk);
+    s_axi_aresetn = 1'b1;
+    axi_released  = edge_count;
+  endtask
+
+  // Every counter made nonzero: a full set, a duplicate add and an orphan in
+  // each bank, dropped messages, a join, a gap, a stale snapshot, and an
+  // episode with a full pending store in each bank
+  task automatic fill_counters(inout logic [47:0] seq);
+    logic [63:0] first;
+    logic [63:0] live;
+    logic [63:0] held[BANKS];
+    logic [47:0] recovery;
+    logic [47:0] snapshot_seq;
+
+    // NORMAL
+    for (int b = 0; b < BANKS; b++) begin
+      first = id_in(b, 20 + b);
+      send(make_message(MSG_ADD, seq, first, 24'd50));
+      seq++;
+      for (int k = 0; k < 4; k++) begin
+        send(make_message(MSG_ADD, seq, id_in(b, 20 + b), 24'd50));
+        seq++;
+      end
+      send(make_message(MSG_ADD, seq, first, 24'd50));
+      seq++;
+      send(make_message(MSG_EXECUTE, seq, id_in_bank(b), 24'd1));
+      seq++;
+    end
+    send(make_message(MSG_ADD, seq - 48'd3, feed.spare_id(), 24'd1));
+    send(make_message(4'd9, seq, feed.spare_id(), 24'd1));
+    seq++;
+    send_record(feed.stray_record(SNAP_ORDER));
+    quiesce();
+
+    // Join, a gap in RECOVERING, a stale snapshot
+    join_command();
+    seq      = seq + 48'd10;
+    recovery = seq;
+    live     = id_in_bank(0);
+    send(make_message(MSG_ADD, seq, live, 24'd5));
+    seq++;
+    quiesce();
+    send_record(make_record(SNAP_START, recovery - 48'd5, feed.spare_id()));
+    send_record(make_record(SNAP_END, recovery - 48'd5, feed.spare_id()));
+    quiesce();
+
+    // Each pending store filled, then a snapshot that covers the first 255
+    // parks and holds the order of the 256th
+    for (int k = 0; k < 255; k++)
+      for (int b = 0; b < BANKS; b++) begin
+        send(make_message(MSG_EXECUTE, seq, id_in_bank(b), 24'd1));
+        seq++;
+      end
+    snapshot_seq = seq - 48'd1;
+    for (int b = 0; b < BANKS; b++) begin
+      held[b] = id_in_bank(b);
+      send(make_message(MSG_EXECUTE, seq, held[b], 24'd5));
+      seq++;
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      send(make_message(MSG_EXECUTE, seq, id_in_bank(b), 24'd1));
+      seq++;
+    end
+    quiesce();
+    send_record(make_record(SNAP_START, snapshot_seq, feed.spare_id()));
+    for (int b = 0; b < BANKS; b++)
+      send_record(make_record(SNAP_ORDER, '0, held[b], 24'd20));
+    send_record(make_record(SNAP_ORDER, '0, live, 24'd5));
+    send_record(make_record(SNAP_END, snapshot_seq, feed.spare_id()));
+    quiesce();
+    finish_episode();
+  endtask
+
+  // ==========================================================================
+  // Run: clear on read, register by register
+  // ==========================================================================
+
+  task automatic test_read_clear();
+    logic [47:0] seq;
+    logic [11:0] others[$];
+    logic [11:0] aliases[11] = '{12'h066, 12'h0C0, 12'h0FF, 12'h240, 12'h300, 12'h440, 12'h500, 12'h840,
+                                 12'h900, 12'hC40, 12'hFFC};
+    logic [31:0] value;
+    int          applied;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd2000;
+    fill_counters(seq);
+    check_status();
+
+    // Writes to every counter, then reads of every other address below 0x200
+    for (int n = 0; n < COUNTERS; n++)
+      write_reg(counter_address(n), 32'hFFFF_FFFF);
+    for (int address = 0; address < 'h200; address += 4)
+      if (address < 'h040 || (address >= 'h064 && address < 'h100) || address >= 'h180)
+        others.push_back(12'(address));
+    foreach (aliases[k])
+      others.push_back(aliases[k]);
+    schedule_ports(1'b1);
+    foreach (others[k]) begin
+      read_now(others[k], value);
+      if (others[k][11:2] == REG_ID[11:2] && value !== ID_VALUE)
+        fail($sformatf("ID read %08h", value));
+      else if ((others[k] >= 12'h02C || others[k][11:2] == REG_CONTROL[11:2]) && value !== 32'd0)
+        fail($sformatf("address %03h read %08h, expected 0", others[k], value));
+    end
+
+    // Every counter read twice: its count since power-on, then 0
+    for (int n = 0; n < COUNTERS; n++)
+      if (model.due(n) == 0)
+        fail($sformatf("bench: counter at %03h is 0 before its first read", counter_address(n)));
+    for (int pass = 0; pass < 2; pass++)
+      for (int n = 0; n < COUNTERS; n++) begin
+        read_now(counter_address(n), value);
+        check_read(n, value, (pass == 0) ? "first read, after other reads and writes" : "second read");
+      end
+
+    // Address bits [1:0] are ignored by the clear as well
+    applied = SPINE_COUNTERS + 8 * 2 + COUNT_APPLIED;
+    for (int k = 0; k < 3; k++) begin
+      send(make_message(MSG_ADD, seq, id_in_bank(2), 24'd9));
+      seq++;
+    end
+    quiesce();
+    read_now(REG_COUNTERS + 12'd3, value);
+    check_read(COUNT_MESSAGES, value, "read at 0x043");
+    read_now(REG_COUNTERS, value);
+    check_read(COUNT_MESSAGES, value, "read at 0x040 after 0x043");
+    read_now(counter_address(applied) + 12'd2, value);
+    check_read(applied, value, "read at byte 2 of a bank counter");
+    read_now(counter_address(applied), value);
+    check_read(applied, value, "read of a bank counter after its byte 2");
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: an increment in the read cycle
+  // ==========================================================================
+
+  // One increment of counter n at offsets around a read at edge A, from an
+  // event handshake or from an ADD to one bank. The read returns it when the
+  // counter takes it before the read cycle, else the next read does. The
+  // ports do not show how long after its source the counter takes it, so at
+  // every offset the two reads must add up to 1, and one delay must explain
+  // all of them.
+  task automatic increment_sweep(input int n, input int bank, input logic by_event, input int first,
+                                 input int last, inout logic [47:0] seq);
+    logic [31:0] value;
+    logic [31:0] later;
+    longint      at;
+    longint      returned;
+    longint      left;
+    int          ticket;
+    int          guard;
+    logic [1:0]  outcomes;
+    logic [15:0] latencies;
+    string       seen;
+
+    read_now(counter_address(n), value);
+    check_read(n, value, "read ahead of the sweep");
+    outcomes  = '0;
+    latencies = '1;
+    seen      = "";
+    for (int offset = first; offset <= last; offset++) begin
+      if (by_event) begin
+        ready_mode   = READY_PULSE;
+        evt_pulse_at = -1;
+        send(make_message(MSG_ADD, seq, id_in_bank(bank), 24'd10));
+        seq++;
+        guard = 0;
+        while (!evt_valid && guard < 200) begin
+          @(posedge clk);
+          guard++;
+        end
+        cycles(4);
+      end
+      at = axi_edge_from(edge_count + 30);
+      if (by_event)
+        evt_pulse_at = at + offset;
+      else begin
+        msg_from = at + offset;
+        send(make_message(MSG_ADD, seq, id_in_bank(bank), 24'd10));
+        seq++;
+      end
+      ticket = plan_read(counter_address(n), at);
+      wait_read(ticket);
+      while (edge_count <= at + offset + 1)
+        @(posedge clk);
+      if (read_ar_edge[ticket] != at || (by_event ? evt_last_edge : msg_last_edge) != at + offset)
+        fail($sformatf("bench: AR at edge %0d and increment source at %0d, planned %0d and %0d", read_ar_edge[ticket],
+                       by_event ? evt_last_edge : msg_last_edge, at, at + offset));
+      ready_mode   = READY_ALWAYS;
+      msg_from     = 0;
+      evt_pulse_at = -1;
+      quiesce(30);
+
+      value = read_value[ticket];
+      model.taken(n, value);
+      read_now(counter_address(n), later);
+      model.taken(n, model.due(n));
+      seen = {seen, $sformatf(" (%0d: %0d %0d)", offset, value, later)};
+      if (value + later != 1)
+        fail($sformatf("counter at %03h, %s %0d core cycles from the AR edge: reads %0d and %0d, expected 1 in all",
+                       counter_address(n), by_event ? "event handshake" : "message handshake", offset, value, later));
+      outcomes[value[0]] = 1'b1;
+      for (int latency = 0; latency < 16; latency++) begin
+        predict(at, -1, at + offset + latency, 0, returned, left);
+        if (value !== 32'(returned) || later !== 32'(left))
+          latencies[latency] = 1'b0;
+      end
+    end
+    if (outcomes != 2'b11)
+      fail($sformatf("bench: counter at %03h: offsets %0d to %0d do not reach both sides of the read cycle",
+                     counter_address(n), first, last));
+    if (latencies == 0)
+      fail($sformatf("counter at %03h: no one delay from the increment's source explains the reads (offset: first and next read)%s",
+                     counter_address(n), seen));
+    else
+      note($sformatf("counter at %03h: reads explained by increment delays %b", counter_address(n), latencies));
+  endtask
+
+  task automatic test_read_increment();
+    logic [47:0] seq;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd3000;
+    schedule_ports(1'b1);
+    for (int sweep = 0; sweep < 3; sweep++)
+      case (sweep)
+        0:       increment_sweep(COUNT_EVENTS, 0, 1'b1, -8, 3, seq);
+        1:       increment_sweep(COUNT_MESSAGES, 3, 1'b0, -8, 3, seq);
+        default: increment_sweep(SPINE_COUNTERS + 8 + COUNT_APPLIED, 1, 1'b0, -16, 3, seq);
+      endcase
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: COUNTER_CLEAR near a read
+  // ==========================================================================
+
+  task automatic test_read_counter_clear();
+    logic [47:0] seq;
+    logic [31:0] value;
+    logic [31:0] later;
+    longint      at;
+    longint      written;
+    longint      held_count;
+    longint      first;
+    longint      second;
+    int          settle;
+    int          ticket;
+    int          write_ticket;
+    int          guard;
+    int          offsets[7] = '{-4, -2, 0, 2, 4, 6, 8};
+    int          read_offsets[4] = '{0, 2, 4, 8};
+    logic [15:0] latencies;
+    string       seen;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd4000;
+    schedule_ports(1'b1);
+
+    // Edge at which a write offered at an axi_clk edge is performed
+    at = axi_edge_from(edge_count + 8);
+    write_ticket = plan_write(REG_CONTROL, 32'd0, at);
+    wait_write(write_ticket);
+    settle = int'(write_edge[write_ticket] - at);
+    note($sformatf("a write offered at an axi_clk edge is performed %0d core cycles later", settle));
+
+    // Idle counter: a read at the edge at which bvalid rises or at the next
+    // axi_clk edge returns the count before the clear, a later one 0
+    foreach (offsets[k]) begin
+      for (int j = 0; j < 3; j++) begin
+        send(make_message(MSG_ADD, seq, id_in_bank(j), 24'd10));
+        seq++;
+      end
+      quiesce(20);
+      held_count       = model.due(COUNT_MESSAGES);
+      at           = axi_edge_from(edge_count + 20);
+      written      = at + settle;
+      write_ticket = plan_write(REG_CONTROL, CONTROL_CLEAR, at);
+      ticket       = plan_read(counter_address(COUNT_MESSAGES), written + offsets[k]);
+      wait_write(write_ticket);
+      wait_read(ticket);
+      if (write_edge[write_ticket] != written || read_ar_edge[ticket] != written + offsets[k])
+        fail($sformatf("bench: write performed at edge %0d and AR at %0d, planned %0d and %0d",
+                       write_edge[write_ticket], read_ar_edge[ticket], written, written + offsets[k]));
+      first = (offsets[k] < 3) ? held_count : 0;
+      if (read_value[ticket] !== 32'(first))
+        fail($sformatf("CNT_MESSAGES read %0d core cycles from the rise of bvalid of a COUNTER_CLEAR: %0d, expected %0d",
+                       offsets[k], read_value[ticket], first));
+      model.counter_clear();
+      cycles(10);
+      read_now(counter_address(COUNT_MESSAGES), value);
+      check_read(COUNT_MESSAGES, value, "read after a COUNTER_CLEAR");
+    end
+
+    // One event around the clear. Each outcome depends on the edge at which
+    // the counter takes the increment, which follows the event handshake by a
+    // delay that the ports do not show, so every read must be explained by
+    // the same delay.
+    latencies = '1;
+    seen = "";
+    foreach (read_offsets[r])
+      for (int offset = -6; offset <= 6; offset++) begin
+        for (int j = 0; j < 2; j++) begin
+          send(make_message(MSG_ADD, seq, id_in_bank(j), 24'd10));
+          seq++;
+        end
+        quiesce(20);
+        held_count       = model.due(COUNT_EVENTS);
+        ready_mode   = READY_PULSE;
+        evt_pulse_at = -1;
+        send(make_message(MSG_ADD, seq, id_in_bank(3), 24'd10));
+        seq++;
+        guard = 0;
+        while (!evt_valid && guard < 200) begin
+          @(posedge clk);
+          guard++;
+        end
+        at           = axi_edge_from(edge_count + 24);
+        written      = at + settle;
+        evt_pulse_at = written + offset;
+        write_ticket = plan_write(REG_CONTROL, CONTROL_CLEAR, at);
+        ticket       = plan_read(counter_address(COUNT_EVENTS), written + read_offsets[r]);
+        wait_write(write_ticket);
+        wait_read(ticket);
+        while (edge_count <= written + offset + 1)
+          @(posedge clk);
+        if (evt_last_edge != written + offset || read_ar_edge[ticket] != written + read_offsets[r])
+          fail($sformatf("bench: event at edge %0d and AR at %0d, planned %0d and %0d", evt_last_edge,
+                         read_ar_edge[ticket], written + offset, written + read_offsets[r]));
+        ready_mode   = READY_ALWAYS;
+        evt_pulse_at = -1;
+        quiesce(30);
+        value = read_value[ticket];
+        read_now(counter_address(COUNT_EVENTS), later);
+        model.counter_clear();
+        seen = {seen, $sformatf(" (%0d %0d: %0d %0d)", read_offsets[r], offset, value, later)};
+        for (int latency = 0; latency < 16; latency++) begin
+          predict(written + read_offsets[r], written + 3, written + offset + latency, held_count, first, second);
+          if (value !== 32'(first) || later !== 32'(second))
+            latencies[latency] = 1'b0;
+        end
+      end
+    if (latencies == 0)
+      fail($sformatf("CNT_EVENTS around a COUNTER_CLEAR: no one delay from the event to its increment explains the reads (read edge and event edge from the rise of bvalid: first and next read)%s",
+                     seen));
+    else
+      note($sformatf("CNT_EVENTS around a COUNTER_CLEAR: reads explained by increment delays %b", latencies));
+
+    // A write with JOIN and COUNTER_CLEAR: CNT_JOINS reads its count before,
+    // at the next axi_clk edge, and 0 after
+    schedule_ports(1'b0);
+    join_command();
+    schedule_ports(1'b1);
+    held_count       = model.due(COUNT_JOINS);
+    at           = axi_edge_from(edge_count + 8);
+    written      = at + settle;
+    write_ticket = plan_write(REG_CONTROL, CONTROL_JOIN | CONTROL_CLEAR, at);
+    ticket       = plan_read(counter_address(COUNT_JOINS), written + 2);
+    void'(plan_read(counter_address(COUNT_JOINS), written + 3));
+    wait_write(write_ticket);
+    model.join_request();
+    model.counter_clear();
+    feed.cleared();
+    wait_read(ticket + 1);
+    if (read_value[ticket] !== 32'(held_count))
+      fail($sformatf("CNT_JOINS read at the next axi_clk edge after a write of JOIN and COUNTER_CLEAR: %0d, expected %0d",
+                     read_value[ticket], held_count));
+    check_read(COUNT_JOINS, read_value[ticket + 1], "CNT_JOINS after a write of JOIN and COUNTER_CLEAR");
+    schedule_ports(1'b0);
+    wait_state(STATE_RECOVERING);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: two reads of one counter back to back
+  // ==========================================================================
+
+  // Reads of counter n, each AR offered from the edge after the one before,
+  // the first one at edge at; the reads after the first must each return
+  // every_four increments, and the log must show a steady stream of events
+  // with one every step cycles around them
+  task automatic back_to_back(input int n, input int reads, input longint at, input int every_four,
+                              input int step);
+    int     first;
+    longint window;
+    int     found;
+    logic   steady;
+
+    first = plan_read(counter_address(n), at);
+    for (int k = 1; k < reads; k++)
+      void'(plan_read(counter_address(n), at + 1));
+    wait_read(first + reads - 1);
+    for (int k = 1; k < reads; k++)
+      if (read_ar_edge[first + k] != read_ar_edge[first + k - 1] + 4)
+        fail($sformatf("AR of a read back to back taken %0d core cycles after the one before, expected 4",
+                       read_ar_edge[first + k] - read_ar_edge[first + k - 1]));
+
+    // Events steady from 20 cycles before the first read to the last one
+    steady = 1'b1;
+    if (step > 0) begin
+      found = 0;
+      window = read_ar_edge[first] - 20;
+      foreach (evt_log[k])
+        if (evt_log[k].edge_index >= window && evt_log[k].edge_index <= read_ar_edge[first + reads - 1]) begin
+          if ((evt_log[k].edge_index - window) % step != 0)
+            steady = 1'b0;
+          found++;
+        end
+      if (found != (read_ar_edge[first + reads - 1] - window) / step + 1)
+        steady = 1'b0;
+      if (!steady)
+        fail($sformatf("bench: %0d events around the reads back to back, not one every %0d cycles", found, step));
+    end
+
+    model.taken(n, read_value[first]);
+    for (int k = 1; k < reads; k++) begin
+      if (steady && every_four >= 0 && read_value[first + k] !== 32'(every_four))
+        fail($sformatf("read %0d of counter at %03h back to back: %0d, expected the %0d increments since the one before",
+                       k, counter_address(n), read_value[first + k], every_four));
+      model.taken(n, read_value[first + k]);
+    end
+  endtask
+
+  task automatic test_read_back_to_back();
+    logic [47:0] seq;
+    int          applied;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd6000;
+    applied = SPINE_COUNTERS + 8 * 2 + COUNT_APPLIED;
+    schedule_ports(1'b1);
+
+    // Idle: the count, then 0, with the second AR at the earliest edge
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 4; j++) begin
+        send(make_message(MSG_ADD, seq, id_in_bank(2), 24'd10));
+        seq++;
+      end
+      quiesce(20);
+      back_to_back((k == 0) ? COUNT_MESSAGES : applied, 2, axi_edge_from(edge_count + 10), 0, 0);
+      check_read((k == 0) ? COUNT_MESSAGES : applied, 32'd0, "count left after two reads of an idle counter");
+    end
+
+    // An event in every cycle, from a backlog built up with evt_ready low
+    logging = 1'b1;
+    evt_log.delete();
+    feed.seq = seq;
+    ready_mode = READY_HOLD;
+    repeat (160)
+      send(feed.add(feed.fresh_id(), feed.random_order()));
+    cycles(120);
+    ready_mode = READY_ALWAYS;
+    back_to_back(COUNT_EVENTS, 8, axi_edge_from(edge_count + 24), 4, 1);
+    wait_messages();
+    quiesce();
+
+    // One bank retiring an operation every two cycles
+    evt_log.delete();
+    feed.bank_only = 1;
+    repeat (100)
+      send(feed.add(feed.fresh_id(), feed.random_order()));
+    feed.bank_only = -1;
+    cycles(60);
+    back_to_back(SPINE_COUNTERS + 8 + COUNT_APPLIED, 6, axi_edge_from(edge_count + 4), 2, 2);
+    wait_messages();
+    quiesce();
+    logging = 1'b0;
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: R handshake delayed
+  // ==========================================================================
+
+  task automatic test_read_delayed_r();
+    logic [47:0] seq;
+    logic [31:0] value;
+    longint      at;
+    longint      held_count;
+    int          first;
+    int          n;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd7000;
+    schedule_ports(1'b1);
+    for (int k = 0; k < 3; k++) begin
+      n = (k == 0) ? COUNT_MESSAGES : (k == 1) ? COUNT_EVENTS : SPINE_COUNTERS + 8 * 3 + COUNT_APPLIED;
+      read_now(counter_address(n), value);
+      check_read(n, value, "read ahead of a delayed R");
+      for (int j = 0; j < 3; j++) begin
+        send(make_message(MSG_ADD, seq, id_in_bank(3), 24'd10));
+        seq++;
+      end
+      quiesce(20);
+      held_count = model.due(n);
+
+      // R held for 30 axi_clk cycles while five more ADDs are counted, and a
+      // second read waits behind it
+      at    = axi_edge_from(edge_count + 10);
+      first = plan_read(counter_address(n), at, at + 60);
+      void'(plan_read(counter_address(n), at + 1));
+      while (edge_count <= at)
+        @(posedge clk);
+      for (int j = 0; j < 5; j++) begin
+        send(make_message(MSG_ADD, seq, id_in_bank(3), 24'd10));
+        seq++;
+      end
+      wait_read(first + 1);
+      if (read_r_edge[first] != at + 60 || read_ar_edge[first + 1] != at + 62)
+        fail($sformatf("R taken at edge %0d and the next AR at %0d, expected %0d and %0d (AR at %0d)",
+                       read_r_edge[first], read_ar_edge[first + 1], at + 60, at + 62, at));
+      if (read_value[first] !== 32'(held_count))
+        fail($sformatf("counter at %03h read with R delayed by 30 axi_clk cycles: %0d, expected its count at the AR, %0d",
+                       counter_address(n), read_value[first], held_count));
+      model.taken(n, held_count);
+      check_read(n, read_value[first + 1], "read behind one with a delayed R");
+      quiesce(20);
+    end
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: AXI reset alone between AR and R
+  // ==========================================================================
+
+  task automatic test_read_axi_reset();
+    logic [47:0] seq;
+    logic [31:0] value;
+    longint      at;
+    longint      held_count;
+    longint      messages_before;
+    int          first;
+    int          during;
+    int          n;
+    int          ticket;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd8000;
+    schedule_ports(1'b1);
+    read_now(counter_address(COUNT_MESSAGES), value);
+    check_read(COUNT_MESSAGES, value, "read ahead of an AXI reset");
+
+    // First at an idle unit that counts four ADDs during the reset, then in
+    // traffic with a read of CNT_DUPLICATES in flight, which the feed leaves alone
+    for (int mid = 0; mid < 2; mid++) begin
+      for (int j = 0; j < 3; j++) begin
+        send(make_message(MSG_ADD, seq, id_in_bank(j), 24'd10));
+        seq++;
+      end
+      if (mid == 1) begin
+        send(make_message(MSG_ADD, seq - 48'd2, feed.spare_id(), 24'd10));
+        send(make_message(MSG_ADD, seq - 48'd1, feed.spare_id(), 24'd10));
+      end
+      quiesce(20);
+      during = (mid == 0) ? COUNT_MESSAGES : COUNT_DUPLICATES;
+      if (mid == 1) begin
+        feed_forget();
+        feed.seq   = seq;
+        ready_mode = READY_LIGHT;
+        send_feed(500);
+        while (msg_queue.size() > 350)
+          @(posedge clk);
+        ticket = plan_read(counter_address(COUNT_MESSAGES), edge_count + 2);
+        wait_read(ticket);
+        model.taken(COUNT_MESSAGES, read_value[ticket]);
+      end
+
+      held_count = model.due(during);
+      at     = axi_edge_from(edge_count + 10);
+      first  = plan_read(counter_address(during), at, 64'h7FFF_FFFF_FFFF);
+      void'(plan_read(counter_address(during), at + 1));
+      while (read_ar_next <= first)
+        @(posedge clk);
+      cycles(6);
+      messages_before = msg_in_axi_reset;
+      fork
+        axi_reset_pulse(24);
+      join_none
+      while (axi_reset_age <= AXI_RESET_SETTLE)
+        @(posedge clk);
+      if (mid == 0)
+        for (int j = 0; j < 4; j++) begin
+          send(make_message(MSG_ADD, seq, id_in_bank(j), 24'd10));
+          seq++;
+        end
+      while (!s_axi_aresetn)
+        @(posedge clk);
+      if (msg_in_axi_reset == messages_before)
+        fail("no message accepted while only the AXI domain was in reset");
+      wait_read(first + 1);
+      if (read_ar_edge[first + 1] != arready_rise || arready_rise < axi_released)
+        fail($sformatf("first AR after the AXI reset released at edge %0d taken at edge %0d, arready rose at %0d",
+                       axi_released, read_ar_edge[first + 1], arready_rise));
+      model.taken(during, held_count);
+      check_read(during, read_value[first + 1], "read after an AXI reset dropped the one before");
+
+      // In traffic, more reads, and the rest at an idle unit
+      if (mid == 1) begin
+        for (int k = 0; k < 12; k++) begin
+          n = (k % 3 == 0) ? COUNT_MESSAGES : (k % 3 == 1) ? COUNT_EVENTS : SPINE_COUNTERS + 8 * (k % 4);
+          ticket = plan_read(counter_address(n), edge_count + 2);
+          wait_read(ticket);
+          model.taken(n, read_value[ticket]);
+          cycles(rng.below(20));
+        end
+        wait_messages();
+      end
+      quiesce();
+    end
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone during a read
+  // ==========================================================================
+
+  task automatic test_read_core_reset();
+    logic [47:0] seq;
+    logic [31:0] value;
+    longint      at;
+    longint      held_count;
+    longint      released;
+    int          first;
+    int          ticket;
+    int          n;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd9000;
+    schedule_ports(1'b1);
+    read_now(counter_address(COUNT_MESSAGES), value);
+    check_read(COUNT_MESSAGES, value, "read ahead of a core reset");
+
+    // Idle: R taken while the core is in reset, and a read of CNT_EVENTS at
+    // the first edge that takes AR after it
+    for (int j = 0; j < 3; j++) begin
+      send(make_message(MSG_ADD, seq, id_in_bank(j), 24'd10));
+      seq++;
+    end
+    quiesce(20);
+    held_count = model.due(COUNT_MESSAGES);
+    at     = axi_edge_from(edge_count + 10);
+    first  = plan_read(counter_address(COUNT_MESSAGES), at, at + 24);
+    void'(plan_read(counter_address(COUNT_EVENTS), at + 1));
+    while (edge_count < at + 4)
+      @(posedge clk);
+    core_reset_pulse(24);
+    released = edge_count;
+    wait_read(first + 1);
+    if (read_value[first] !== 32'(held_count))
+      fail($sformatf("read taken before a core reset returned %0d, expected %0d", read_value[first], held_count));
+    if (read_r_edge[first] != at + 24 || read_r_edge[first] >= released)
+      fail($sformatf("bench: R at edge %0d, planned %0d inside the core reset released at %0d", read_r_edge[first],
+                     at + 24, released));
+    if (read_ar_edge[first + 1] != arready_rise || arready_rise < released)
+      fail($sformatf("first AR after the core reset released at edge %0d taken at edge %0d, arready rose at %0d",
+                     released, read_ar_edge[first + 1], arready_rise));
+    check_read(COUNT_EVENTS, read_value[first + 1], "CNT_EVENTS at the first AR after a core reset");
+    quiesce();
+    read_now(counter_address(COUNT_EVENTS), value);
+    check_read(COUNT_EVENTS, value, "CNT_EVENTS once the CLEARED event of the core reset has left");
+    read_now(counter_address(COUNT_MESSAGES), value);
+    check_read(COUNT_MESSAGES, value, "CNT_MESSAGES after a core reset");
+
+    // In traffic, with a read of CNT_DUPLICATES in flight whose R is taken
+    // after the reset, and the next read behind it
+    seq = 48'd9500;
+    send(make_message(MSG_ADD, seq, id_in_bank(1), 24'd10));
+    seq++;
+    send(make_message(MSG_ADD, seq - 48'd1, feed.spare_id(), 24'd10));
+    send(make_message(MSG_ADD, seq - 48'd1, feed.spare_id(), 24'd10));
+    quiesce(20);
+    held_count = model.due(COUNT_DUPLICATES);
+    feed_forget();
+    feed.seq   = seq;
+    ready_mode = READY_LIGHT;
+    send_feed(500);
+    while (msg_queue.size() > 350)
+      @(posedge clk);
+    ticket = plan_read(counter_address(COUNT_EVENTS), edge_count + 2);
+    first  = plan_read(counter_address(COUNT_DUPLICATES), edge_count + 2, 64'h7FFF_FFFF_FFFF);
+    while (read_ar_next <= first)
+      @(posedge clk);
+    cycles(4);
+    core_reset_pulse(20);
+    read_r_from[first] = edge_count + 30;
+    void'(plan_read(counter_address(COUNT_MESSAGES), edge_count + 2));
+    wait_read(first + 1);
+    if (read_value[first] !== 32'(held_count))
+      fail($sformatf("read in traffic taken before a core reset and returned after it: %0d, expected %0d",
+                     read_value[first], held_count));
+    check_read(COUNT_MESSAGES, read_value[first + 1], "CNT_MESSAGES read behind it, before the sweep has ended");
+
+    // New traffic with reads in it, then the rest at an idle unit
+    quiesce();
+    feed_forget();
+    feed.seq = 48'd20000;
+    send_feed(200);
+    for (int k = 0; k < 10; k++) begin
+      n = (k % 2 == 0) ? COUNT_EVENTS : SPINE_COUNTERS + 8 * (k % 4) + COUNT_APPLIED;
+      ticket = plan_read(counter_address(n), edge_count + 2);
+      wait_read(ticket);
+      model.taken(n, read_value[ticket]);
+      cycles(rng.below(16));
+    end
+    wait_messages();
+    quiesce();
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: successive reads in traffic add up to the count
+  // ==========================================================================
+
+  logic sum_reader_on   = 1'b0;
+  logic sum_reader_busy = 1'b0;
+  int   sum_reads       = 0;
+
+  // Bursts of one to three random counter reads, each AR at the earliest
+  // edge, some with R delayed
+  task automatic sum_reader();
+    int counters[3];
+    int tickets[3];
+    int burst;
+    sum_reader_busy = 1'b1;
+    while (sum_reader_on) begin
+      burst = rng.range(1, 3);
+      for (int k = 0; k < burst; k++) begin
+        counters[k] = rng.below(COUNTERS);
+        tickets[k]  = plan_read(counter_address(counters[k]), edge_count + 2,
+                                rng.chance(30) ? edge_count + 4 * k + 2 * rng.range(2, 12) : 0);
+      end
+      wait_read(tickets[burst - 1]);
+      for (int k = 0; k < burst; k++)
+        model.taken(counters[k], read_value[tickets[k]]);
+      sum_reads += burst;
+      cycles(rng.below(12));
+    end
+    sum_reader_busy = 1'b0;
+  endtask
+
+  task automatic sum_reads_on(logic on);
+    if (on) begin
+      schedule_ports(1'b1);
+      sum_reader_on = 1'b1;
+      fork
+        sum_reader();
+      join_none
+    end else begin
+      sum_reader_on = 1'b0;
+      wait (!sum_reader_busy);
+      schedule_ports(1'b0);
+    end
+  endtask
+
+  task automatic test_read_sum();
+    record_t records[$];
+
+    feed.population = 300;
+    ready_mode      = READY_LIGHT;
+
+    // NORMAL
+    sum_reads_on(1'b1);
+    send_feed(800);
+    wait_messages();
+    sum_reads_on(1'b0);
+
+    // A recovery episode, reads going on through the parks and the walk
+    join_command();
+    sum_reads_on(1'b1);
+    feed.skip(20);
+    send_feed(250);
+    quiesce();
+    feed.snapshot(records);
+    foreach (records[k])
+      send_record(records[k]);
+    wait_sent();
+    cycles(300);
+    sum_reads_on(1'b0);
+    finish_episode();
+
+    // NORMAL again
+    sum_reads_on(1'b1);
+    send_feed(800);
+    wait_messages();
+    sum_reads_on(1'b0);
+    note($sformatf("%0d counter reads in traffic", sum_reads));
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: resets racing a read (design review E1)
+  // ==========================================================================
+
+  // rst_n is held low for length cycles, and s_axi_aresetn falls ahead cycles
+  // before rst_n rises, which is in a cycle with axi_phase at parity, so the
+  // divider is forced while the AXI4-Lite domain can still take AR. The
+  // racing reader works through every counter meanwhile. Once the CLEARED
+  // event of the core reset has left, every counter reads 0 and CNT_EVENTS 1.
+  task automatic reset_race(input int length, input int ahead, input int axi_length, input logic parity,
+                            input logic compliant, inout logic [47:0] seq);
+    logic [31:0] value;
+    int          fall;
+    int          last;
+
+    send(make_message(MSG_ADD, seq, id_in_bank(length % BANKS), 24'd10));
+    seq++;
+    quiesce(20);
+    race_compliant = compliant;
+    race_ports(1'b1);
+    cycles(8);
+
+    // Both resets
+    @(negedge clk);
+    while (axi_phase != (parity ^ 1'(length % 2)))
+      @(negedge clk);
+    phase_checks = 1'b0;
+    msg_queue.delete();
+    snap_queue.delete();
+    rst_n = 1'b0;
+    fall = length - ahead;
+    last = fall + axi_length;
+    for (int k = 1; k <= last; k++) begin
+      @(negedge clk);
+      if (k == fall) begin
+        s_axi_aresetn = 1'b0;
+        if (compliant)
+          s_axi_arvalid = 1'b0;
+      end
+      if (k == length) begin
+        if (axi_phase != parity)
+          fail("bench: rst_n released at the wrong parity of axi_clk");
+        rst_n = 1'b1;
+      end
+      if (k == last)
+        s_axi_aresetn = 1'b1;
+    end
+
+    // Reads go on after the AXI4-Lite domain leaves reset, then every counter
+    // once the sweep has ended
+    cycles(30);
+    race_ports(1'b0);
+    phase_checks = 1'b1;
+    quiesce();
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_now(counter_address(n), value);
+      if (value !== ((n == COUNT_EVENTS) ? 32'd1 : 32'd0))
+        fail($sformatf("counter at %03h after rst_n held %0d cycles and s_axi_aresetn falling %0d before its release: read %0d",
+                       counter_address(n), length, ahead, value));
+      model.taken(n, model.due(n));
+    end
+  endtask
+
+  // s_axi_aresetn alone falls offset cycles after an AR handshake of the
+  // racing reader, which keeps arvalid high, at a unit whose counters hold
+  // counts. A read taken once the divider's reset is asserted returns its
+  // count and leaves it, and reads of every counter afterwards show which
+  // reads cleared.
+  task automatic axi_reset_race(input int offset, inout logic [47:0] seq);
+    logic [31:0] value;
+
+    for (int b = 0; b < BANKS; b++) begin
+      send(make_message(MSG_ADD, seq, id_in_bank(b), 24'd10));
+      seq++;
+    end
+    quiesce(20);
+    race_compliant = 1'b0;
+    race_next      = 0;
+    race_ports(1'b1);
+    while (!race_pending)
+      @(posedge clk);
+    repeat (offset + 1)
+      @(negedge clk);
+    s_axi_aresetn = 1'b0;
+    repeat (12)
+      @(negedge clk);
+    s_axi_aresetn = 1'b1;
+    cycles(30);
+    race_ports(1'b0);
+    quiesce(20);
+    for (int n = 0; n < COUNTERS; n++) begin
+      read_now(counter_address(n), value);
+      check_read(n, value, $sformatf("read after s_axi_aresetn fell %0d cycles after a racing AR", offset));
+    end
+  endtask
+
+  task automatic test_read_reset_race();
+    logic [47:0] seq;
+    int          round;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd13000;
+    race_counters.delete();
+    for (int n = 0; n < COUNTERS; n++)
+      race_counters.push_back((n * 7) % COUNTERS);
+    schedule_ports(1'b1);
+
+    // A reader that keeps arvalid high, every length, offset and parity
+    round = 0;
+    for (int length = 8; length <= 12; length++)
+      for (int ahead = 0; ahead <= 2; ahead++)
+        for (int parity = 0; parity < 2; parity++) begin
+          reset_race(length, ahead, 8 + round % 3, 1'(parity), 1'b0, seq);
+          round++;
+        end
+    if (race_tight == 0)
+      fail("bench: no AR taken one clk cycle after the axi_clk edge before it");
+    note($sformatf("%0d racing reads, %0d at forced edges, %0d R dropped", race_reads, race_tight, race_dropped));
+
+    // A compliant reader
+    for (int ahead = 0; ahead <= 2; ahead++)
+      for (int parity = 0; parity < 2; parity++) begin
+        reset_race(8 + (2 * ahead + parity) % 5, ahead, 8, 1'(parity), 1'b1, seq);
+        round++;
+      end
+
+    // s_axi_aresetn alone under a pending AR, reading the counters that hold counts
+    race_counters.delete();
+    race_counters.push_back(COUNT_MESSAGES);
+    race_counters.push_back(COUNT_EVENTS);
+    for (int b = 0; b < BANKS; b++)
+      race_counters.push_back(SPINE_COUNTERS + 8 * b + COUNT_APPLIED);
+    race_kept = 0;
+    for (int offset = 0; offset < 4; offset++)
+      axi_reset_race(offset, seq);
+    if (race_kept == 0)
+      fail("bench: no read taken while the divider's reset was asserted");
+    note($sformatf("%0d reads taken while the divider's reset was asserted", race_kept));
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: AXI reset after a counter's AR (design review E4)
+  // ==========================================================================
+
+  // The AR handshake of a counter is taken at edge A, and rready is held low
+  // until edge A + hold. s_axi_aresetn falls offset cycles after A. The R
+  // handshake returns the count at A if rvalid is still high at A + hold,
+  // which it must be within 5 cycles of the fall, and never comes otherwise.
+  // Either way the counter restarted at A, so the first read after the reset
+  // returns only the ADDs counted after A.
+  task automatic test_read_axi_reset_sweep();
+    logic [47:0] seq;
+    longint      at;
+    longint      fall;
+    longint      held_count;
+    int          ticket;
+    int          next;
+    int          hold;
+    int          n;
+    logic [1:0]  outcomes;
+    string       lost;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd15000;
+    outcomes = '0;
+    schedule_ports(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      hold = (round == 0) ? 10 : 16;
+      lost = "";
+      for (int offset = 0; offset <= 8; offset++) begin
+        n = (offset % 3 == 0) ? COUNT_MESSAGES :
+            (offset % 3 == 1) ? COUNT_EVENTS : SPINE_COUNTERS + 8 * (offset % BANKS) + COUNT_APPLIED;
+        for (int j = 0; j < 2; j++) begin
+          send(make_message(MSG_ADD, seq, id_in_bank(offset % BANKS), 24'd10));
+          seq++;
+        end
+        quiesce(20);
+        held_count = model.due(n);
+
+        // AR at A, s_axi_aresetn falling after edge A + offset, ADDs after A
+        at     = axi_edge_from(edge_count + 10);
+        ticket = plan_read(counter_address(n), at, at + hold);
+        fall   = at + offset;
+        while (edge_count != fall + 1)
+          @(negedge clk);
+        if (read_ar_edge[ticket] != at)
+          fail($sformatf("bench: AR taken at edge %0d, planned %0d", read_ar_edge[ticket], at));
+        s_axi_aresetn = 1'b0;
+        for (int j = 0; j < 3; j++) begin
+          send(make_message(MSG_ADD, seq, id_in_bank((offset + 1) % BANKS), 24'd10));
+          seq++;
+        end
+        repeat (14)
+          @(negedge clk);
+        s_axi_aresetn = 1'b1;
+        axi_released  = edge_count;
+        while (model.outstanding != 0)
+          @(posedge clk);
+        cycles(4);
+
+        // The first read after the reset
+        next = plan_read(counter_address(n), edge_count + 2);
+        wait_read(next);
+        if (read_ar_edge[next] != arready_rise || arready_rise < axi_released)
+          fail($sformatf("first AR after the AXI reset released at edge %0d taken at edge %0d, arready rose at %0d",
+                         axi_released, read_ar_edge[next], arready_rise));
+        if (read_lost[ticket]) begin
+          lost = {lost, $sformatf(" %0d", offset)};
+          if (at + hold - fall <= 5)
+            fail($sformatf("R planned %0d cycles after s_axi_aresetn fell did not come", at + hold - fall));
+        end else begin
+          if (read_value[ticket] !== 32'(held_count))
+            fail($sformatf("counter at %03h, R taken %0d cycles after s_axi_aresetn fell: %0d, expected its count at the AR, %0d",
+                           counter_address(n), read_r_edge[ticket] - fall, read_value[ticket], held_count));
+          if (read_r_edge[ticket] != at + hold)
+            fail($sformatf("bench: R taken at edge %0d, planned %0d", read_r_edge[ticket], at + hold));
+        end
+        outcomes[read_lost[ticket]] = 1'b1;
+        model.taken(n, held_count);
+        quiesce(20);
+        check_read(n, read_value[next], $sformatf("read after s_axi_aresetn fell %0d cycles after the AR before", offset));
+      end
+      note($sformatf("R at A+%0d lost for offsets%s", hold, lost));
+    end
+    if (outcomes != 2'b11)
+      fail("bench: the offsets do not give both a returned and a lost R");
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: counter reads taken after s_axi_aresetn falls
+  // ==========================================================================
+
+  // s_axi_aresetn is driven at a falling clk edge, so the next rising edge is
+  // the first after the fall. An axi_clk edge is the 1st, 3rd or 5th clk edge
+  // after a fall in a core cycle with axi_phase high, and the 2nd, 4th or 6th
+  // after a fall with axi_phase low. Each round therefore places the fall
+  // against the axi_clk edge chosen for its AR.
+
+  // The master's reset clamp lowers arvalid at every clk edge while
+  // s_axi_aresetn is low. This reader drives AR again at every falling edge,
+  // so arvalid is high at the chosen axi_clk edge.
+  logic         fall_on      = 1'b0;
+  logic         fall_offer   = 1'b0;
+  logic [11:0]  fall_address = '0;
+  longint       fall_ar_edge = -1;
+  longint       fall_r_edge  = -1;
+  logic [31:0]  fall_value   = '0;
+
+  always @(posedge clk) begin : fall_monitor
+    if (fall_on && axi_phase) begin
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (fall_ar_edge < 0 || fall_r_edge >= 0)
+          fail("R response without a read");
+        fall_value  = s_axi_rdata;
+        fall_r_edge = edge_count;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        fall_ar_edge = edge_count;
+        fall_offer   = 1'b0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin : fall_driver
+    if (fall_on) begin
+      s_axi_arvalid = fall_offer;
+      s_axi_araddr  = fall_address;
+      s_axi_rready  = 1'b1;
+    end
+  end
+
+  // Counter n is read with AR offered only at the axi_clk edge that is the
+  // offset-th clk edge after s_axi_aresetn falls, and ADDs follow the read.
+  // A read taken then returns the count held before the fall. Whether it
+  // cleared shows in the first read after the AXI reset.
+  task automatic read_after_fall(input int offset, input int n, inout logic [47:0] seq,
+                                 inout int taken, inout int cleared);
+    longint      held;
+    longint      due_before;
+    longint      at;
+    logic [31:0] value;
+
+    // Counts at an idle unit
+    for (int j = 0; j < 2; j++) begin
+      send(make_message(MSG_ADD, seq, id_in_bank((offset + j) % BANKS), 24'd10));
+      seq++;
+    end
+    quiesce(20);
+    held = model.due(n);
+
+    // Fall after edge at - offset, AR offered from the falling edge after at - 2
+    at           = axi_edge_from(edge_count + 10);
+    fall_address = counter_address(n);
+    fall_ar_edge = -1;
+    fall_r_edge  = -1;
+    fall_offer   = 1'b0;
+    @(negedge clk);
+    schedule_on = 1'b0;
+    fall_on     = 1'b1;
+    do begin
+      @(negedge clk);
+      if (edge_count == at - 1)
+        fall_offer = 1'b1;
+      if (edge_count == at - offset + 1) begin
+        if (axi_phase != 1'(offset % 2))
+          fail("bench: s_axi_aresetn falls at the wrong axi_clk phase");
+        s_axi_aresetn = 1'b0;
+      end
+    end while (edge_count < at);
+    @(negedge clk);
+    fall_offer = 1'b0;
+    if (fall_ar_edge >= 0 && fall_ar_edge != at)
+      fail($sformatf("bench: AR taken at edge %0d, offered for %0d", fall_ar_edge, at));
+    if (fall_ar_edge < 0 && offset <= 4)
+      fail($sformatf("AR of the counter at %03h not taken at clk edge %0d after s_axi_aresetn fell",
+                     counter_address(n), offset));
+
+    // ADDs in the AXI reset, counted after the read
+    for (int j = 0; j < 3; j++) begin
+      send(make_message(MSG_ADD, seq, id_in_bank((offset + j) % BANKS), 24'd10));
+      seq++;
+    end
+    repeat (14) @(negedge clk);
+    s_axi_aresetn = 1'b1;
+    axi_released  = edge_count;
+
+    // R of a taken read, which must come for the reads up to edge 4
+    if (fall_ar_edge >= 0) begin
+      if (fall_r_edge >= 0) begin
+        if (fall_value !== 32'(held))
+          fail($sformatf("counter at %03h, AR at clk edge %0d after s_axi_aresetn fell: read %0d, expected %0d",
+                         counter_address(n), offset, fall_value, held));
+      end else if (offset <= 4)
+        fail($sformatf("R of the AR at clk edge %0d after s_axi_aresetn fell did not come", offset));
+      due_before = model.due(n);
+      model.taken_at_fall(n, held, offset);
+      taken++;
+      if (model.due(n) != due_before)
+        cleared++;
+    end
+    @(negedge clk);
+    fall_on     = 1'b0;
+    schedule_on = 1'b1;
+
+    // The first read after the AXI reset
+    quiesce(20);
+    read_now(counter_address(n), value);
+    check_read(n, value, $sformatf("first read after a read at clk edge %0d after s_axi_aresetn fell", offset));
+  endtask
+
+  task automatic test_read_axi_reset_fall();
+    logic [47:0] seq;
+    int          n;
+    int          taken;
+    int          cleared;
+
+    ready_mode = READY_ALWAYS;
+    seq = 48'd17000;
+    schedule_ports(1'b1);
+    for (int offset = 1; offset <= 6; offset++) begin
+      taken   = 0;
+      cleared = 0;
+      for (int k = 0; k < 3; k++) begin
+        n = (k == 0) ? COUNT_MESSAGES :
+            (k == 1) ? COUNT_EVENTS : SPINE_COUNTERS + 8 * (offset % BANKS) + COUNT_APPLIED;
+        read_after_fall(offset, n, seq, taken, cleared);
+      end
+      note($sformatf("AR at clk edge %0d after the fall: %0d of 3 taken, %0d cleared", offset, taken, cleared));
+    end
+    schedule_ports(1'b0);
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -3334,6 +4916,17 @@ module bru_tb;
       "axi_reset_release": return 20000;
       "replay_tomb":       return 20000;
       "replay_timing":     return 30000;
+      "read_clear":        return 30000;
+      "read_increment":    return 30000;
+      "read_counter_clear": return 40000;
+      "read_back_to_back": return 20000;
+      "read_delayed_r":    return 20000;
+      "read_axi_reset":    return 20000;
+      "read_core_reset":   return 20000;
+      "read_sum":          return 40000;
+      "read_reset_race":   return 60000;
+      "read_axi_reset_sweep": return 20000;
+      "read_axi_reset_fall": return 20000;
       default:             return 0;
     endcase
   endfunction
@@ -3357,6 +4950,17 @@ module bru_tb;
       "axi_reset_release": return 12;
       "replay_tomb":       return 13;
       "replay_timing":     return 14;
+      "read_clear":        return 15;
+      "read_increment":    return 16;
+      "read_counter_clear": return 17;
+      "read_back_to_back": return 18;
+      "read_delayed_r":    return 19;
+      "read_axi_reset":    return 20;
+      "read_core_reset":   return 21;
+      "read_sum":          return 22;
+      "read_reset_race":   return 23;
+      "read_axi_reset_sweep": return 24;
+      "read_axi_reset_fall": return 25;
       default:             return -1;
     endcase
   endfunction
@@ -3455,6 +5059,72 @@ module bru_tb;
   initial begin : run_replay_timing
     wait (active_test == 14);
     test_replay_timing();
+    active_test = -1;
+  end
+
+  initial begin : run_read_clear
+    wait (active_test == 15);
+    test_read_clear();
+    active_test = -1;
+  end
+
+  initial begin : run_read_increment
+    wait (active_test == 16);
+    test_read_increment();
+    active_test = -1;
+  end
+
+  initial begin : run_read_counter_clear
+    wait (active_test == 17);
+    test_read_counter_clear();
+    active_test = -1;
+  end
+
+  initial begin : run_read_back_to_back
+    wait (active_test == 18);
+    test_read_back_to_back();
+    active_test = -1;
+  end
+
+  initial begin : run_read_delayed_r
+    wait (active_test == 19);
+    test_read_delayed_r();
+    active_test = -1;
+  end
+
+  initial begin : run_read_axi_reset
+    wait (active_test == 20);
+    test_read_axi_reset();
+    active_test = -1;
+  end
+
+  initial begin : run_read_core_reset
+    wait (active_test == 21);
+    test_read_core_reset();
+    active_test = -1;
+  end
+
+  initial begin : run_read_sum
+    wait (active_test == 22);
+    test_read_sum();
+    active_test = -1;
+  end
+
+  initial begin : run_read_reset_race
+    wait (active_test == 23);
+    test_read_reset_race();
+    active_test = -1;
+  end
+
+  initial begin : run_read_axi_reset_sweep
+    wait (active_test == 24);
+    test_read_axi_reset_sweep();
+    active_test = -1;
+  end
+
+  initial begin : run_read_axi_reset_fall
+    wait (active_test == 25);
+    test_read_axi_reset_fall();
     active_test = -1;
   end
 

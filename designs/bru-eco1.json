@@ -1,103 +1,0 @@
-{
-  "top": "bru",
-  "files": [
-    "build/eco1/rtl/bru_pkg.sv",
-    "build/eco1/rtl/bru_clock_gate.sv",
-    "build/eco1/rtl/bru_sync.sv",
-    "build/eco1/rtl/bru_sram_256x128.sv",
-    "build/eco1/rtl/bru_sram_256x64.sv",
-    "build/eco1/rtl/bru_bank.sv",
-    "build/eco1/rtl/bru_bank_chain.sv",
-    "build/eco1/rtl/bru_bank_control.sv",
-    "build/eco1/rtl/bru_bank_first.sv",
-    "build/eco1/rtl/bru_bank_free.sv",
-    "build/eco1/rtl/bru_bank_issue.sv",
-    "build/eco1/rtl/bru_bank_pending.sv",
-    "build/eco1/rtl/bru_bank_probe.sv",
-    "build/eco1/rtl/bru_bank_request.sv",
-    "build/eco1/rtl/bru_bank_return.sv",
-    "build/eco1/rtl/bru_bank_table.sv",
-    "build/eco1/rtl/bru_bank_update.sv",
-    "build/eco1/rtl/bru_bank_walk.sv",
-    "build/eco1/rtl/bru.sv",
-    "build/eco1/rtl/bru_axi_slave.sv",
-    "build/eco1/rtl/bru_clocks.sv",
-    "build/eco1/rtl/bru_foot_decode.sv",
-    "build/eco1/rtl/bru_foot_input.sv",
-    "build/eco1/rtl/bru_foot_launch.sv",
-    "build/eco1/rtl/bru_foot_status.sv",
-    "build/eco1/rtl/bru_head.sv",
-    "build/eco1/rtl/bru_head_fifo.sv",
-    "build/eco1/rtl/bru_head_merge.sv",
-    "build/eco1/rtl/bru_mix.sv",
-    "build/eco1/rtl/bru_unmix.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "s_axi_aresetn",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "bru_tb",
-    "files": [
-      "build/eco1/tb/bru_ref_model.sv",
-      "build/eco1/tb/bru_stimulus.sv",
-      "build/eco1/tb/bru_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=bank_throughput,read_back_to_back",
-      "+test=latency,read_increment,read_axi_reset_sweep",
-      "+test=late_join,read_delayed_r,read_reset_race",
-      "+test=replay_load",
-      "+test=framing,read_clear",
-      "+test=limits,read_axi_reset_fall",
-      "+test=resets,axi_reset_release,read_axi_reset,read_core_reset",
-      "+test=backpressure",
-      "+test=fields,read_counter_clear",
-      "+test=clear_stale_start,reset_clear_event",
-      "+test=replay_tomb,replay_timing,read_sum"
-    ],
-    "timescale": "1ns/1ps"
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco1/tb/bru_ref_model.sv",
-  "macros": [
-    "fakeram_256x128",
-    "fakeram_256x64",
-    "bru_bank"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/bru/config.mk",
-    "sdc": [
-      "constraints/bru_func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_latency_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

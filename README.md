@@ -24,7 +24,8 @@ full-size pictures are `doc/images/bru_top.png` and
 The ECO'd top of release 1.2 (run release-run-10; drawn from run eco1-8's
 database the picture is the same byte for byte) is in
 `doc/images/bru_eco1.png`: the spine between the partitions, with the ECO's
-cells in red (`make doc/images/bru_eco1.png`).
+cells in red (drawn by the ECO flow of `8378c2b`, which main no longer
+holds).
 
 ## Targets and results
 
@@ -65,6 +66,14 @@ that rest on the SRAM macros' typical-only views are estimates (BRU specificatio
 
 ## Release status
 
+- Main holds release 1.2's RTL and testbench (ECO 1 folded into `rtl/` and
+  `tb/`, its bench runs in `designs/bru.json` and `make sim`), and the work
+  towards release 1.3 (issue 23: the top's clock tree and the partition
+  budgets redesigned for area and power). The ECO flow is retired from
+  main. Release 1.2 is rebuilt from its commit: `git checkout 8378c2b &&
+  make signoff` (the ECO'd top is the level `bru-eco1` there). Until
+  release 1.3's top is built, `views/bru*` hold release 1.2's views of the
+  ECO'd top.
 - Release 1.1 (`9e6ca81`) is **signed off**: one `make signoff` from a clean
   clone (run release-run-7) gave SIGNOFF PASS at both levels and met every
   own check. Its record is release-1.1 in `runs/`.
@@ -121,14 +130,13 @@ Verilator, Icarus Verilog, KLayout and rumur (Debian package, for `make model`).
 |---|---|
 | `make ci` | The test command that CI runs: function checks of both levels (with coverage and mutants), the four-state reset check, the partition flow through placement, early constraint checks of both levels and the floorplan check |
 | `make rtl` | Lint of the whole RTL |
-| `make sim` | The fifteen testbench runs in Verilator |
+| `make sim` | The 26 testbench runs in Verilator |
 | `make model` | The Murphi models (outside CI, needs rumur) |
 | `make synth`, `make floorplan`, `make place` | Both levels through the named stage |
 | `make bank-finish`, `make top-finish` | One level to GDS |
 | `make checks`, `make scan-shift`, `make xcheck`, `make check-model` | The project's own checks of targets that sign-off does not measure |
 | `make views` | Hand-off views of both levels from the routed databases |
 | `make images` | The layout pictures |
-| `make eco1-sim`, `make eco1-route`, `make eco1-finish`, `make eco1-views`, `make signoff-eco1` | ECO 1 on the routed top: bench on the patched copies, netlist patch and layout stages, final report and GDS, views, and its sign-off with the own checks |
 | `make signoff` | Both levels rebuilt to GDS, `signoff run` on each, the bench and the own checks (outside CI); steps that do not feed each other run side by side, each flow at its own thread count, logs in `build/signoff_logs` |
 
 Build outputs go to `build/`. The BRU specification, the ports and
