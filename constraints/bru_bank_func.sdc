@@ -44,21 +44,36 @@ set_load 10 [all_outputs]
 # ports are registered the same way. Of the 1,148 ps left after the setup
 # uncertainty, the bank keeps 348 ps for a port buffer, about 30 um of wire
 # to or from its port register, and setup or clock-to-output. The top gets
-# 800 ps for the far register and up to about 400 um of buffered wire. The
-# top delivers nothing before the mean clock arrival, so minimum delays are 0.
+# 800 ps for the far register and up to about 400 um of buffered wire.
+#
+# Hold is shared the same way, each side credited with what the other side
+# guarantees and checks in its own sign-off (BRU specification, section 8.3):
+# - Inputs: the top changes no input before the mean clock arrival, so the
+#   minimum input delay is 0. The partition's request inputs hold by +0.6 ps
+#   at FF against it, so the partition can give nothing back here.
+# - Outputs: every output leaves a register inside the partition, through
+#   its clock tree, clock-to-output and a port buffer. The partition
+#   guarantees that no output changes before 40 ps after the mean clock
+#   arrival (the 8 ps of hold uncertainty on top), held by the minimum
+#   output delay of -40 ps: the earliest output, ret_data[51], changes
+#   55.4 ps after the mean at FF, 7.4 ps inside the guarantee (run
+#   bank-budget-1). The top's hold pass counts on the 40 ps, so the top's
+#   registers that capture outputs need no hold buffers while they are
+#   clocked within about 25 ps of the copy's mean.
 #
 #   period                          1176 ps
 #   setup uncertainty                 28 ps
 #   bank, port to register           348 ps
 #   top, port delay (max)            800 ps
-#   top, port delay (min)              0 ps
+#   top, input delay (min)             0 ps
+#   bank, output change after mean    40 ps (minimum output delay -40 ps)
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 set_input_delay  {*}$outside -max 800 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0   [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 800 [all_outputs]
-set_output_delay {*}$outside -min 0   [all_outputs]
+set_output_delay {*}$outside -min -40 [all_outputs]
 
 # scan_in is timed in func mode too, since the kit's scan flop checks its
 # scan input without a condition on the enable. Its top side starts at the

@@ -41,11 +41,13 @@ set_load 10 [all_outputs]
 # pins, so the top's side of a shift path is that budget and its wire: the
 # flat timing of run top-final-7 read 4,131.9 ps at FF and 4,181.2 ps at SS
 # there. The top gets 4,300 ps on every port, and the partition keeps
-# 10,000 - 28 - 4,300 = 5,672 ps. Minimum delays stay 0, as in func mode.
+# 10,000 - 28 - 4,300 = 5,672 ps. The minimum delays are func mode's: inputs
+# 0, and outputs -40 ps, since an output leaves the same register through the
+# same clock tree in both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$outside -max 4300 [all_inputs -no_clocks]
 set_input_delay  {*}$outside -min 0    [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4300 [all_outputs]
-set_output_delay {*}$outside -min 0    [all_outputs]
+set_output_delay {*}$outside -min -40  [all_outputs]

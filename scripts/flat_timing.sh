@@ -27,6 +27,10 @@ allow_no_spef=0
 ideal_clocks=0
 threads=2
 max_unannotated=10
+# The top's clock targets (BRU specification, section on the top's clock
+# tree): mean insertion of the top's registers, each copy's offset from it,
+# and the copies' flop-weighted mean offset, in ps
+insertion_limits="600 40 10"
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -40,6 +44,7 @@ while [ $# -gt 0 ]; do
     --bank-spef)     bank_spef=$2; shift ;;
     --out)           out=$2; shift ;;
     --func-sdc)      func_sdc=$2; shift ;;
+    --insertion-limits) insertion_limits=$2; shift ;;
     *) echo "flat_timing: unknown argument $1" >&2; exit 2 ;;
   esac
   shift
@@ -101,10 +106,10 @@ for mode in $modes; do
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT=$out FLAT_LIBS="$libs" \
     FLAT_TOP_V=$top_v FLAT_BANK_V=$bank_v FLAT_TOP_SPEF=$top_spef FLAT_BANK_SPEF=$bank_spef \
     FLAT_SDC="$sdc" FLAT_BANK_SDC=constraints/bru_bank_$mode.sdc \
-    FLAT_IDEAL_CLOCKS=$ideal_clocks FLAT_MAX_UNANNOTATED=$max_unannotated \
+    FLAT_IDEAL_CLOCKS=$ideal_clocks FLAT_MAX_UNANNOTATED=$max_unannotated FLAT_INSERTION_LIMITS="$insertion_limits" \
       timeout 3600 sta -no_init -no_splash -threads $threads -exit scripts/flat_timing.tcl > "$log" 2>&1
     result=$?
-    grep -E '^(setup|hold|budget|copy|WARNING flat|ERROR flat|RESULT)' "$log"
+    grep -E '^(setup|hold|budget|copy|insertion|WARNING flat|ERROR flat|RESULT)' "$log"
     if [ $result -ne 0 ] && [ $result -ne 1 ]; then
       echo "flat_timing: the $mode $corner session failed (exit $result); see $log" >&2
       status=2

@@ -308,6 +308,35 @@ proc clock_arrival {pin side} {
   return $found
 }
 
+# Clock arrival at a partition's clock pin, midway between early and late. The
+# pin is hierarchical in the flat netlist, so the arrival is read at the
+# first leaf pins that its net reaches inside the partition (the earliest).
+proc ::flat_clock_pin {name} {
+  set found ""
+  set bank [file dirname $name]
+  set pins [[get_nets -of_objects [get_pins $name]] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set leaf [$pins next]
+    if {![string match $bank/* [get_full_name $leaf]] || [get_property $leaf is_hierarchical] ||
+        [get_property $leaf direction] ne "input"} {
+      continue
+    }
+    set early [clock_arrival $leaf min]
+    set late  [clock_arrival $leaf max]
+    if {$early ne "" && $late ne ""} {
+      set time [expr {($early + $late) / 2.0}]
+      if {$found eq "" || $time < $found} {
+        set found $time
+      }
+    }
+  }
+  $pins finish
+  if {$found eq ""} {
+    fail "no clock arrival inside $bank on the net of $name"
+  }
+  return $found
+}
+
 # Mean clock arrival at the copy's registers, midway between early and late.
 # OpenSTA carries wire delay along an ideal clock's net too, but times the
 # registers at the ideal latency, which no SDC here sets.
@@ -446,6 +475,126 @@ foreach bank $banks {
 close $table
 dict set summary untimed_ports [llength $untimed]
 puts "budget untimed ports: [llength $untimed] [lrange $untimed 0 5]"
+
+# ============================================================================
+# Clock insertion
+# ============================================================================
+# The core clock's arrival at each register's clock pin, midway between early
+# and late, as mean_latency counts it: the top's own registers (the spine,
+# clock gates and SRAMs left out) by their mean and their 5th and 95th
+# percentile, and each copy's registers by their mean and its offset from
+# the top's. The flop-weighted mean of the copies' offsets moves the mean of
+# all registers, from which the top's port budgets count. The limits are the
+# top's clock targets (BRU specification, section on the top's clock tree);
+# FLAT_INSERTION_LIMITS gives them as "top copy weighted" in ps. They are
+# judged in func mode, on core_clk; shift mode reports its figures only,
+# since scan_clk also reaches the AXI4-Lite registers behind the divider.
+proc clock_name {pin} {
+  set names {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    if {[regexp {\(clock (prop|ideal)\)} $tag]} {
+      foreach clock $::flat_clock_names {
+        if {[regexp "(^|\\s)[string map {. \\.} $clock](\\s|$)" $tag]} {
+          lappend names $clock
+        }
+      }
+    }
+  }
+  $paths finish
+  return [lsort -unique $names]
+}
+
+set ::flat_clock_names [lmap clock [all_clocks] {get_name $clock}]
+if {!$ideal} {
+  lassign [setting FLAT_INSERTION_LIMITS] limit_top limit_copy limit_weighted
+  foreach value [list $limit_top $limit_copy $limit_weighted] {
+    if {![string is double -strict $value]} {
+      fail "FLAT_INSERTION_LIMITS is not three numbers: [setting FLAT_INSERTION_LIMITS]"
+    }
+  }
+  set core_clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+  set top_times {}
+  set copy_times [dict create]
+  foreach bank $banks {
+    dict set copy_times $bank {}
+  }
+  foreach pin [all_registers -clock_pins] {
+    if {[regexp {^(ICG|fakeram)} [[[$pin instance] cell] name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    set owner ""
+    foreach bank $banks {
+      if {[string match $bank/* $name]} {
+        set owner $bank
+        break
+      }
+    }
+    if {[clock_name $pin] ne [list $core_clock]} {
+      continue
+    }
+    set early [clock_arrival $pin min]
+    set late  [clock_arrival $pin max]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    set time [expr {($early + $late) / 2.0}]
+    if {$owner eq ""} {
+      lappend top_times $time
+    } else {
+      dict lappend copy_times $owner $time
+    }
+  }
+  if {[llength $top_times] < 100} {
+    fail "only [llength $top_times] top registers on $core_clock were found"
+  }
+  set sorted [lsort -real $top_times]
+  set count  [llength $sorted]
+  set top_mean [expr {[tcl::mathop::+ {*}$sorted] / $count}]
+  set p5  [lindex $sorted [expr {int(floor(0.05 * ($count - 1)))}]]
+  set p95 [lindex $sorted [expr {int(ceil(0.95 * ($count - 1)))}]]
+  dict set summary top_registers $count
+  dict set summary top_mean_insertion_ps [ps $top_mean]
+  dict set summary top_p5_insertion_ps [ps $p5]
+  dict set summary top_p95_insertion_ps [ps $p95]
+  puts [format "insertion top's registers on %s: %d, mean %s ps, 5th to 95th percentile %s to %s ps (limit %s ps)" \
+    $core_clock $count [ps $top_mean] [ps $p5] [ps $p95] $limit_top]
+  if {$mode eq "func" && [sta::time_sta_ui $top_mean] > $limit_top} {
+    lappend misses "top's registers' mean insertion [ps $top_mean] ps over $limit_top ps"
+  }
+  set weighted 0.0
+  set weighted_count 0
+  foreach bank $banks {
+    set times [dict get $copy_times $bank]
+    if {[llength $times] < 100} {
+      fail "only [llength $times] registers on $core_clock were found in $bank"
+    }
+    set mean   [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set offset [expr {$mean - $top_mean}]
+    set pin_times [::flat_clock_pin $bank/clk]
+    dict set copies $bank registers [llength $times]
+    dict set copies $bank clock_pin_ps [ps $pin_times]
+    dict set copies $bank register_mean_ps [ps $mean]
+    dict set copies $bank offset_ps [ps $offset]
+    set weighted [expr {$weighted + $offset * [llength $times]}]
+    incr weighted_count [llength $times]
+    puts [format "insertion %s: clock pin %s ps, %d registers, mean %s ps, offset %s ps (limit %s ps)" \
+      $bank [ps $pin_times] [llength $times] [ps $mean] [ps $offset] $limit_copy]
+    if {$mode eq "func" && abs([sta::time_sta_ui $offset]) > $limit_copy} {
+      lappend misses "$bank registers [ps $offset] ps from the top's, over $limit_copy ps"
+    }
+  }
+  set weighted [expr {$weighted / $weighted_count}]
+  dict set summary copies_weighted_offset_ps [ps $weighted]
+  puts [format "insertion copies' flop-weighted mean offset %s ps over %d registers (limit %s ps)" \
+    [ps $weighted] $weighted_count $limit_weighted]
+  if {$mode eq "func" && abs([sta::time_sta_ui $weighted]) > $limit_weighted} {
+    lappend misses "copies' flop-weighted mean offset [ps $weighted] ps, over $limit_weighted ps"
+  }
+}
 
 # Searches with -from, -to or -through leave a filter behind, which spoils
 # the arrival and required times read above, so those searches come after.

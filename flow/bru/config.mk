@@ -126,11 +126,18 @@ export SCAN_RESTITCH         = 1
 export HOLD_PARTITION_BUDGET = 1
 export HOLD_MAX_BUFFER_PERCENT = 25
 export LEAF_BALANCE          = 1
-# Each partition's clock pin delayed so that its registers are clocked with
-# the top's own, by the mean of its registers from its routed view, not the
-# latest insertion that the tree builder reads from its model
-# (flow/common/partition_balance.tcl)
-export PARTITION_BALANCE     = 1
+# The partitions' clock pins are off the tree builder's net: it builds the
+# top's register tree alone, and a trunk up the middle of the spine drives
+# each copy's clock pin through one buffer beside it. The top's tree or a
+# copy is then delayed to the latest of them, at the mean of the copy's
+# registers from its routed view, not the latest insertion that the tree
+# builder read from its model (BRU specification, section on the top's clock
+# tree; flow/common/partition_trunk.tcl). Release 1.1 balanced the model
+# and then delayed each copy's pin by BUFx12 chains (PARTITION_BALANCE),
+# which clocked the top's registers 759.5 ps after the port at SS.
+export PARTITION_BALANCE     = 0
+export PARTITION_TRUNK       = 1
+export TRUNK_SPACING_UM      = 60
 
 # The tree's default rule of double spacing kept clock nets out of the narrow
 # M6 lanes between the NIC bands and the straps, the only way across an SRAM

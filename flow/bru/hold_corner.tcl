@@ -83,15 +83,18 @@ if {[info exists ::env($partition_variable)] && $::env($partition_variable) ne "
 }
 
 # Flow only: the partitions at their port budgets (HOLD_PARTITION_BUDGET).
-# The partition's constraints give every port a minimum delay of 0 from the
-# mean clock arrival at its registers: the top must hold each input until
-# that mean, and must not count on an output changing later than that mean.
-# The timing model gives the partition's own, longer clock-to-output and
-# its own hold requirement, so repair against the model left outputs short
-# by up to 82.4 ps at SS and inputs by 2.9 ps at FF in flat timing (run
-# top-final-7). Here each copy's clock-to-output arcs (minimum) and hold
-# checks take that mean at this corner, from the partition's views, so the
-# pass repairs the top's side to the budget; the latest arcs are left alone.
+# The partition's constraints of this mode count every port's minimum delay
+# from the mean clock arrival at its registers: an input's minimum delay is
+# the earliest time after that mean at which the top may change it, and an
+# output's minimum delay, negated, is the time after that mean before which
+# the partition guarantees no change (its own sign-off holds it there). The
+# timing model gives the partition's own clock-to-output and hold instead,
+# so repair against the model left outputs short of the budget by up to
+# 82.4 ps at SS and inputs by 2.9 ps at FF in flat timing (run top-final-7).
+# Here each copy's clock-to-output arcs (minimum) take the mean latency at
+# this corner plus the guaranteed time, and its hold checks the mean plus
+# the input's minimum delay, so the pass repairs the top's side to the
+# budget that the partition's sign-off meets; the latest arcs are left alone.
 if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)} {
   set latency_file $::env(BANK_VIEWS)/bru_bank_$corner.latency.tcl
   if {![file readable $latency_file]} {
@@ -104,6 +107,33 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
     puts "ERROR hold_corner: the partition's mean latency at $corner is $budget_mean ps"
     exit 1
   }
+  # The minimum port delays of every input and every output, as the
+  # partition's sign-off SDC of this mode gives them
+  set bank_sdc $::env(CONSTRAINTS_DIR)/bru_bank_$mode.sdc
+  if {![file readable $bank_sdc]} {
+    puts "ERROR hold_corner: $bank_sdc can't be read"
+    exit 1
+  }
+  set handle [open $bank_sdc]
+  set bank_text [read $handle]
+  close $handle
+  foreach {key pattern} {
+    input  {set_input_delay\s+\{\*\}\$outside\s+-min\s+(-?[0-9.]+)\s+\[all_inputs -no_clocks\]}
+    output {set_output_delay\s+\{\*\}\$outside\s+-min\s+(-?[0-9.]+)\s+\[all_outputs\]}
+  } {
+    set values [lmap {whole value} [regexp -all -inline -line -- $pattern $bank_text] {set value}]
+    if {[llength $values] != 1} {
+      puts "ERROR hold_corner: $bank_sdc gives [llength $values] minimum delays for all ${key}s, expected one"
+      exit 1
+    }
+    set budget_min($key) [lindex $values 0]
+  }
+  if {[regexp -line {^\s*set_(input|output)_delay\s.*-min\s.*get_ports} $bank_text]} {
+    puts "ERROR hold_corner: $bank_sdc gives a port its own minimum delay, which this pass does not read"
+    exit 1
+  }
+  set output_earliest [expr {$budget_mean - $budget_min(output)}]
+  set input_hold      [expr {$budget_mean + $budget_min(input)}]
   set annotated_outputs 0
   set annotated_inputs 0
   foreach bank [get_cells -filter "ref_name == bru_bank" *] {
@@ -119,7 +149,7 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
           incr arcs
         }
         if {$arcs} {
-          set_assigned_delay -cell -min -from $clock_pin -to $pin $budget_mean
+          set_assigned_delay -cell -min -from $clock_pin -to $pin $output_earliest
           incr annotated_outputs
         }
       } else {
@@ -127,7 +157,7 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
           incr arcs
         }
         if {$arcs} {
-          set_assigned_check -hold -from $clock_pin -to $pin $budget_mean
+          set_assigned_check -hold -from $clock_pin -to $pin $input_hold
           incr annotated_inputs
         }
       }
@@ -137,8 +167,8 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
     puts "ERROR hold_corner: budget arcs annotated on $annotated_outputs outputs and $annotated_inputs inputs"
     exit 1
   }
-  puts [format "Partition budget: clock-to-output (min) and hold of %.1f ps on %d output and %d input pins at %s (flow only)" \
-    $budget_mean $annotated_outputs $annotated_inputs $corner]
+  puts [format "Partition budget: clock-to-output (min) %.1f ps on %d output pins and hold %.1f ps on %d input pins at %s in %s mode, from the mean latency %.1f ps and the minimum delays of %s (flow only)" \
+    $output_earliest $annotated_outputs $input_hold $annotated_inputs $corner $mode $budget_mean [file tail $bank_sdc]]
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

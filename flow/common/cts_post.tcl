@@ -23,6 +23,9 @@ if {[info exists ::env(LEAF_BALANCE)] && $::env(LEAF_BALANCE)} {
 if {[info exists ::env(PARTITION_BALANCE)] && $::env(PARTITION_BALANCE)} {
   source $::env(FLOW_COMMON)/partition_balance.tcl
 }
+if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+  source $::env(FLOW_COMMON)/partition_trunk.tcl
+}
 if {[llength $::sram_clock_pins]} {
   source $::env(FLOW_COMMON)/sram_clocks.tcl
 }

@@ -21,6 +21,27 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 921 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree."
 
+# With the partition trunk (PARTITION_TRUNK), the partitions' clock pins are
+# taken off the net too, so that the tree builder builds the top's register
+# tree alone; partition_trunk.tcl drives them from a trunk of its own after
+# the tree.
+set ::partition_clock_pins {}
+if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bru_bank"} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 922 "Partition [$inst getName] has no clock net."
+    }
+    lappend ::partition_clock_pins [list [$inst getName] [$net getName]]
+    $pin disconnect
+  }
+  utl::info FLW 923 "[llength $::partition_clock_pins] partition clock pins taken off the tree."
+}
+
 if {[info exists ::env(GATE_SPLIT)] && $::env(GATE_SPLIT)} {
   source $::env(FLOW_COMMON)/gate_split.tcl
 }
