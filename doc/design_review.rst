@@ -337,7 +337,7 @@ divider-reset window of E1 is still not registered, so it does not clear.
      - The estimate in the specification was about 320 logic cells, 5 a counter, while the netlist patch made from the patched RTL has 586 cells (8 scan flops) and removes 102, before the stage's fanout and hold buffers. About 10 cells a counter is the right figure.
      - low
      - The estimate is restated from the patch report (BRU specification, section 12.3).
-     - The frozen check of the next ECO run (``cells_added``, ``nets_rerouted``)
+     - The frozen check of run eco1-8 and of release-run-10's ``bru-eco1`` (``cells_added`` 1,182 of at most 1,250, ``nets_rerouted`` 2,061 of at most 2,200)
 
 The reviewer found no fault in increments in the read cycle and the cycle
 after it (a restart value of 2), COUNTER_CLEAR at the restart edge,

@@ -517,6 +517,130 @@ against the gated ones, so the registers without a gate get the same delay.
      - 2,000 at most
      - 
 
+7.2 Top clock tree
+------------------
+
+From release 1.3 the top's clock is planned from its floorplan (section 9.2)
+instead of being left to the tree builder's balancing against the
+partitions' timing model. This section states the plan and derives its
+figures; the runs that check them are named in section 10 and in the run
+records.
+
+**Release 1.1 and 1.2.** The tree builder took each partition's clock pin as
+a sink whose insertion is its model's latest (375 ps at SS), not the mean of
+its registers (319.1 ps at SS, 199.1 ps at FF, from the routed partition's
+views), and balanced the top's registers to it with 111 delay buffers in the
+tree. It reached the north copies' pins at 330.8 and 325.8 ps at SS and
+225.4 and 231.7 ps at FF (run top-final-6, before any delay at the pins).
+The copies' pins were then delayed by 23 BUFx12 in chains of 4 to 7, and
+535 leaf delay buffers held the early leaves to the mean. In the flat timing
+of release 1.1's top (run top-recovery-0) the top's registers are clocked
+759.5 ps after the port at SS, the copies' registers are 22.4 ps early to
+2.3 ps late against them, and the copies' flop-weighted mean offset is
+-11.3 ps.
+
+**Floorplan.** The clock port ``clk`` lies on the south edge at
+x = 124.7 um. The copies' clock pins lie on their spine edges, at x = 108.8
+and 143.2 um, at y = 123.6 um (``u_bank0``, ``u_bank1``) and 359.8 um
+(``u_bank2``, ``u_bank3``). The spine's centre line is x = 126.0 um, so the
+north pins lie about 357 um above the port and 17 um across.
+
+**Trunk.** The partitions' clock pins are taken off the tree builder's net,
+which then builds the tree of the top's 5,740 registers alone. A trunk of
+BUFx12 (the tree's own buffer) runs up the spine's centre line, from 3 um
+above the port to the north pin row, with a buffer every 60 um at most and
+one exactly level with each pin row (the taps): three stages of 40.2 um to
+the south row and four of 59.1 um to the north row, eight buffers. Each
+copy's clock pin is driven by one BUFx12 of its own, 3 um outside the
+partition and level with the pin, fed from its row's tap (design review,
+P4); that buffer is counted in the delays below. Nothing else hangs on the
+trunk, so each stage drives one wire and one or three buffer inputs.
+
+The stage delay is estimated from the platform's clock-wire values (M5:
+19.3 ohm/um and 0.172 fF/um, so 60 um is 1.16 kOhm and 10.3 fF, and its
+Elmore delay about 6 ps) and the BUFx12 steps of release 1.1's chains
+(22 ps at SS and 13 ps at FF into a short wire): about 26 ps at SS and 16 ps
+at FF a 60 um stage, 23 and 14 ps a 40 um stage. With about 15 ps at SS and
+9 ps at FF from the port's driving cell:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Point
+     - SS (ps)
+     - FF (ps)
+     - Release 1.1 (SS / FF)
+   * - South taps, after 4 buffers
+     - about 110
+     - about 65
+     - 
+   * - South pins, after their driver
+     - about 130
+     - about 80
+     - 
+   * - North taps, after 8 buffers
+     - about 215
+     - about 130
+     - 
+   * - North pins, after their driver
+     - about 235
+     - about 145
+     - 330.8 / 225.4
+   * - North copies' registers (pin + mean)
+     - about 555
+     - about 345
+     - 
+   * - South copies' registers, without delay
+     - about 450
+     - about 280
+     - 
+
+The trunk thus reaches the north pins about 95 ps sooner at SS and 80 ps
+sooner at FF than release 1.1's tree did, against the 30 and 20 ps that the
+target needs (design review, P3).
+
+**Balance.** Every part is delayed to the latest of them, which is the
+north copies': the top's whole tree by BUFx12 between the port and the
+tree's root, and each south copy by BUFx12 between its tap and its driver.
+The count of each is the one that brings the sum of its SS and FF offsets
+nearest zero, so that the offsets left are within about half a step
+(11 ps at SS, 7 ps at FF). The south copies need about 105 ps at SS and
+65 ps at FF, five buffers each, because their pins lie 236 um nearer the
+port. The top's tree alone reaches its registers in about 300 ps at SS (the
+closing notes of the sign-off tool give about 300 ps for a BUFx12 tree over
+52,000 cells with clock wires on M5), so it needs about 255 ps, about 11
+buffers. No delay is put at the north copies. The top's registers then land
+at about 555 ps at SS, against the target of 600 ps, and the copies' offsets
+and their flop-weighted mean stay within half a step. The copies' registers
+are 27,380 of 33,120, so their mean offset moves the mean of all registers,
+from which the top's port budgets count, by 0.83 of it (design review, P2).
+
+The rest of the tree is release 1.1's: leaves taller than 24 um split at
+their register groups, early leaves delayed to the mean of all registers,
+the divider's gate balanced as a gate of ``core_clk``, and the scan chains
+regrouped by leaf (section 10).
+
+**Targets** (release 1.3). Flat timing (``make flat-timing``) measures them
+in func mode at SS and FF and fails on a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Figure
+     - Target
+     - Release 1.1 (run top-recovery-0)
+   * - Mean clock insertion of the top's registers, routed flat, SS (FF also read)
+     - 600 ps at most
+     - 759.5 ps
+   * - Each copy's registers against the top's, mean, SS and FF
+     - 40 ps apart at most
+     - -22.4 to +2.3 ps at SS
+   * - Copies' flop-weighted mean offset against the top's registers, SS and FF
+     - 10 ps at most
+     - -11.3 ps at SS
+
 8 Timing budgets
 ================
 
@@ -623,7 +747,7 @@ of its sign-off configuration:
      - Top's side (ps)
      - Partition's side (ps)
      - Minimum delay (ps)
-   * - every port but the clock, ``scan_en`` and ``scan_in``
+   * - every input but the clock, ``scan_en`` and ``scan_in``
      - func
      - 800
      - 348
@@ -633,17 +757,65 @@ of its sign-off configuration:
      - 860
      - 288
      - 0
-   * - every port but the clock and ``scan_en``
+   * - every output
+     - func
+     - 800
+     - 348
+     - -40 (release 1.1 and 1.2: 0)
+   * - every input but the clock and ``scan_en``
      - shift
      - 4,300
      - 5,672
      - 0
+   * - every output
+     - shift
+     - 4,300
+     - 5,672
+     - -40 (release 1.1 and 1.2: 0)
 
 The clock has no delay budget, and ``scan_en`` is held by case analysis, at
-0 in func and at 1 in shift. A minimum of 0 means that the top holds every
-input until the copy's mean clock arrival, and counts on no output staying
-after it: the partition's own clock-to-output and its own hold requirement
-are its margin, not the top's.
+0 in func and at 1 in shift.
+
+**Hold shares** (from release 1.3). Each side's hold share is credited with
+what the other side guarantees and checks in its own sign-off:
+
+- An input's minimum of 0 means that the top changes no input before the
+  copy's mean clock arrival. The partition's request inputs hold by only
+  +0.6 ps at FF against that (its sign-off, release-run-10), so the
+  partition has nothing to give back on its inputs, and the top keeps this
+  share.
+- An output's minimum of -40 ps means that the partition guarantees that no
+  output changes before 40 ps after the copy's mean clock arrival, with the
+  partition's 8 ps of hold uncertainty on top; its own sign-off checks it
+  in both modes. Every output leaves a register of the partition through
+  its tree, the flop's clock-to-output and a port buffer: the earliest,
+  ``ret_data[51]``, changes 55.4 ps after the mean at FF and 111.1 ps after
+  it at SS, and holds the guarantee by +7.4 ps at FF and +63.1 ps at SS, in
+  func and shift mode alike (run bank-budget-1: the partition of
+  release-run-10, timed by ``signoff run --only timing`` with these
+  budgets, 8 of 8 groups passed). Release 1.1 and 1.2 held the outputs at
+  0, so the top had to hold every return past the copy's mean on its own,
+  and the hold pass built that with buffers on every return path.
+
+The top's hold pass after the tree (section 10) reads each copy at these
+budgets: each copy's clock-to-output arcs (minimum) take the copy's mean
+latency plus the 40 ps, and its hold checks the mean plus the input's
+minimum. With the copies' registers and the top's within about 11 ps at SS
+and 7 ps at FF (section 7.2), a return into the head's merge FIFO keeps
+about 40 - 11 - 8 = 21 ps at SS and more at FF before the capture flop's
+hold time, so the top needs no buffer there, and a request keeps the launch
+flop's clock-to-output of about 30 ps at FF against 8 ps of uncertainty and
+up to 7 ps of offset.
+
+The partition's own flow keeps release 1.1's budgets (its flow constraints,
+its mode checks and its threshold-voltage ECO read
+``constraints/bru_bank_base_func.sdc`` and ``bru_bank_base_shift.sdc``), so
+that a clean build reproduces release 1.1's partition: a minimum output
+delay of -40 ps in the flow leaves ``ret_data[51]`` under the flow's 10 ps
+hold margin, and the flow would add buffers there (design review, P1). Only
+the partition's sign-off, the top's hold pass and flat timing read the
+revised budgets, and the partition's timing views do not change with them
+(the views built from both SDCs are equal byte for byte).
 
 Each group's use comes from flat timing (``make flat-timing``: both levels'
 routed netlists and SPEF, each copy in its placed context), counted as the

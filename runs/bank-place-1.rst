@@ -52,6 +52,7 @@ costs about 250 ps. It passes with margin at placement.
 3 Not checked
 =============
 
-The clock tree, routing, hold at FF and extracted parasitics come in the next
-milestone. ``signoff run --early`` on the placed database passed lock,
+The clock tree, routing, hold at FF and extracted parasitics were not part
+of this run; the routed runs that followed (bank-route-1 and after) read
+them. ``signoff run --early`` on the placed database passed lock,
 placement (taps), sdc, constrained and exceptions.

@@ -8,8 +8,8 @@ rtl-freeze: RTL freeze and outlines
 The RTL of both levels is frozen at commit ``17302e5``. It holds the
 changes that the second review of the plan called for (a CLEARED event
 after every core reset, the AXI reset released one AXI cycle after the
-divider divides, TOMB reuse in REPLAY), and the first routed runs of this
-milestone called for no further RTL change: their misses are in the clock
+divider divides, TOMB reuse in REPLAY), and the first routed runs at that
+commit (bank-final-1 and top-route-1) called for no further RTL change: their misses are in the clock
 tree, the hold repair and the top's port paths, not in the logic. A later
 RTL change needs a reason from a report, a review or a failing test.
 
@@ -36,7 +36,7 @@ each gives with this run's cell area.
      - Die (um)
      - Core (um2)
      - Utilization
-   * - 40 (this milestone's runs)
+   * - 40 (the die of bank-final-1 and top-route-1)
      - 109.08 x 230.40
      - 24,517
      - 55.5%
@@ -60,7 +60,7 @@ them. The table below gives both levels' outlines.
    * - Level
      - Frozen die (um)
      - Area (um2)
-     - This milestone's die (um)
+     - Die of bank-final-1 and top-route-1 (um)
      - Area (um2)
    * - ``bru_bank``
      - 109.08 x 241.92

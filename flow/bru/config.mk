@@ -105,16 +105,19 @@ export CLOCK_LEAVES          = 0
 # registers' clock pins 60 ps of hold uncertainty in that pass
 # (HOLD_FUNC_AXI_UNCERTAINTY, flow only) and read no miss there. Scan
 # chains regrouped by clock leaf, early leaves delayed to the mean.
+# Release 1.3 leaves that margin out: it put 247 hold buffers on the AXI4-Lite
+# registers (run top-recovery-1), and the chains are now ordered by clock
+# arrival, so no scan hop into those registers comes from an earlier leaf.
 export LEAF_SPLIT            = 1
-export HOLD_FUNC_AXI_UNCERTAINTY = 60
 
-# The return paths into the head's merge FIFO lost up to 11.9 ps of hold
-# between this pass and the final report, where the threshold-voltage ECO
-# found no slower flavour for their placement buffers (-1.9 ps at FF in run
-# top-final-5). The pass gives the registers that capture partition outputs
-# 20 ps of hold uncertainty in place of the SDC's 8 ps (flow only), so that
-# it leaves those paths 22 ps over sign-off's requirement.
-export HOLD_FUNC_PARTITION_UNCERTAINTY = 20
+# Release 1.1 and 1.2 gave the registers that capture partition outputs 20 ps
+# of hold uncertainty in the hold pass, in place of the SDC's 8 ps
+# (HOLD_FUNC_PARTITION_UNCERTAINTY, flow only), because the return paths into
+# the head's merge FIFO lost up to 11.9 ps of hold between this pass and the
+# final report (-1.9 ps at FF in run top-final-5). Release 1.3 leaves it out:
+# the partition now guarantees 40 ps after its mean before an output changes
+# (BRU specification, section 8.3), and the flow's repair after global
+# routing mends what routing takes.
 export SCAN_RESTITCH         = 1
 # The hold pass reads each copy at its port budget: clock-to-output (min) and
 # hold at the partition's mean register latency, from its views. Repaired
@@ -137,7 +140,18 @@ export LEAF_BALANCE          = 1
 # which clocked the top's registers 759.5 ps after the port at SS.
 export PARTITION_BALANCE     = 0
 export PARTITION_TRUNK       = 1
-export TRUNK_SPACING_UM      = 60
+# BUFx12f every 120 um: at placement estimates it reached the north pin row
+# in 201.5 ps at SS, against 271.5 ps for BUFx12 every 60 um (run
+# top-recovery-1), the fastest of BUFx12, BUFx12f, BUFx16f and BUFx24 at 40
+# to 120 um
+export TRUNK_BUFFER          = BUFx12f_ASAP7_75t_L
+export TRUNK_SPACING_UM      = 120
+export TRUNK_TOP_TAP         = 1
+# Scan chains ordered by the leaves' clock arrival, latest first: in run
+# top-recovery-1, 2,472 of the 7,792 hold buffers after the hold pass sat
+# on hops from a scan flop's QN to the next one's SI across clock leaves
+export SCAN_ORDER_BY_ARRIVAL = 1
+export SCAN_ORDER_BIN_PS     = 3
 
 # The tree's default rule of double spacing kept clock nets out of the narrow
 # M6 lanes between the NIC bands and the straps, the only way across an SRAM

@@ -11,7 +11,8 @@ if {[info exists ::env(LEAF_SPLIT)] && $::env(LEAF_SPLIT)} {
   source $::env(FLOW_COMMON)/leaf_split.tcl
 }
 
-if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+set restitch_late [expr {[info exists ::env(SCAN_ORDER_BY_ARRIVAL)] && $::env(SCAN_ORDER_BY_ARRIVAL)}]
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH) && !$restitch_late} {
   source $::env(FLOW_COMMON)/scan_restitch.tcl
 }
 set_propagated_clock [all_clocks]
@@ -25,6 +26,11 @@ if {[info exists ::env(PARTITION_BALANCE)] && $::env(PARTITION_BALANCE)} {
 }
 if {[info exists ::env(PARTITION_TRUNK)] && $::env(PARTITION_TRUNK)} {
   source $::env(FLOW_COMMON)/partition_trunk.tcl
+}
+# Chains ordered by clock arrival need the finished tree (scan_restitch.tcl)
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH) && $restitch_late} {
+  estimate_parasitics -placement
+  source $::env(FLOW_COMMON)/scan_restitch.tcl
 }
 if {[llength $::sram_clock_pins]} {
   source $::env(FLOW_COMMON)/sram_clocks.tcl

@@ -30,12 +30,20 @@ source /opt/signoff/sdc.tcl
 set block   [ord::get_db_block]
 set units   [$block getDbUnitsPerMicron]
 set ::pt_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::pt_trunk_master $::pt_master
+if {[info exists ::env(TRUNK_BUFFER)] && $::env(TRUNK_BUFFER) ne ""} {
+  set ::pt_trunk_master [[ord::get_db] findMaster $::env(TRUNK_BUFFER)]
+  if {$::pt_trunk_master eq "NULL"} {
+    utl::error FLW 1114 "partition_trunk.tcl: no cell $::env(TRUNK_BUFFER)."
+  }
+}
 set pt_spacing 60.0
 if {[info exists ::env(TRUNK_SPACING_UM)] && $::env(TRUNK_SPACING_UM) ne ""} {
   set pt_spacing $::env(TRUNK_SPACING_UM)
 }
 set ::pt_corners {slow fast}
-set pt_steps [dict create slow 22e-12 fast 13e-12]
+# A BUFx12 delay step into the next one, as run top-recovery-1 read them
+set pt_steps [dict create slow 23.7e-12 fast 13.5e-12]
 
 if {![info exists ::partition_clock_pins] || [llength $::partition_clock_pins] != 4} {
   utl::error FLW 1100 "partition_trunk.tcl: cts_pre.tcl took no four partition clock pins off the tree."
@@ -128,9 +136,12 @@ utl::info FLW 1105 [format "Trunk at x %.3f um from the clock port at (%.3f, %.3
 # The trunk and the copies' drivers
 # ----------------------------------------------------------------------------
 set ::pt_count 0
-proc pt_buffer {prefix x y input} {
+proc pt_buffer {prefix x y input {master ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::pt_master "${prefix}_$::pt_count"]
+  if {$master eq ""} {
+    set master $::pt_master
+  }
+  set buffer [odb::dbInst_create $block $master "${prefix}_$::pt_count"]
   set output [odb::dbNet_create $block "${prefix}_net_$::pt_count"]
   $output setSigType CLOCK
   $buffer setLocation $x $y
@@ -151,9 +162,11 @@ foreach level $row_levels {
 }
 set source $root_net
 set taps [dict create]
+set trunk_nodes [dict create]
 set trunk_buffers 0
 foreach level $node_levels {
-  set source [pt_buffer clktrunk $trunk_x $level $source]
+  set source [pt_buffer clktrunk $trunk_x $level $source $::pt_trunk_master]
+  dict set trunk_nodes $level $source
   incr trunk_buffers
   if {[dict exists $pin_rows $level]} {
     dict set taps $level $source
@@ -165,12 +178,46 @@ set drivers [dict create]
 dict for {level insts} $pin_rows {
   foreach inst $insts {
     lassign [pt_outside_point $inst] x y
-    set output [pt_buffer clkpart $x $y [dict get $taps $level]]
+    set output [pt_buffer clkpart $x $y [dict get $taps $level] $::pt_trunk_master]
     [$inst findITerm clk] connect $output
     dict set drivers [$inst getName] [$output getFirstOutput]
   }
 }
-utl::info FLW 1106 "Trunk of $trunk_buffers buffers every $pt_spacing um at most, and one driver beside each of the [llength $partitions] partition clock pins."
+utl::info FLW 1106 "Trunk of $trunk_buffers [$::pt_trunk_master getName] every $pt_spacing um at most, and one driver beside each of the [llength $partitions] partition clock pins."
+
+# The top's tree hangs on the trunk node nearest its root (TRUNK_TOP_TAP), so
+# that the copies' clocks and the top's share the trunk up to that node and
+# the pessimism of on-chip variation is removed on that part
+set root_loads {}
+foreach iterm [$root_net getITerms] {
+  if {$iterm ne $first_trunk_input && [$iterm isInputSignal]} {
+    lappend root_loads $iterm
+  }
+}
+if {![llength $root_loads]} {
+  utl::error FLW 1110 "partition_trunk.tcl: the clock port drives no tree besides the trunk."
+}
+set top_source $root_net
+if {[info exists ::env(TRUNK_TOP_TAP)] && $::env(TRUNK_TOP_TAP)} {
+  set sum 0
+  foreach iterm $root_loads {
+    set sum [expr {$sum + [lindex [[$iterm getInst] getLocation] 1]}]
+  }
+  set root_y [expr {$sum / [llength $root_loads]}]
+  set best ""
+  dict for {level net} $trunk_nodes {
+    if {$best eq "" || abs($level - $root_y) < abs($best - $root_y)} {
+      set best $level
+    }
+  }
+  set top_source [dict get $trunk_nodes $best]
+  foreach iterm $root_loads {
+    $iterm disconnect
+    $iterm connect $top_source
+  }
+  utl::info FLW 1115 [format "The top's tree (%d root loads about y %.1f um) hangs on the trunk node at y %.1f um." \
+    [llength $root_loads] [pt_um $root_y] [pt_um $best]]
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -259,17 +306,20 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     if {$name eq "top"} {
-      # Every load of the port's net but the trunk moves behind the delay
+      # The tree's root loads move behind the delay, beside its source
       set loads {}
-      foreach iterm [$root_net getITerms] {
-        if {$iterm ne $first_trunk_input && [$iterm isInputSignal]} {
+      foreach iterm $root_loads {
+        if {[$iterm getNet] ne "NULL"} {
           lappend loads $iterm
         }
       }
-      if {![llength $loads]} {
-        utl::error FLW 1110 "partition_trunk.tcl: the clock port drives no tree besides the trunk."
+      set driver [$top_source getFirstOutput]
+      if {$driver ne "NULL"} {
+        set location [[$driver getInst] getLocation]
+      } else {
+        set location [list $port_x [expr {$port_y + [pt_dbu 3.0]}]]
       }
-      pt_delay clkroot $loads $count [expr {$port_x}] [expr {$port_y + [pt_dbu 3.0]}]
+      pt_delay clkroot $loads $count {*}$location
     } else {
       set driver [[$block findInst $name] findITerm clk]
       set driver_inst [[$driver getNet] getFirstOutput]

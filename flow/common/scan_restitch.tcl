@@ -8,7 +8,48 @@
 # first try. Within each chain, the flops are regrouped here by the net on
 # their clock pin, groups and flops in nearest-neighbour order, so that most
 # hops stay inside one leaf. Chain ends, lengths and synchronizer pairs stay.
+#
+# With SCAN_ORDER_BY_ARRIVAL (the top), the leaf groups are ordered by their
+# clock arrival at FF instead, latest first, in bins of SCAN_ORDER_BIN_PS:
+# groups of one bin in nearest-neighbour order, the bins from the latest to
+# the earliest. A hop between leaves then goes from a later clock to an
+# earlier one, or to one at most a bin later, so it needs no hold buffer;
+# it costs the hop's setup the same skew, against a whole cycle. Run after
+# the tree is complete (partition_trunk.tcl), since later delays would
+# change the order.
 set block [ord::get_db_block]
+set ::restitch_by_arrival [expr {[info exists ::env(SCAN_ORDER_BY_ARRIVAL)] && $::env(SCAN_ORDER_BY_ARRIVAL)}]
+if {$::restitch_by_arrival} {
+  set ::restitch_bin [expr {$::env(SCAN_ORDER_BIN_PS) * 1e-12}]
+  # Mean clock arrival at FF of each leaf net, over its registers
+  set ::restitch_arrival [dict create]
+  set sums [dict create]
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      if {![dict exists $corners fast]} {
+        continue
+      }
+      set name [sta::get_full_name $pin]
+      regsub {/CLK$} $name {} name
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        regsub -all {([\[\]])} $name {\\\1} name
+        set inst [$block findInst $name]
+      }
+      if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+        continue
+      }
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend sums $leaf [dict get $corners fast]
+    }
+  }
+  dict for {leaf times} $sums {
+    dict set ::restitch_arrival $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  if {![dict size $::restitch_arrival]} {
+    utl::error FLW 960 "scan_restitch.tcl: no clock arrival at FF on any leaf."
+  }
+}
 
 proc restitch_centre {inst} {
   set box [$inst getBBox]
@@ -134,7 +175,33 @@ foreach port [$block getBTerms] {
   set order {}
   set x $start_x
   set y $start_y
-  foreach leaf [restitch_walk $group_items $start_x $start_y] {
+  if {$::restitch_by_arrival} {
+    # Bins of arrival, latest first; each bin's groups in walk order from
+    # where the previous bin ended
+    set bins [dict create]
+    foreach item $group_items {
+      set leaf [lindex $item 2]
+      if {![dict exists $::restitch_arrival $leaf]} {
+        utl::error FLW 961 "scan_restitch.tcl: no clock arrival at FF on leaf $leaf."
+      }
+      dict lappend bins [expr {int(floor([dict get $::restitch_arrival $leaf] / $::restitch_bin))}] $item
+    }
+    set leaf_order {}
+    set walk_x $start_x
+    set walk_y $start_y
+    foreach bin [lsort -integer -decreasing [dict keys $bins]] {
+      set walked [restitch_walk [dict get $bins $bin] $walk_x $walk_y]
+      lappend leaf_order {*}$walked
+      foreach item [dict get $bins $bin] {
+        if {[lindex $item 2] eq [lindex $walked end]} {
+          lassign [lindex $item 3] walk_x walk_y
+        }
+      }
+    }
+  } else {
+    set leaf_order [restitch_walk $group_items $start_x $start_y]
+  }
+  foreach leaf $leaf_order {
     set items {}
     foreach member [dict get $groups $leaf] {
       lassign [restitch_centre [lindex $member 0]] member_x member_y
@@ -216,6 +283,9 @@ while {[llength $stale]} {
     }
   }
   set stale $next
+}
+if {$::restitch_by_arrival} {
+  utl::info FLW 962 [format "Leaf groups ordered by clock arrival at FF, latest first, in bins of %.0f ps." [expr {$::restitch_bin * 1e12}]]
 }
 utl::info FLW 956 [format "%d scan chains regrouped by clock leaf: %d hops between leaves before, %d after; hops %.0f um before, %.0f um after; %d hop buffers removed." \
   $chains $hops_in $hops_out [ord::dbu_to_microns $length_in] [ord::dbu_to_microns $length_out] $removed]
