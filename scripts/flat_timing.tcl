@@ -487,8 +487,8 @@ puts "budget untimed ports: [llength $untimed] [lrange $untimed 0 5]"
 # all registers, from which the top's port budgets count. The limits are the
 # top's clock targets (BRU specification, section on the top's clock tree);
 # FLAT_INSERTION_LIMITS gives them as "top copy weighted" in ps. They are
-# judged in func mode, on core_clk; shift mode reports its figures only,
-# since scan_clk also reaches the AXI4-Lite registers behind the divider.
+# measured and judged in func mode, on core_clk, and not in shift mode, where
+# the clock tree is the same.
 proc clock_name {pin} {
   set names {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -508,14 +508,14 @@ proc clock_name {pin} {
 }
 
 set ::flat_clock_names [lmap clock [all_clocks] {get_name $clock}]
-if {!$ideal} {
+if {!$ideal && $mode eq "func"} {
   lassign [setting FLAT_INSERTION_LIMITS] limit_top limit_copy limit_weighted
   foreach value [list $limit_top $limit_copy $limit_weighted] {
     if {![string is double -strict $value]} {
       fail "FLAT_INSERTION_LIMITS is not three numbers: [setting FLAT_INSERTION_LIMITS]"
     }
   }
-  set core_clock [expr {$mode eq "shift" ? "scan_clk" : "core_clk"}]
+  set core_clock core_clk
   set top_times {}
   set copy_times [dict create]
   foreach bank $banks {
@@ -562,7 +562,7 @@ if {!$ideal} {
   dict set summary top_p95_insertion_ps [ps $p95]
   puts [format "insertion top's registers on %s: %d, mean %s ps, 5th to 95th percentile %s to %s ps (limit %s ps)" \
     $core_clock $count [ps $top_mean] [ps $p5] [ps $p95] $limit_top]
-  if {$mode eq "func" && [sta::time_sta_ui $top_mean] > $limit_top} {
+  if {[sta::time_sta_ui $top_mean] > $limit_top} {
     lappend misses "top's registers' mean insertion [ps $top_mean] ps over $limit_top ps"
   }
   set weighted 0.0
@@ -583,7 +583,7 @@ if {!$ideal} {
     incr weighted_count [llength $times]
     puts [format "insertion %s: clock pin %s ps, %d registers, mean %s ps, offset %s ps (limit %s ps)" \
       $bank [ps $pin_times] [llength $times] [ps $mean] [ps $offset] $limit_copy]
-    if {$mode eq "func" && abs([sta::time_sta_ui $offset]) > $limit_copy} {
+    if {abs([sta::time_sta_ui $offset]) > $limit_copy} {
       lappend misses "$bank registers [ps $offset] ps from the top's, over $limit_copy ps"
     }
   }
@@ -591,7 +591,7 @@ if {!$ideal} {
   dict set summary copies_weighted_offset_ps [ps $weighted]
   puts [format "insertion copies' flop-weighted mean offset %s ps over %d registers (limit %s ps)" \
     [ps $weighted] $weighted_count $limit_weighted]
-  if {$mode eq "func" && abs([sta::time_sta_ui $weighted]) > $limit_weighted} {
+  if {abs([sta::time_sta_ui $weighted]) > $limit_weighted} {
     lappend misses "copies' flop-weighted mean offset [ps $weighted] ps, over $limit_weighted ps"
   }
 }

@@ -7,7 +7,8 @@
 # or port that drives it and down to the pins that it feeds. Each chain is
 # counted by its path: from a partition output (by port group) into the top,
 # from the top into a partition input (by port group), from a top port, into
-# a top port, into the AXI4-Lite registers, or between other top cells; and
+# a top port, into the AXI4-Lite registers, from a flop's QN straight into a
+# scan input (a scan hop), or between other top cells; and
 # by the step that added its buffers (origins.tsv). Writes HOLD_MAP_OUT as a
 # table of path, step and buffer count, and prints it. Exits 2 when an input
 # can't be read.
@@ -83,6 +84,9 @@ proc source_of {net} {
     if {[[$inst getMaster] getName] eq "bru_bank"} {
       return "partition [port_group [[$driver getMTerm] getName]]"
     }
+    if {[[$driver getMTerm] getName] eq "QN"} {
+      return "top flop"
+    }
     return "top cell"
   }
 }
@@ -110,6 +114,8 @@ proc sinks_of {net} {
         lappend found "partition [port_group [[$iterm getMTerm] getName]]"
       } elseif {[string match u_axi.* [$inst getName]]} {
         lappend found "AXI4-Lite register"
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found "scan input"
       } else {
         lappend found "top cell"
       }
@@ -140,8 +146,10 @@ foreach inst [$block getInsts] {
     set path "top -> [lindex [regexp -inline {top port \S+} $to] 0]"
   } elseif {[string match "*AXI4-Lite register*" $to]} {
     set path "top -> AXI4-Lite register"
+  } elseif {$from eq "top flop" && $to eq "scan input"} {
+    set path "top -> top, scan hop"
   } else {
-    set path "top -> top"
+    set path "top -> top, logic"
   }
   dict incr counts [list $path [dict get $step [$inst getName]]]
   incr total

@@ -42,6 +42,42 @@ proc leaf_latencies {} {
   return [list $leaves [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]]
 }
 
+# With LEAF_PORT_EARLY_PS (the top), the leaves of registers that capture an
+# input port stay early by up to that much: the port's minimum input delay of
+# 0 counts from the mean, so a capture register clocked at the mean needs
+# hold buffers on every input bit (1,320 on msg_* and snap_* after the tree
+# of run top-recovery-2), while those paths have some 500 ps of setup to
+# spare. Such a leaf that is earlier still is delayed to about 10 ps inside
+# the limit. The limit stays under the port-register skew limit of 58.8 ps.
+set port_leaves [dict create]
+set port_limit ""
+if {[info exists ::env(LEAF_PORT_EARLY_PS)] && $::env(LEAF_PORT_EARLY_PS) ne ""} {
+  set port_limit [expr {$::env(LEAF_PORT_EARLY_PS) * 1e-12}]
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en}} {
+      lappend inputs $port
+    }
+  }
+  foreach endpoint [get_fanout -from $inputs -endpoints_only -flat] {
+    if {[$endpoint is_top_level_port]} {
+      continue
+    }
+    set name [get_full_name [$endpoint instance]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      regsub -all {([\[\]])} $name {\\\1} name
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    dict set port_leaves [[[$inst findITerm CLK] getNet] getName] 1
+  }
+  utl::info FLW 965 [format "%d leaves clock registers that capture input ports; they may stay up to %.0f ps early." \
+    [dict size $port_leaves] $::env(LEAF_PORT_EARLY_PS)]
+}
+
 set added 0
 set delayed 0
 for {set round 1} {$round <= 2} {incr round} {
@@ -50,7 +86,13 @@ for {set round 1} {$round <= 2} {incr round} {
   dict for {name times} $leaves {
     set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     set early [expr {$mean - $leaf_mean}]
-    if {$early <= $early_limit} {
+    set wanted 0.0
+    if {$port_limit ne "" && [dict exists $port_leaves $name]} {
+      if {$early <= $port_limit} {
+        continue
+      }
+      set wanted [expr {$port_limit - 10e-12}]
+    } elseif {$early <= $early_limit} {
       continue
     }
     set net    [$block findNet $name]
@@ -62,7 +104,7 @@ for {set round 1} {$round <= 2} {incr round} {
     set input_pin   [$leaf_buffer findITerm A]
     set input_net   [$input_pin getNet]
     lassign [$leaf_buffer getLocation] x y
-    set count [expr {int(round($early / $step))}]
+    set count [expr {int(round(($early - $wanted) / $step))}]
     if {$count < 1} {
       continue
     }

@@ -18,10 +18,10 @@
 #   3. measures, at SS and FF, the mean clock latency of the top's registers
 #      and each copy's effective latency (the arrival at its clock pin plus
 #      the mean latency of its own registers from the routed partition's
-#      views), and delays whichever is early against the latest of them: the
-#      top's whole tree by buffers between the clock port and the tree's
-#      root, a copy by buffers between its tap and its driver. The count is
-#      the one that brings the sum of the SS and FF offsets nearest zero.
+#      views), and delays the top's whole tree (buffers between its trunk
+#      node and the tree's root) and each copy (buffers between its tap and
+#      its driver) by the counts that pt_choose finds, in two rounds, the
+#      second on the delays that the first one built.
 # The copies' registers and the top's then share one mean latency, which the
 # port budgets count from, and no copy is delayed by more than its distance
 # from the latest one.
@@ -282,26 +282,101 @@ proc pt_report {label times} {
   return "$label [join [lmap corner $::pt_corners {format "%s %.1f ps" $corner [expr {[dict get $times $corner] * 1e12}]}] {, }]"
 }
 
+# The counts: the top's and each copy's number of delay buffers, chosen
+# together. A copy's offset is its latency less the top's, at SS and at FF,
+# and the copies' flop-weighted mean offset is the mean of the four (they
+# hold equal numbers of registers). The search keeps the top's latency at SS
+# within TRUNK_TOP_LIMIT_PS and minimizes the larger of the two corners'
+# mean offsets plus half the largest single offset, then the buffers; each
+# copy tries its own best count for the top's count and one more or less. A
+# buffer adds the step of its corner, so the SS and FF offsets cannot both
+# reach zero: the trunk's BUFx12f and the partition's own tree scale less
+# from SS to FF than the top's tree does.
+proc pt_choose {items steps top_limit} {
+  set copies [lsearch -all -inline -not -exact [dict keys $items] top]
+  set best ""
+  set best_cost ""
+  for {set top 0} {$top <= 16} {incr top} {
+    set top_times [dict create]
+    foreach corner $::pt_corners {
+      dict set top_times $corner [expr {[dict get $items top $corner] + $top * [dict get $steps $corner]}]
+    }
+    if {[dict get $top_times slow] > $top_limit} {
+      break
+    }
+    # Each copy's own best count against this top, and its neighbours
+    set choices {}
+    foreach copy $copies {
+      set early 0.0
+      set step  0.0
+      foreach corner $::pt_corners {
+        set early [expr {$early + [dict get $top_times $corner] - [dict get $items $copy $corner]}]
+        set step  [expr {$step + [dict get $steps $corner]}]
+      }
+      set centre [expr {int(round($early / $step))}]
+      set options {}
+      foreach count [list [expr {$centre - 1}] $centre [expr {$centre + 1}]] {
+        if {$count >= 0} {
+          lappend options $count
+        }
+      }
+      lappend choices $options
+    }
+    # Every combination of the copies' options
+    set combos {{}}
+    foreach options $choices {
+      set next {}
+      foreach combo $combos {
+        foreach count $options {
+          lappend next [concat $combo $count]
+        }
+      }
+      set combos $next
+    }
+    foreach combo $combos {
+      set worst_single 0.0
+      set worst_mean 0.0
+      foreach corner $::pt_corners {
+        set sum 0.0
+        foreach copy $copies count $combo {
+          set offset [expr {[dict get $items $copy $corner] + $count * [dict get $steps $corner] - [dict get $top_times $corner]}]
+          set sum [expr {$sum + $offset}]
+          set worst_single [expr {max($worst_single, abs($offset))}]
+        }
+        set worst_mean [expr {max($worst_mean, abs($sum / [llength $copies]))}]
+      }
+      set buffers [expr {$top + [tcl::mathop::+ {*}$combo]}]
+      set cost [list [expr {($worst_mean + 0.5 * $worst_single) * 1e12}] $buffers]
+      if {$best_cost eq "" || [lindex $cost 0] < [lindex $best_cost 0] - 1e-6 ||
+          (abs([lindex $cost 0] - [lindex $best_cost 0]) <= 1e-6 && $buffers < [lindex $best_cost 1])} {
+        set best_cost $cost
+        set best [dict create top $top]
+        foreach copy $copies count $combo {
+          dict set best $copy $count
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1116 "partition_trunk.tcl: no delay keeps the top's registers within [expr {$top_limit * 1e12}] ps at SS."
+  }
+  return $best
+}
+
+set pt_top_limit 590e-12
+if {[info exists ::env(TRUNK_TOP_LIMIT_PS)] && $::env(TRUNK_TOP_LIMIT_PS) ne ""} {
+  set pt_top_limit [expr {$::env(TRUNK_TOP_LIMIT_PS) * 1e-12}]
+}
 set pt_added [dict create top 0]
 for {set round 1} {$round <= 2} {incr round} {
   set items [dict create top [pt_top_mean]]
   foreach inst $partitions {
     dict set items [$inst getName] [pt_copy_latency $inst]
   }
-  set reference [dict create]
-  foreach corner $::pt_corners {
-    dict set reference $corner [tcl::mathfunc::max {*}[lmap {name times} $items {dict get $times $corner}]]
-  }
   utl::info FLW 1109 "Round $round: [join [lmap {name times} $items {pt_report $name $times}] {; }]."
+  set counts [pt_choose $items $pt_steps $pt_top_limit]
   set added_now 0
-  dict for {name times} $items {
-    set early_sum 0.0
-    set step_sum  0.0
-    foreach corner $::pt_corners {
-      set early_sum [expr {$early_sum + [dict get $reference $corner] - [dict get $times $corner]}]
-      set step_sum  [expr {$step_sum + [dict get $pt_steps $corner]}]
-    }
-    set count [expr {int(round($early_sum / $step_sum))}]
+  dict for {name count} $counts {
     if {$count < 1} {
       continue
     }

@@ -51,6 +51,62 @@ if {$::restitch_by_arrival} {
   }
 }
 
+# With SCAN_ORDER_TREE as well, the leaves are ordered by the clock tree
+# itself: a walk of the tree from the clock port, where the branches below
+# each buffer or gate are taken latest first (by the latest leaf below
+# them). Consecutive leaves are then siblings as far as the tree allows, so
+# that a hop between them shares the most clock path and loses the least to
+# on-chip variation, and a hop goes from a later leaf to an earlier one
+# within each branch.
+set ::restitch_tree [expr {$::restitch_by_arrival && [info exists ::env(SCAN_ORDER_TREE)] && $::env(SCAN_ORDER_TREE)}]
+proc restitch_subtree {net depth} {
+  # Returns {latest leaves}: the leaf nets below this net in walk order
+  if {$depth > 64} {
+    utl::error FLW 963 "scan_restitch.tcl: the clock tree is deeper than 64 levels at [$net getName]."
+  }
+  set leaves {}
+  set latest -1.0
+  if {[dict exists $::restitch_arrival [$net getName]]} {
+    set leaves [list [$net getName]]
+    set latest [dict get $::restitch_arrival [$net getName]]
+  }
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|ICG|HB)} $master]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [restitch_subtree [$output getNet] [expr {$depth + 1}]] branch_latest branch_leaves
+      if {[llength $branch_leaves]} {
+        lappend branches [list $branch_latest $branch_leaves]
+      }
+    }
+  }
+  foreach branch [lsort -real -decreasing -index 0 $branches] {
+    lappend leaves {*}[lindex $branch 1]
+    set latest [expr {max($latest, [lindex $branch 0])}]
+  }
+  return [list $latest $leaves]
+}
+if {$::restitch_tree} {
+  set ::restitch_rank [dict create]
+  set rank 0
+  foreach leaf [lindex [restitch_subtree [[$block findBTerm clk] getNet] 0] 1] {
+    if {![dict exists $::restitch_rank $leaf]} {
+      dict set ::restitch_rank $leaf $rank
+      incr rank
+    }
+  }
+}
+
 proc restitch_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -175,7 +231,17 @@ foreach port [$block getBTerms] {
   set order {}
   set x $start_x
   set y $start_y
-  if {$::restitch_by_arrival} {
+  if {$::restitch_tree} {
+    set ranked {}
+    foreach item $group_items {
+      set leaf [lindex $item 2]
+      if {![dict exists $::restitch_rank $leaf]} {
+        utl::error FLW 964 "scan_restitch.tcl: leaf $leaf is not reached from the clock port."
+      }
+      lappend ranked [list [dict get $::restitch_rank $leaf] $leaf]
+    }
+    set leaf_order [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
+  } elseif {$::restitch_by_arrival} {
     # Bins of arrival, latest first; each bin's groups in walk order from
     # where the previous bin ended
     set bins [dict create]
@@ -284,7 +350,9 @@ while {[llength $stale]} {
   }
   set stale $next
 }
-if {$::restitch_by_arrival} {
+if {$::restitch_tree} {
+  utl::info FLW 962 "Leaf groups ordered by a walk of the clock tree, latest branch first at FF."
+} elseif {$::restitch_by_arrival} {
   utl::info FLW 962 [format "Leaf groups ordered by clock arrival at FF, latest first, in bins of %.0f ps." [expr {$::restitch_bin * 1e12}]]
 }
 utl::info FLW 956 [format "%d scan chains regrouped by clock leaf: %d hops between leaves before, %d after; hops %.0f um before, %.0f um after; %d hop buffers removed." \
