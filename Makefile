@@ -74,7 +74,11 @@ TOP_FINAL_DB  := $(BUILD)/bru/results/asap7/bru/base/6_final.odb
 BANK_FINAL_DB := $(BUILD)/bru_bank/results/asap7/bru_bank/base/6_final.odb
 IMAGE_SHELL    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(ROOT)/flow/common/routed_image.tcl
 
-images: doc/images/bru_top.png doc/images/bru_bank_clock.png doc/images/bru_routed.png
+images: doc/images/bru_top.png doc/images/bru_bank_clock.png doc/images/bru_routed.png doc/images/bru_top_clock.png
+
+doc/images/bru_top_clock.png: $(TOP_FINAL_DB) flow/common/routed_image.tcl
+	LAYOUT_DB=$< LAYOUT_VIEW=top_clock LAYOUT_IMAGE=$(BUILD)/bru_top_clock_full.png $(IMAGE_SHELL)
+	convert $(BUILD)/bru_top_clock_full.png -resize x1000 -strip -depth 8 -colors 64 $@
 
 doc/images/bru_top.png: $(TOP_FINAL_DB) flow/common/routed_image.tcl
 	LAYOUT_DB=$< LAYOUT_VIEW=top LAYOUT_IMAGE=$(BUILD)/bru_top_full.png $(IMAGE_SHELL)
@@ -114,8 +118,9 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) -k -j3 --no-print-directory signoff-top-flow signoff-bank-run sim || status=1; \
 	$(MAKE) -k -j8 --no-print-directory signoff-top-run flat-timing check-utilization check-channels \
-	  check-slvt check-latency scan-shift xcheck check-model || status=1; \
+	  check-slvt check-latency scan-shift xcheck check-model check-origins || status=1; \
 	$(MAKE) --no-print-directory check-ir-sum || status=1; \
+	$(MAKE) --no-print-directory check-power-split || status=1; \
 	exit $$status
 
 signoff-top-flow:
@@ -137,9 +142,10 @@ BANK_FINAL   := $(BUILD)/bru_bank/results/asap7/bru_bank/base/6_final.odb
 TOP_FINAL    := $(BUILD)/bru/results/asap7/bru/base/6_final.odb
 CHECK_SHELL  := openroad -no_init -no_splash -threads 1 -exit
 
-.PHONY: checks flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum scan-shift
+.PHONY: checks flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum scan-shift \
+        check-origins check-power-split
 
-checks: flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum
+checks: flat-timing check-utilization check-channels check-slvt check-latency check-ir-sum check-origins
 
 flat-timing:
 	scripts/flat_timing.sh --out $(BUILD)/flat_timing
@@ -159,6 +165,30 @@ check-latency:
 
 check-ir-sum:
 	tclsh scripts/check_ir_sum.tcl $(BUILD)/signoff/bru_bank/report.json $(BUILD)/signoff/bru/report.json
+
+# The top's cells by origin and its hold buffers, at most 2,000 (release 1.3)
+TOP_RESULTS_DIR := $(BUILD)/bru/results/asap7/bru/base
+HOLD_BUFFER_LIMIT := 2000
+
+check-origins:
+	@mkdir -p $(BUILD)/origins; \
+	ORIGINS_RESULTS=$(TOP_RESULTS_DIR) ORIGINS_OUT=$(BUILD)/origins ORIGINS_HOLD_LIMIT=$(HOLD_BUFFER_LIMIT) \
+	  $(CHECK_SHELL) scripts/top_origins.tcl > $(BUILD)/origins/origins.log 2>&1; status=$$?; \
+	grep -E '^(origin|RESULT|ERROR)' $(BUILD)/origins/origins.log; \
+	HOLD_MAP_DB=$(TOP_RESULTS_DIR)/6_final.odb HOLD_MAP_ORIGINS=$(BUILD)/origins/origins.tsv \
+	  HOLD_MAP_OUT=$(BUILD)/origins/hold_map.tsv $(CHECK_SHELL) scripts/hold_map.tcl > $(BUILD)/origins/hold_map.log 2>&1 || status=2; \
+	grep -E '^(hold|ERROR)' $(BUILD)/origins/hold_map.log; \
+	scripts/own_pending.sh bru:own:hold_buffers $$status
+
+# The top's clock network and hold buffers at the sign-off workload: at least
+# 25% below release 1.1's 5.677 mW (run top-recovery-0), from the top's
+# sign-off run and the origins above
+CLOCK_HOLD_POWER_LIMIT_MW := 4.258
+
+check-power-split:
+	@python3 scripts/power_split.py --origins $(BUILD)/origins/origins.tsv --signoff $(BUILD)/signoff/bru \
+	  --limit-mw $(CLOCK_HOLD_POWER_LIMIT_MW) --out $(BUILD)/origins/power_split.json; \
+	scripts/own_pending.sh bru:own:clock_hold_power $$?
 
 # Scan shift through every chain of each level's final netlist
 scan-shift:

@@ -27,8 +27,9 @@ set_clock_uncertainty -hold 20 [get_pins -hierarchical u_return.ret_data*/CLK]
 # scan_in
 # ----------------------------------------------------------------------------
 # The functional SDC gives the top 860 ps to the partition's scan_in pins. The
-# flow keeps the 800 ps of every other input there, 60 ps tighter than
-# sign-off: the partition routed by this flow (release-run-3) met scan_in with
+# flow keeps the 800 ps of every other input there, which leaves the
+# partition 60 ps more than sign-off does (348 ps, not 288 ps), so sign-off
+# is the tighter check: the partition routed by this flow (release-run-3) met scan_in with
 # 114.2 ps at SS against 800 ps, so 54.2 ps against 860 ps. Timed at 860 ps,
 # scan_in became the worst path in timing-driven placement (-0.86 ns for
 # -0.80 ns in release-run-7's first start, stopped at placement), and the

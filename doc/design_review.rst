@@ -350,3 +350,50 @@ port registers, and shift-mode hold at the new link of the scan chain),
 gate-level scan shift, clock crossings and equivalence. A hazard of release
 1.1 was noted and left as is: writes accepted in the forced-divider window
 while the AXI4-Lite domain is out of reset.
+
+6 Review of the release 1.3 clock and budget plan
+=================================================
+
+The plan for release 1.3 (the top's clock tree designed from the
+floorplan, and the partition's hold shares) was reviewed twice. The first
+review came with the job (findings P1 to P5), and its fixes were written into
+the plan before any layout run. The changed clock plan and budgets (BRU
+specification, sections 7.2 and 8.3, after run top-recovery-3) were then
+reviewed by one reviewer who had only the requirements, the architecture and
+those two sections, and who worked concrete cases through them with numbers
+(findings T1 to T10). No layout or timing was run for the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A minimum output delay of -40 ps leaves ``ret_data[51]`` 7.4 ps of hold at FF, under the flow's 10 ps margin, so the partition's base flow adds buffers, and a minimum input delay above 0 removes the buffers that give the requests their +0.6 ps. A clean build is then not release 1.1's partition.
+     - serious
+     - The partition's flow, its mode checks and its threshold-voltage ECO read release 1.1's budgets (``constraints/bru_bank_base_*.sdc``). Only its sign-off, the top's hold pass and flat timing read the revised ones.
+     - The partition database of release-run-11 against release-run-10's checksum; the partition's sign-off with the revised budgets (bank-budget-1, release-run-11)
+   * - P2
+     - All four copies 40 ps early at FF move the mean of all registers by about 33 ps, and the top's inputs lose that much hold (top-final-6: -33.9 ps).
+     - serious
+     - The copies' flop-weighted mean offset is bound to 10 ps at SS and FF, and flat timing fails on a miss.
+     - Flat timing of release-run-11 (offsets at SS and FF in its record)
+   * - P3
+     - With release 1.1's trunk (north pins at 330.8 ps at SS), the 40 ps window holds the top's registers at about 610 ps or later.
+     - serious
+     - A trunk derived in the specification, checked at SS and FF. The first trunk (BUFx12 every 60 um) reached the north pins at 333.3 ps, no sooner; BUFx12f every 120 um reaches them at 246.7 ps at SS and 165.5 ps at FF.
+     - Runs top-recovery-1 to top-recovery-3 (placement estimates); routed flat timing of release-run-11
+   * - P4
+     - A copy's clock pin driven straight from the trunk lost internal hold at FF (-5.3 and -4.8 ps in ``u_bank3``, flat).
+     - serious
+     - One BUFx12f beside each copy's clock pin, counted in the delays.
+     - Flat timing inside each copy at FF, release-run-11
+   * - P5
+     - A hold target of +5.1 ps fails a run that meets every requirement, since the threshold-voltage ECO stops at 5 ps; the power and area baselines were not release 1.2's.
+     - minor
+     - Setup and hold targets of +5.0 ps; the power target on the clock network and hold buffers against release 1.1's split (top-recovery-0); area and unit power against release-run-10.
+     - The goals of ``signoff/bru.toml`` and ``make check-power-split`` in release-run-11

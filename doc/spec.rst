@@ -522,9 +522,9 @@ against the gated ones, so the registers without a gate get the same delay.
 
 From release 1.3 the top's clock is planned from its floorplan (section 9.2)
 instead of being left to the tree builder's balancing against the
-partitions' timing model. This section states the plan and derives its
-figures; the runs that check them are named in section 10 and in the run
-records.
+partitions' timing model. This section states the plan, derives its figures
+and gives the measurements that changed it; the runs are named in section 10
+and in the run records.
 
 **Release 1.1 and 1.2.** The tree builder took each partition's clock pin as
 a sink whose insertion is its model's latest (375 ps at SS), not the mean of
@@ -537,89 +537,105 @@ The copies' pins were then delayed by 23 BUFx12 in chains of 4 to 7, and
 of release 1.1's top (run top-recovery-0) the top's registers are clocked
 759.5 ps after the port at SS, the copies' registers are 22.4 ps early to
 2.3 ps late against them, and the copies' flop-weighted mean offset is
--11.3 ps.
+-11.3 ps. The clock network and the hold buffers take 5.677 mW of the top's
+11.848 mW.
 
 **Floorplan.** The clock port ``clk`` lies on the south edge at
 x = 124.7 um. The copies' clock pins lie on their spine edges, at x = 108.8
-and 143.2 um, at y = 123.6 um (``u_bank0``, ``u_bank1``) and 359.8 um
-(``u_bank2``, ``u_bank3``). The spine's centre line is x = 126.0 um, so the
+and 143.2 um, at y = 123.7 um (``u_bank0``, ``u_bank1``) and 359.8 um
+(``u_bank2``, ``u_bank3``). The spine's centre line is x = 126.1 um, so the
 north pins lie about 357 um above the port and 17 um across.
 
 **Trunk.** The partitions' clock pins are taken off the tree builder's net,
-which then builds the tree of the top's 5,740 registers alone. A trunk of
-BUFx12 (the tree's own buffer) runs up the spine's centre line, from 3 um
-above the port to the north pin row, with a buffer every 60 um at most and
-one exactly level with each pin row (the taps): three stages of 40.2 um to
-the south row and four of 59.1 um to the north row, eight buffers. Each
-copy's clock pin is driven by one BUFx12 of its own, 3 um outside the
-partition and level with the pin, fed from its row's tap (design review,
-P4); that buffer is counted in the delays below. Nothing else hangs on the
-trunk, so each stage drives one wire and one or three buffer inputs.
+which then builds the tree of the top's 5,740 registers alone. A trunk runs
+up the spine's centre line from 3 um above the port to the north pin row,
+with one buffer exactly level with each pin row (the taps). Each copy's
+clock pin is driven by one buffer of its own, 3 um outside the partition and
+level with the pin, fed from its row's tap (design review, P4); that buffer
+is counted in every delay below. Nothing else hangs on the trunk but the
+top's tree (below).
 
-The stage delay is estimated from the platform's clock-wire values (M5:
-19.3 ohm/um and 0.172 fF/um, so 60 um is 1.16 kOhm and 10.3 fF, and its
-Elmore delay about 6 ps) and the BUFx12 steps of release 1.1's chains
-(22 ps at SS and 13 ps at FF into a short wire): about 26 ps at SS and 16 ps
-at FF a 60 um stage, 23 and 14 ps a 40 um stage. With about 15 ps at SS and
-9 ps at FF from the port's driving cell:
+The first version (run top-recovery-1) used BUFx12, the tree's own buffer,
+every 60 um. Its stage delay had been estimated at 26 ps at SS from the
+platform's clock-wire values (M5: 19.3 ohm/um and 0.172 fF/um) and the
+22 ps BUFx12 steps of release 1.1's chains; at placement estimates a 60 um
+stage took 35 to 39 ps and a 40 um stage 31 ps, and the north pins were
+reached at 333 ps at SS, no sooner than in release 1.1. Chains of BUFx12,
+BUFx12f, BUFx16f and BUFx24 every 40 to 120 um were then timed on that
+database from the port to the north row (placement estimates, clock wires on
+M5, a BUFx12 as the load):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 28 18 18 18 18
 
-   * - Point
-     - SS (ps)
-     - FF (ps)
-     - Release 1.1 (SS / FF)
-   * - South taps, after 4 buffers
-     - about 110
-     - about 65
-     - 
-   * - South pins, after their driver
-     - about 130
-     - about 80
-     - 
-   * - North taps, after 8 buffers
-     - about 215
-     - about 130
-     - 
-   * - North pins, after their driver
-     - about 235
-     - about 145
-     - 330.8 / 225.4
-   * - North copies' registers (pin + mean)
-     - about 555
-     - about 345
-     - 
-   * - South copies' registers, without delay
-     - about 450
-     - about 280
-     - 
+   * - Buffer, spacing
+     - 40 um
+     - 60 um
+     - 89 um
+     - 119 um
+   * - BUFx12, SS / FF (ps)
+     - 326.2 / 202.3
+     - 271.5 / 172.0
+     - 242.3 / 160.0
+     - 234.5 / 159.3
+   * - BUFx12f, SS / FF (ps)
+     - 264.4 / 167.7
+     - 224.0 / 146.4
+     - 204.9 / 139.5
+     - 201.5 / 141.4
+   * - BUFx16f, SS / FF (ps)
+     - 284.6 / 184.5
+     - 238.8 / 159.3
+     - 216.3 / 149.5
+     - 211.4 / 150.2
+   * - BUFx24, SS / FF (ps)
+     - 329.2 / 216.9
+     - 270.3 / 182.5
+     - 239.8 / 167.9
+     - 232.5 / 166.4
 
-The trunk thus reaches the north pins about 95 ps sooner at SS and 80 ps
-sooner at FF than release 1.1's tree did, against the 30 and 20 ps that the
-target needs (design review, P3).
+The trunk is therefore BUFx12f every 120 um at most, with BUFx12f drivers:
+five buffers, at 3, 63.2 and 123.7 um (south taps) and 241.7 and 359.8 um
+(north taps). Measured in runs top-recovery-2 and top-recovery-3 at
+placement estimates, it reaches the south pins at 140.2 ps at SS and
+85.8 ps at FF and the north pins at 246.7 and 165.5 ps, 84.1 and 59.9 ps
+sooner than release 1.1's tree (design review, P3: 30 and 20 ps were
+needed). The north copies' registers are then reached at 565.8 ps at SS
+and 364.6 ps at FF.
 
-**Balance.** Every part is delayed to the latest of them, which is the
-north copies': the top's whole tree by BUFx12 between the port and the
-tree's root, and each south copy by BUFx12 between its tap and its driver.
-The count of each is the one that brings the sum of its SS and FF offsets
-nearest zero, so that the offsets left are within about half a step
-(11 ps at SS, 7 ps at FF). The south copies need about 105 ps at SS and
-65 ps at FF, five buffers each, because their pins lie 236 um nearer the
-port. The top's tree alone reaches its registers in about 300 ps at SS (the
-closing notes of the sign-off tool give about 300 ps for a BUFx12 tree over
-52,000 cells with clock wires on M5), so it needs about 255 ps, about 11
-buffers. No delay is put at the north copies. The top's registers then land
-at about 555 ps at SS, against the target of 600 ps, and the copies' offsets
-and their flop-weighted mean stay within half a step. The copies' registers
-are 27,380 of 33,120, so their mean offset moves the mean of all registers,
-from which the top's port budgets count, by 0.83 of it (design review, P2).
+**The top's tree.** The tree builder's root load (its first buffer, near
+y = 97.5 um) hangs on the trunk node nearest it, the south tap, so that the
+copies' clocks and the top's share the trunk up to there and on-chip
+variation is not counted on that part. The top's tree alone then reaches its
+registers at 465.0 ps at SS and 286.7 ps at FF.
+
+**Balance.** The top's tree is delayed by BUFx12 between its trunk node and
+its root, and each copy by BUFx12 between its tap and its driver. One step
+is about 23.7 ps at SS and 13.5 ps at FF. The trunk's BUFx12f and the
+partition's own tree scale less from SS to FF than the top's tree, so no
+count brings both corners' offsets to zero. The counts are chosen together:
+the top's registers stay at 590 ps at SS or less, and the search minimizes
+the larger of the SS and FF flop-weighted mean offsets plus half the largest
+single offset. On run top-recovery-3 it chose 5 buffers for the top's tree,
+6 for each south copy and none for the north copies: the top's registers at
+578.8 ps at SS and 354.4 ps at FF, the copies' offsets +10.5, +9.4, -17.8
+and -18.5 ps at SS and +8.9, +7.9, +7.5 and +6.9 ps at FF, and their
+flop-weighted mean offsets -4.1 ps at SS and +7.8 ps at FF (placement
+estimates). The copies' registers are 27,380 of 33,120, so their mean
+offset moves the mean of all registers, from which the top's port budgets
+count, by 0.83 of it (design review, P2). Delay is still needed at the
+south copies, whose pins lie 236 um nearer the port, and at the top's tree,
+which is about 100 ps faster than a copy's pin and tree.
 
 The rest of the tree is release 1.1's: leaves taller than 24 um split at
 their register groups, early leaves delayed to the mean of all registers,
-the divider's gate balanced as a gate of ``core_clk``, and the scan chains
-regrouped by leaf (section 10).
+and the divider's gate balanced as a gate of ``core_clk``. Two changes
+follow the hold buffers' map of the first versions (runs top-recovery-0 to
+-2, section 10): the leaves of registers that capture input ports may stay
+up to 30 ps early, and the scan chains, still regrouped by clock leaf,
+follow a walk of the clock tree with the latest branch first, so that a hop
+between leaves joins siblings.
 
 **Targets** (release 1.3). Flat timing (``make flat-timing``) measures them
 in func mode at SS and FF and fails on a miss.
@@ -633,13 +649,13 @@ in func mode at SS and FF and fails on a miss.
      - Release 1.1 (run top-recovery-0)
    * - Mean clock insertion of the top's registers, routed flat, SS (FF also read)
      - 600 ps at most
-     - 759.5 ps
+     - 759.5 ps (FF 469.6 ps)
    * - Each copy's registers against the top's, mean, SS and FF
      - 40 ps apart at most
-     - -22.4 to +2.3 ps at SS
+     - -22.4 to +2.3 ps at SS, -8.4 to +16.0 ps at FF
    * - Copies' flop-weighted mean offset against the top's registers, SS and FF
      - 10 ps at most
-     - -11.3 ps at SS
+     - -11.3 ps at SS, +5.2 ps at FF
 
 8 Timing budgets
 ================
@@ -800,12 +816,18 @@ what the other side guarantees and checks in its own sign-off:
 The top's hold pass after the tree (section 10) reads each copy at these
 budgets: each copy's clock-to-output arcs (minimum) take the copy's mean
 latency plus the 40 ps, and its hold checks the mean plus the input's
-minimum. With the copies' registers and the top's within about 11 ps at SS
-and 7 ps at FF (section 7.2), a return into the head's merge FIFO keeps
-about 40 - 11 - 8 = 21 ps at SS and more at FF before the capture flop's
-hold time, so the top needs no buffer there, and a request keeps the launch
-flop's clock-to-output of about 30 ps at FF against 8 ps of uncertainty and
-up to 7 ps of offset.
+minimum. With the copies' registers and the top's within about 19 ps at SS
+and 9 ps at FF (section 7.2), a return into the head's merge FIFO keeps
+about 40 - 9 - 8 = 23 ps at FF before the capture flop's hold time, less
+the pessimism of on-chip variation on the clock paths that the copy and the
+capture register do not share: 5% of each side's latency beyond the south
+tap, about 27 ps at FF and 48 ps at SS. Most returns therefore need no
+buffer at FF, and some still need one at SS, where the copies' own
+clock-to-output gives more (111.1 ps after the mean) than the budget
+credits (run top-recovery-3: 522 buffers on returns before routing, most
+of them from the pass's SS session, against 1,986 in release 1.1). A request keeps the launch flop's
+clock-to-output of about 30 ps at FF against 8 ps of uncertainty and the
+same pessimism.
 
 The partition's own flow keeps release 1.1's budgets (its flow constraints,
 its mode checks and its threshold-voltage ECO read
@@ -919,8 +941,9 @@ side starts at the top's own ``scan_in`` ports with their 588 ps (section
 8.2): it reached 823.1 ps in ``u_bank3``, once the hold pass held each scan
 hop into a copy until the copy's mean. It gets 860 ps and the partition
 288 ps, 36.9 and 54.2 ps over the two uses. The partition's flow keeps
-800 ps on ``scan_in`` (its flow constraints), 60 ps tighter than
-sign-off: at 860 ps ``scan_in`` became the worst path of timing-driven
+800 ps on ``scan_in`` (its flow constraints), which leaves the partition
+348 ps there, 60 ps more than sign-off, so the partition's sign-off is the
+tighter check: at 860 ps ``scan_in`` became the worst path of timing-driven
 placement, and the placement no longer reproduced the partition whose views
 are committed (first start of release-run-7, stopped at placement).
 

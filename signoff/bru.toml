@@ -25,6 +25,25 @@ name = "shift"
 sdc  = ["constraints/bru_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Release 1.3's own targets
+# ----------------------------------------------------------------------------
+# Top cell area and unit power, against release-run-10's ECO'd top (4,948.8 um2
+# and 165.507 mW), and the mean clock arrival of the top's registers at SS
+# (759.5 ps in release 1.1, run top-recovery-0). Flat timing and the own
+# checks measure the other targets (BRU specification, section 7.2).
+[[goal]]
+figure = "cell_area_um2"
+max    = 4700
+
+[[goal]]
+figure = "power_mw"
+max    = 165.507
+
+[[goal]]
+figure = "clock_arrival_core_clk_func_SS_ns"
+max    = 0.600
+
+# ----------------------------------------------------------------------------
 # Power feed points
 # ----------------------------------------------------------------------------
 # The top's IR analysis is fed on the M8 straps under the bump pads. The flow

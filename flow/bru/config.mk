@@ -150,11 +150,16 @@ export TRUNK_TOP_TAP         = 1
 # Scan chains ordered by the leaves' clock arrival, latest first: in run
 # top-recovery-1, 2,472 of the 7,792 hold buffers after the hold pass sat
 # on hops from a scan flop's QN to the next one's SI across clock leaves
-# The chains follow a walk of the clock tree, latest branch first, so that a
-# hop between leaves joins siblings, which share the most clock path
+# Within each 3 ps bin of clock arrival, the chains follow a walk of the
+# clock tree, so that a hop between leaves joins siblings, which share the
+# most clock path
 export SCAN_ORDER_BY_ARRIVAL = 1
 export SCAN_ORDER_BIN_PS     = 3
 export SCAN_ORDER_TREE       = 1
+# Scan hops longer than 50 um get 25 ps of hold uncertainty in the hold pass
+# (flow only): detailed routing moved their clocks (flow/bru/hold_corner.tcl)
+export HOLD_LONG_HOP_UM      = 50
+export HOLD_LONG_HOP_UNCERTAINTY = 25
 # Leaves of the input ports' capture registers may stay up to 30 ps early
 # (flow/common/leaf_balance.tcl)
 export LEAF_PORT_EARLY_PS    = 30

@@ -82,6 +82,45 @@ if {[info exists ::env($partition_variable)] && $::env($partition_variable) ne "
   puts "Hold uncertainty $::env($partition_variable) ps on [dict size $capture_clock_pins] clock pins of registers that capture partition outputs in $mode mode (flow only)"
 }
 
+# Flow only: extra hold uncertainty on registers whose scan input comes from
+# a flop more than HOLD_LONG_HOP_UM away (HOLD_LONG_HOP_UNCERTAINTY, in ps,
+# in place of the mode's 8 ps). Detailed routing moved the clock of such hops
+# by tens of ps: in run top-recovery-3, two hops from the head to the decode
+# through two repair buffers lost about 20 ps of hold after global routing,
+# and the threshold-voltage ECO left them at -2.8 and -1.0 ps at FF.
+if {[info exists ::env(HOLD_LONG_HOP_UNCERTAINTY)] && $::env(HOLD_LONG_HOP_UNCERTAINTY) ne ""} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(HOLD_LONG_HOP_UM) * [$block getDbUnitsPerMicron]}]
+  set hop_clocks {}
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+      continue
+    }
+    # Back through buffers to the flop or port that drives the hop
+    set driver [[$scan_input getNet] getFirstOutput]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set driver [[$input getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] from_x from_y
+    lassign [$inst getLocation] to_x to_y
+    if {abs($from_x - $to_x) + abs($from_y - $to_y) > $limit} {
+      lappend hop_clocks [get_pins [$inst getName]/CLK]
+    }
+  }
+  if {[llength $hop_clocks]} {
+    set_clock_uncertainty -hold $::env(HOLD_LONG_HOP_UNCERTAINTY) $hop_clocks
+  }
+  puts "Hold uncertainty $::env(HOLD_LONG_HOP_UNCERTAINTY) ps on [llength $hop_clocks] registers whose scan hop is longer than $::env(HOLD_LONG_HOP_UM) um in $mode mode (flow only)"
+}
+
 # Flow only: the partitions at their port budgets (HOLD_PARTITION_BUDGET).
 # The partition's constraints of this mode count every port's minimum delay
 # from the mean clock arrival at its registers: an input's minimum delay is

@@ -5,12 +5,14 @@
 # Runs without a display (QT_QPA_PLATFORM=offscreen). LAYOUT_VIEW selects
 # the picture: "clock" shows cells, macros and the clock nets alone, "top"
 # shows the partitions, the spine's cells, signal routing up to M7 and the
-# pins, without the supply straps and bump pads that cover the partitions.
+# pins, and "top_clock" the top's cells and partitions with its clock nets
+# alone, both without the supply straps and bump pads that cover the
+# partitions.
 read_db $::env(LAYOUT_DB)
 
 # The bump pads cover the partitions: the top's picture leaves them out (the
 # database is not written back)
-if {$::env(LAYOUT_VIEW) eq "top"} {
+if {$::env(LAYOUT_VIEW) in {top top_clock}} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match bru_bump* [[$inst getMaster] getName]]} {
       odb::dbInst_destroy $inst
@@ -25,6 +27,13 @@ proc save_routed_image {} {
   switch $::env(LAYOUT_VIEW) {
     clock {
       foreach layer {M1 M2 M3 M4 M5 M6} {
+        gui::set_display_controls "Layers/$layer" visible true
+      }
+      gui::set_display_controls "Nets/Clock" visible true
+      gui::set_display_controls "Shape Types/Routing/*" visible true
+    }
+    top_clock {
+      foreach layer {M2 M3 M4 M5 M6 M7} {
         gui::set_display_controls "Layers/$layer" visible true
       }
       gui::set_display_controls "Nets/Clock" visible true

@@ -51,13 +51,15 @@ if {$::restitch_by_arrival} {
   }
 }
 
-# With SCAN_ORDER_TREE as well, the leaves are ordered by the clock tree
-# itself: a walk of the tree from the clock port, where the branches below
-# each buffer or gate are taken latest first (by the latest leaf below
-# them). Consecutive leaves are then siblings as far as the tree allows, so
-# that a hop between them shares the most clock path and loses the least to
-# on-chip variation, and a hop goes from a later leaf to an earlier one
-# within each branch.
+# With SCAN_ORDER_TREE as well, the groups of one bin are ordered by a walk
+# of the clock tree from the clock port (branches below each buffer or gate
+# taken latest first), in place of the nearest-neighbour walk, so that
+# consecutive leaves of a bin are siblings as far as the tree allows and a
+# hop between them shares the most clock path. The bins keep every hop from
+# an earlier leaf to a later one within a bin's width: ordered by the walk
+# alone (run top-recovery-3), a chain went from the last leaf of one branch
+# of the root to the first of the other, 112 ps later at FF after routing,
+# and missed hold by 2.8 ps.
 set ::restitch_tree [expr {$::restitch_by_arrival && [info exists ::env(SCAN_ORDER_TREE)] && $::env(SCAN_ORDER_TREE)}]
 proc restitch_subtree {net depth} {
   # Returns {latest leaves}: the leaf nets below this net in walk order
@@ -231,17 +233,7 @@ foreach port [$block getBTerms] {
   set order {}
   set x $start_x
   set y $start_y
-  if {$::restitch_tree} {
-    set ranked {}
-    foreach item $group_items {
-      set leaf [lindex $item 2]
-      if {![dict exists $::restitch_rank $leaf]} {
-        utl::error FLW 964 "scan_restitch.tcl: leaf $leaf is not reached from the clock port."
-      }
-      lappend ranked [list [dict get $::restitch_rank $leaf] $leaf]
-    }
-    set leaf_order [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
-  } elseif {$::restitch_by_arrival} {
+  if {$::restitch_by_arrival} {
     # Bins of arrival, latest first; each bin's groups in walk order from
     # where the previous bin ended
     set bins [dict create]
@@ -256,7 +248,19 @@ foreach port [$block getBTerms] {
     set walk_x $start_x
     set walk_y $start_y
     foreach bin [lsort -integer -decreasing [dict keys $bins]] {
-      set walked [restitch_walk [dict get $bins $bin] $walk_x $walk_y]
+      if {$::restitch_tree} {
+        set ranked {}
+        foreach item [dict get $bins $bin] {
+          set leaf [lindex $item 2]
+          if {![dict exists $::restitch_rank $leaf]} {
+            utl::error FLW 964 "scan_restitch.tcl: leaf $leaf is not reached from the clock port."
+          }
+          lappend ranked [list [dict get $::restitch_rank $leaf] $leaf]
+        }
+        set walked [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
+      } else {
+        set walked [restitch_walk [dict get $bins $bin] $walk_x $walk_y]
+      }
       lappend leaf_order {*}$walked
       foreach item [dict get $bins $bin] {
         if {[lindex $item 2] eq [lindex $walked end]} {
@@ -350,10 +354,9 @@ while {[llength $stale]} {
   }
   set stale $next
 }
-if {$::restitch_tree} {
-  utl::info FLW 962 "Leaf groups ordered by a walk of the clock tree, latest branch first at FF."
-} elseif {$::restitch_by_arrival} {
-  utl::info FLW 962 [format "Leaf groups ordered by clock arrival at FF, latest first, in bins of %.0f ps." [expr {$::restitch_bin * 1e12}]]
+if {$::restitch_by_arrival} {
+  utl::info FLW 962 [format "Leaf groups ordered by clock arrival at FF, latest first, in bins of %.0f ps, each bin %s." \
+    [expr {$::restitch_bin * 1e12}] [expr {$::restitch_tree ? "by a walk of the clock tree" : "in nearest-neighbour order"}]]
 }
 utl::info FLW 956 [format "%d scan chains regrouped by clock leaf: %d hops between leaves before, %d after; hops %.0f um before, %.0f um after; %d hop buffers removed." \
   $chains $hops_in $hops_out [ord::dbu_to_microns $length_in] [ord::dbu_to_microns $length_out] $removed]
