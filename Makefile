@@ -178,7 +178,7 @@ check-origins:
 	HOLD_MAP_DB=$(TOP_RESULTS_DIR)/6_final.odb HOLD_MAP_ORIGINS=$(BUILD)/origins/origins.tsv \
 	  HOLD_MAP_OUT=$(BUILD)/origins/hold_map.tsv $(CHECK_SHELL) scripts/hold_map.tcl > $(BUILD)/origins/hold_map.log 2>&1 || status=2; \
 	grep -E '^(hold|ERROR)' $(BUILD)/origins/hold_map.log; \
-	scripts/own_pending.sh bru:own:hold_buffers $$status
+	scripts/own_pending.sh release-1.3:hold_buffers $$status
 
 # The top's clock network and hold buffers at the sign-off workload: at least
 # 25% below release 1.1's 5.677 mW (run top-recovery-0), from the top's
@@ -188,7 +188,7 @@ CLOCK_HOLD_POWER_LIMIT_MW := 4.258
 check-power-split:
 	@python3 scripts/power_split.py --origins $(BUILD)/origins/origins.tsv --signoff $(BUILD)/signoff/bru \
 	  --limit-mw $(CLOCK_HOLD_POWER_LIMIT_MW) --out $(BUILD)/origins/power_split.json; \
-	scripts/own_pending.sh bru:own:clock_hold_power $$?
+	scripts/own_pending.sh release-1.3:clock_hold_power $$?
 
 # Scan shift through every chain of each level's final netlist
 scan-shift:

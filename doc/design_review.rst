@@ -397,3 +397,53 @@ those two sections, and who worked concrete cases through them with numbers
      - minor
      - Setup and hold targets of +5.0 ps; the power target on the clock network and hold buffers against release 1.1's split (top-recovery-0); area and unit power against release-run-10.
      - The goals of ``signoff/bru.toml`` and ``make check-power-split`` in release-run-11
+   * - T1
+     - The balance figures of section 7.2 do not follow from its parts: with the stated pin arrivals, partition mean, steps and counts, the copies' flop-weighted mean offset is +11.05 ps at FF, over 10 ps, and even the reported +7.8 ps leaves 2.2 ps, less than one buffer on one copy or a 10% change in the north trunk.
+     - serious
+     - The figures are the tool's, measured after the delays were built, and a step ahead of a BUFx12f driver is 21.7 ps at SS, not 23.7 ps (section 7.2 says so). The target is judged on routed flat timing, not on estimates. No finer delay step was added.
+     - Routed flat timing in func mode at SS and FF: run top-recovery-3 (mean offset -1.1 ps at SS and +6.0 ps at FF) and release-run-11
+   * - T2
+     - The partition's flow and threshold-voltage ECO read looser budgets than its sign-off (output minimum 0 for -40 ps, ``scan_in`` 800 for 860 ps), and ``ret_data[51]`` holds the guarantee by 7.4 ps, under the flow's 10 ps margin, so a swap could break it unseen. The specification called the flow's ``scan_in`` setting 60 ps tighter; it leaves the partition 60 ps more.
+     - serious
+     - Kept by design (P1): the partition's layout is release 1.1's, rebuilt equal to its checksum, and its own sign-off judges that layout against the revised budgets, so no swap happens that sign-off does not see. The ``scan_in`` wording is corrected in section 8.3 and in the flow constraints.
+     - The partition database of release-run-11 against release-run-10's checksum, and its sign-off with the revised budgets
+   * - T3
+     - The hold-share estimate of section 8.3 did not support its conclusion: its own figures (23 ps less 27 ps of on-chip variation) give -4 ps at FF, the offset's sign was wrong, and the capture leaf, not the top's mean, sets the return's hold.
+     - minor
+     - Section 8.3 restates the estimate with the pessimism of the clock paths that are not shared, and gives the measured return buffers.
+     - The hold-buffer map of each run (``make check-origins``): returns 522 buffers in top-recovery-3, against 1,986 in release 1.1
+   * - T4
+     - The 40 ps credit is the same at every corner, so the top builds hold at SS that the partition already gives (its earliest output is 111.1 ps after the mean at SS), and the hold uncertainty and the copy's own tree variation are charged on both sides.
+     - minor
+     - Accepted and written down: the partition's constraints hold one minimum for every corner, and the buffers on returns at SS (about 500) are counted in the hold-buffer figure.
+     - The hold-buffer map of release-run-11
+   * - T5
+     - Input-capture leaves kept up to 30 ps early against the top's mean may sit up to about 38 ps early against the budgets' reference, and the plan gave no limit for sign-off's port-register skew.
+     - serious
+     - The limit is sign-off's, 5% of the period in ASAP7 (58.8 ps), and the allowance stays 20 ps under it.
+     - Sign-off's port-register skew figure of the top in release-run-11
+   * - T6
+     - The 600 ps target had 16 to 21 ps of margin at placement estimates, with no routed figure, and is bounded at SS only.
+     - minor
+     - The routed figure is judged by flat timing and by sign-off's goal on the mean clock arrival at SS; FF is read and reported.
+     - Routed flat timing: 589.0 ps at SS and 371.4 ps at FF in top-recovery-3; release-run-11
+   * - T7
+     - The pin coordinates do not fit the architecture's outline of the RTL freeze (partitions 241.92 um tall).
+     - minor
+     - No change: the outline was derived again after the freeze (run rtl-freeze, section 3), partitions 109.08 x 224.64 um and the top 252.288 x 504.576 um, as section 9 gives.
+     - The floorplan check in CI (``make check-floorplan``)
+   * - T8
+     - The 40 ps guarantee is checked out of context, at the partition's 10 fF load; a copy whose return sees less load changes earlier.
+     - minor
+     - Flat timing, which reads every copy in its placed context with both levels' parasitics, is the arbiter of every path across a boundary.
+     - Flat timing's hold across the boundaries at FF and SS in release-run-11
+   * - T9
+     - Scan chains that follow a walk of the tree go from the last leaf of one branch to the first of the next, which can be much later; hops out of early input-capture leaves need more hold.
+     - minor
+     - This happened: in top-recovery-3 a hop between the two branches of the root missed hold by 2.8 ps at FF after routing. The chains keep 3 ps bins of clock arrival and walk the tree only inside a bin, and hops longer than 50 um get 25 ps of hold uncertainty in the hold pass.
+     - Hold of release-run-11 at FF in func and shift mode, the hold-buffer map, and the scan shift through every chain
+   * - T10
+     - The figures of section 8.3 mix partition builds (release-run-3, -7 and -10) without saying they are one layout.
+     - minor
+     - No change to the figures: the partition of release-run-3, -7 and -10 is one layout, which release-run-7 and release-run-10 rebuilt from clean clones with views equal to the committed ones; release-run-10's record gives its database checksum.
+     - The partition checksum of release-run-11

@@ -491,8 +491,39 @@ setup at SS is +8.1 ps (was +25.1 ps), hold at FF +5.1 ps (was +5.3 ps),
 power 165.5 mW (was 165.4 mW) and the top's static IR drop unchanged
 (1.20% VDD, 1.27% VSS). ``u_bank1``'s clock arrives 8.1 ps later at FF than
 in release 1.1, within the partition's budget. Chip integration takes
-release 1.2's views of the top and release 1.1's partition views: the
-ECO'd top's LEF and SS and FF models are in ``views/eco1`` (equal to the
-ones that ``make eco1-views`` writes, with the GDS, netlist, SPEF and SDC,
-to ``build/eco1/views``), and its functional and shift SDC equal release
-1.1's.
+release 1.2's views of the top and release 1.1's partition views: at
+``8378c2b`` the ECO'd top's LEF and SS and FF models are in ``views/eco1``
+(equal to the ones that ``make eco1-views`` writes there, with the GDS,
+netlist, SPEF and SDC, to ``build/eco1/views``), and its functional and
+shift SDC equal release 1.1's. From release 1.3 the ECO is part of the RTL
+and main holds no ECO flow.
+
+13 Release 1.3
+==============
+
+Release 1.3 has release 1.2's ports, registers and function: ECO 1 is
+folded into the RTL, and the top is built from it by the flow. The
+partition is release 1.1's layout, rebuilt by its own flow and equal to
+release-run-10's database. What changed is the top's clock tree and hold
+repair, and the partition's hold budget.
+
+- The top's clock is planned from the floorplan (BRU specification,
+  section 7.2). A trunk of BUFx12f up the spine drives one buffer beside
+  each partition's clock pin, the top's own tree hangs on the trunk, and
+  delay is added only where a part is early: at the south copies and ahead
+  of the top's tree. The top's registers are clocked about 170 ps earlier
+  than in release 1.1 and 1.2, and the clock network and hold buffers take
+  less power.
+- The partition now guarantees that no output changes before 40 ps after
+  the mean clock arrival at its registers (minimum output delay -40 ps in
+  func and shift mode, BRU specification, section 8.3). Its sign-off checks
+  the guarantee and the top's hold repair relies on it. The inputs' minimum
+  stays 0.
+
+The views that changed are the top's: its LEF and SS and FF models
+(``views/bru.lef``, ``views/bru_ss.lib``, ``views/bru_ff.lib``) are
+release 1.3's, and the models carry the new clock insertion. The partition's
+views are release 1.1's, unchanged byte for byte, and its SDC views differ
+only in the minimum output delay. The top's functional and shift SDC are
+release 1.2's. Release 1.2 stays buildable from ``8378c2b``.
+

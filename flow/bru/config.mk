@@ -105,10 +105,14 @@ export CLOCK_LEAVES          = 0
 # registers' clock pins 60 ps of hold uncertainty in that pass
 # (HOLD_FUNC_AXI_UNCERTAINTY, flow only) and read no miss there. Scan
 # chains regrouped by clock leaf, early leaves delayed to the mean.
-# Release 1.3 leaves that margin out: it put 247 hold buffers on the AXI4-Lite
-# registers (run top-recovery-1), and the chains are now ordered by clock
-# arrival, so no scan hop into those registers comes from an earlier leaf.
+# Without it (runs top-recovery-2 to -4) routing took hold from the
+# AXI4-Lite registers again: in top-recovery-4 the D inputs of u_axi.w_clear
+# and u_axi.s_axi_bvalid from their ports missed by 3.8 and 0.1 ps at FF in
+# shift mode after the threshold-voltage ECO. The margin stays at 60 ps in
+# func mode and gets 30 ps in shift mode.
 export LEAF_SPLIT            = 1
+export HOLD_FUNC_AXI_UNCERTAINTY = 60
+export HOLD_SHIFT_AXI_UNCERTAINTY = 30
 
 # Release 1.1 and 1.2 gave the registers that capture partition outputs 20 ps
 # of hold uncertainty in the hold pass, in place of the SDC's 8 ps
