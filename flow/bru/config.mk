@@ -131,6 +131,7 @@ export SCAN_RESTITCH         = 1
 # every path was met. The pass may then add a quarter as many buffers as
 # there are instances, since the return ports alone are 640 pins.
 export HOLD_PARTITION_BUDGET = 1
+export HOLD_SCAN_IN_MARGIN_PS = 40
 export HOLD_MAX_BUFFER_PERCENT = 25
 export LEAF_BALANCE          = 1
 # The partitions' clock pins are off the tree builder's net: it builds the

@@ -173,6 +173,15 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
   }
   set output_earliest [expr {$budget_mean - $budget_min(output)}]
   set input_hold      [expr {$budget_mean + $budget_min(input)}]
+  # Flow only: the partitions' scan_in pins are held HOLD_SCAN_IN_MARGIN_PS
+  # longer. They take the top's chain tails with no logic between, and after
+  # routing the north copies were clocked up to 27 ps later at FF than this
+  # pass sees, which left scan_in up to 23.5 ps under its budget in flat
+  # timing (run top-recovery-4).
+  set scan_in_margin 0.0
+  if {[info exists ::env(HOLD_SCAN_IN_MARGIN_PS)] && $::env(HOLD_SCAN_IN_MARGIN_PS) ne ""} {
+    set scan_in_margin $::env(HOLD_SCAN_IN_MARGIN_PS)
+  }
   set annotated_outputs 0
   set annotated_inputs 0
   foreach bank [get_cells -filter "ref_name == bru_bank" *] {
@@ -196,7 +205,11 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
           incr arcs
         }
         if {$arcs} {
-          set_assigned_check -hold -from $clock_pin -to $pin $input_hold
+          set hold $input_hold
+          if {[string match scan_in* $name]} {
+            set hold [expr {$hold + $scan_in_margin}]
+          }
+          set_assigned_check -hold -from $clock_pin -to $pin $hold
           incr annotated_inputs
         }
       }
