@@ -1361,7 +1361,10 @@ offsets nearest zero: it ends about as early at SS as it is late at FF.
 In run top-final-7 the copies were 106 to 163 ps early at SS and 37 to
 69 ps at FF after the tree (estimated parasitics). Four to seven buffers a
 copy left three of them 14 to 16 ps early at SS and 1 to 9 ps late at FF,
-and ``u_bank3``, 44 and 9 ps early after five, got two more.
+and ``u_bank3``, 44 and 9 ps early after five, got two more. From release
+1.3 the partitions' clock pins are off the tree builder's net, a trunk
+drives them and the top's tree and copies are delayed as section 7.2
+gives (``partition_trunk.tcl``), and no chain stands at the pins.
 The tree builder roots a generated clock
 on a net of its own and leaves its registers out of the core clock's
 balancing, which put the AXI registers about 400 ps after the core's in run
@@ -1395,6 +1398,21 @@ for those buffers (-1.9 ps at FF in run top-final-5). The same pass
 therefore gives the 2,353 registers in the fan-out of the partitions'
 outputs 20 ps of hold uncertainty in place of the SDC's 8 ps, in func
 mode (run top-final-6, +6.1 ps on those paths at FF).
+
+Release 1.3 changed these margins with its clock (runs top-recovery-1 to
+top-recovery-4). The 20 ps on the registers that capture partition outputs
+is gone, since the partition now guarantees 40 ps after its mean (section
+8.3). The AXI registers keep 60 ps in func mode and get 30 ps in shift mode,
+since without them routing took their port inputs' hold below zero in shift
+mode (run top-recovery-4, -3.8 ps at FF). Registers whose scan hop is longer
+than 50 um get 25 ps, and the partitions' ``scan_in`` pins are held 40 ps
+past their budget, because routing moved the clock of long hops and of the
+north copies by tens of ps after this pass (runs top-recovery-3 and
+top-recovery-4). The scan chains, regrouped by leaf after the tree is
+complete, run through the leaves in 3 ps bins of clock arrival at FF,
+latest first, each bin by a walk of the clock tree, so that no hop goes to
+a later leaf by more than a bin; the hold buffers on scan hops fell from
+3,601 in release 1.1 to 65 in run top-recovery-3.
 
 The same pass reads each copy at its port budget (``HOLD_PARTITION_BUDGET``,
 section 8.3). The partition's timing model gives its own clock-to-output

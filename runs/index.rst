@@ -411,6 +411,46 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,973.5 (partition), 4,829.7 (top), 4,948.8 (ECO'd top)
+   * - top-recovery-1
+     - 19ab916
+     - bru
+     - hold pass (first trunk, BUFx12 every 60 um)
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 4,588.0 after the hold pass
+   * - top-recovery-2
+     - 3318263
+     - bru
+     - hold pass (BUFx12f trunk, chains by clock arrival)
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 4,309.8 after the hold pass
+   * - top-recovery-3
+     - 06d9dd2
+     - bru
+     - GDS (chains by the clock tree)
+     - +46.8 (SS, final report)
+     - 0
+     - -2.8 (FF, two scan hops)
+     - 0
+     - 0
+     - 4,244.5
+   * - top-recovery-4
+     - 42560e6
+     - bru
+     - GDS (chains by arrival bins, long hops with margin)
+     - +9.2 (SS, final report)
+     - 0
+     - -3.8 (FF, shift mode, AXI4-Lite port inputs)
+     - 0
+     - 0
+     - 4,318.6
 
 The runs without layout are these.
 
@@ -435,6 +475,12 @@ The runs without layout are these.
    * - mutants-2
      - mutants-2.rst
      - ``test=replay_timing`` answers the last survivors; one argued equivalent
+   * - top-recovery-0
+     - top-recovery-0.rst
+     - release 1.1's top measured: cells and area by origin, clock insertion, power split and the map of its 9,841 hold buffers, the baseline of release 1.3
+   * - bank-budget-1
+     - top-recovery-1.rst (section 1) and BRU specification, section 8.3
+     - the partition of release-run-10 meets the revised budgets (minimum output delay -40 ps): its earliest output, ``ret_data[51]``, holds by +7.4 ps at FF and +63.1 ps at SS in func and shift mode, and its timing views do not change
 
 The release records are these.
 

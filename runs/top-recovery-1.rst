@@ -23,6 +23,17 @@ Changes against release 1.1's flow:
   (``constraints/bru_bank_base_*.sdc``). Its views, built from the revised
   SDC, are equal byte for byte to release-run-10's.
 
+Beside it, run bank-budget-1 timed the partition of release-run-10 against
+the revised budgets: ``signoff run signoff/bru_bank.toml --only timing``
+passed 8 of 8 groups (setup +7.2 ps, hold +0.6 ps), and an sta session on
+the same layout with its SPEF and each mode's SDC gave the outputs' worst
+hold:
+
+.. code-block:: text
+
+   ret_data[51] (output)                 246.04  253.43    7.39 (MET)      func and shift, FF
+   ret_data[51] (output)                 381.82  444.86   63.05 (MET)      func and shift, SS
+
 2 Results
 =========
 
