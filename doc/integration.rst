@@ -511,9 +511,10 @@ repair, and the partition's hold budget.
   section 7.2). A trunk of BUFx12f up the spine drives one buffer beside
   each partition's clock pin, the top's own tree hangs on the trunk, and
   delay is added only where a part is early: at the south copies and ahead
-  of the top's tree. The top's registers are clocked about 170 ps earlier
-  than in release 1.1 and 1.2, and the clock network and hold buffers take
-  less power.
+  of the top's tree. The top's registers are clocked 599.0 ps after ``clk``
+  at SS and 380.1 ps at FF, 160.5 ps earlier at SS than in release 1.1
+  and 1.2, and the copies' registers within 24 ps of them; the clock
+  network and hold buffers take 3.738 mW, 34% less (release-run-11).
 - The partition now guarantees that no output changes before 40 ps after
   the mean clock arrival at its registers (minimum output delay -40 ps in
   func and shift mode, BRU specification, section 8.3). Its sign-off checks

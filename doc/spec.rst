@@ -628,6 +628,16 @@ count, by 0.83 of it (design review, P2). Delay is still needed at the
 south copies, whose pins lie 236 um nearer the port, and at the top's tree,
 which is about 100 ps faster than a copy's pin and tree.
 
+Routed, the figures moved: in release-run-11's flat timing the top's
+registers are clocked at 599.0 ps at SS and 380.1 ps at FF, the copies'
+offsets are -5.2, -5.6, +5.9 and +5.3 ps at SS and -9.7, -10.2, +23.9 and
++23.3 ps at FF, and the flop-weighted mean offsets +0.1 and +6.8 ps.
+Routing made the north pins 36 ps later at SS and 40 ps later at FF than
+the placement estimates (runs top-recovery-3 to -5 vary by up to 14 ps),
+since the long BUFx12f stages carry much of their delay in wire, which has
+the same delay at SS and FF with ASAP7's one set of RC rules. The targets
+are met, the 600 ps with 1.0 ps to spare.
+
 The rest of the tree is release 1.1's: leaves taller than 24 um split at
 their register groups, early leaves delayed to the mean of all registers,
 and the divider's gate balanced as a gate of ``core_clk``. Two changes

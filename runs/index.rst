@@ -451,6 +451,26 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,318.6
+   * - top-recovery-5
+     - 9b175f6
+     - bru
+     - GDS (the release flow's top, ahead of release-run-11)
+     - +53.8 (SS)
+     - 0
+     - +3.3 (FF, shift); flat -0.5 (FF)
+     - 0
+     - 0
+     - 4,311.2
+   * - release-run-11
+     - 9b175f6 (clone fast-forwarded to 9bda7e3 for the top's views)
+     - both
+     - one make signoff from a clean clone: SIGNOFF PASS for bru_bank, SIGNOFF FAIL for bru on the figure record alone; flat timing missed at FF
+     - +7.2 (partition), +53.8 (top)
+     - 0
+     - +0.6 (partition), +3.3 (top)
+     - 0
+     - 0
+     - 4,973.5 (partition), 4,311.2 (top)
 
 The runs without layout are these.
 
@@ -503,3 +523,7 @@ The release records are these.
      - 8378c2b
      - release-1.2.rst, on run release-run-10 (and release-run-9); eco1-1.rst, eco1-3.rst to eco1-8.rst, release-run-8.rst
      - signed off at all three levels
+   * - 1.3
+     - 9b175f6 (flow), 9bda7e3 (views)
+     - release-1.3.rst, on run release-run-11; top-recovery-0 to top-recovery-5
+     - not signed off: the top's figure record and flat timing at FF
