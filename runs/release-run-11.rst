@@ -77,3 +77,16 @@ sign-off passed on this run's layout with the same figures.
      - open, on the pending list: 3,853 hold buffers against 2,000; top 26,751 cells, 4,311.2 um2
    * - Clock network and hold buffers' power (``make check-power-split``)
      - met: 3.738 mW against 4.258 mW (clock network 3.363 mW, hold buffers 0.374 mW; release 1.1: 4.962 and 0.715 mW)
+
+5 The figure record
+===================
+
+After the run, ``signoff run signoff/bru.toml --record`` on the same tree
+(03:25 to 03:49 UTC, its own ``--out``) wrote the top's 17 main figures to
+``runs/signoff.csv`` and gave ``SIGNOFF PASS bru: 30 passed; not
+applicable: frozen, antenna, faults, record``: every check passed, and the
+record check, which writes rather than compares in that mode, had nothing
+to judge. The new record is committed with this record, so a later
+``make signoff`` of the same flow compares against release 1.3's figures.
+No whole ``make signoff`` has run since; release 1.3 also stays open on
+flat timing (section 4).

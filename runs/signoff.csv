@@ -3,19 +3,19 @@ bru,bench_bank_ops_per_kcycle,500
 bru,bench_latency_cycles,11
 bru,bench_latency_spread_cycles,0
 bru,bench_spine_ops_per_kcycle,991
-bru,cell_area_um2,4829.7
+bru,cell_area_um2,4311.16
 bru,core_area_um2,126699
 bru,die_area_um2,127298
 bru,excepted_endpoints,8
 bru,exceptions,6
-bru,hold_slack_ns,0.005309
+bru,hold_slack_ns,0.003294
 bru,max_delays_ns,12.352
 bru,period_ns,1.176
-bru,power_mw,165.429
-bru,setup_slack_ns,0.025115
-bru,synth_cells,20410
-bru,timed_endpoints,25052
-bru,wire_length_um,355699
+bru,power_mw,163.683
+bru,setup_slack_ns,0.053759
+bru,synth_cells,20597
+bru,timed_endpoints,25084
+bru,wire_length_um,383148
 bru-eco1,bench_bank_ops_per_kcycle,500
 bru-eco1,bench_latency_cycles,11
 bru-eco1,bench_latency_spread_cycles,0

@@ -94,7 +94,9 @@ check-power-split` measure the rest.
   sign-off, as its record says) gave SIGNOFF PASS for `bru_bank` (30
   passed, with the revised budgets) and SIGNOFF FAIL for `bru` on the
   figure record alone (30 passed; `runs/signoff.csv` still held release
-  1.1's cell area, setup slack and wire length). Flat timing misses at FF
+  1.1's cell area, setup slack and wire length; `signoff run --record` on
+  the same tree then gave SIGNOFF PASS for `bru`, 30 passed, and the new
+  record is committed). Flat timing misses at FF
   by 0.5 ps (hold, two input-port registers, func mode) and 2.5 ps
   (`scan_in` budget of the north copies, shift mode); every other own check
   passed. The layout meets its own targets but two: the hold buffers
