@@ -124,9 +124,10 @@ check-power-split` measure the rest.
   rerouted. `signoff run --release` on that tree then passed at all three
   levels. Release-run-9 had reached the same figures over layouts built
   earlier in its tree. The records are release-1.2, release-run-9,
-  release-run-10 and eco1-1 to eco1-8 in `runs/`. Commits after `8378c2b`
-  change only documents, records and the flat timing check's handling of
-  pins without a net (its summaries unchanged, release-run-10, section 6).
+  release-run-10 and eco1-1 to eco1-8 in `runs/`. The commits after
+  `8378c2b` up to `ef4d326` changed only documents, records and the flat
+  timing check's handling of pins without a net; those after it are
+  release 1.3's.
 - Release 1.0 (`ea3987e`) is not signed off. Its record, release-1.0 in
   `runs/`, also gives the whole runs that followed it.
 - CI from a clean clone with an empty HOME passed 10 of 10 steps for
