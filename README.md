@@ -134,7 +134,8 @@ check-power-split` measure the rest.
   `8378c2b` (2,699 s, beside release-run-9 on the same cores) and for
   `976b71c` (1,726 s, beside release-run-10) and for `7870319` (1,210 s,
   alone). With the ECO flow retired from main it has 8 steps, which passed
-  for `1898590` (1,121 s) and for `b29b3bd` (1,722 s, beside two flows).
+  for `1898590` (1,121 s), for `b29b3bd` (1,722 s, beside two flows) and
+  for `1ea1964` (1,635 s, alone); later commits change only the README.
 
 Open:
 
