@@ -21,7 +21,8 @@ BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing l
                 read_back_to_back read_increment read_axi_reset_sweep read_delayed_r read_reset_race read_clear read_axi_reset_fall \
                 read_axi_reset read_core_reset read_counter_clear read_sum \
                 covered_add_snapshot_way covered_add_replay covered_add_normal \
-                order_skips_tomb order_takes_tomb reuse_set_full
+                order_skips_tomb order_takes_tomb reuse_set_full \
+                record_takes_tomb record_takes_tomb_passed reuse_record_takes_tomb
 
 .PHONY: all rtl sim model synth floorplan place images signoff ci clean
 

@@ -275,7 +275,7 @@ package bru_ref_model;
     logic [31:0] price;
     logic [23:0] shares;
     logic [47:0] removed_seq;
-    logic        removed_late;
+    logic        marked;
   } entry_t;
 
   typedef struct {
@@ -314,6 +314,7 @@ package bru_ref_model;
       foreach (table_row[set, way]) begin
         table_row[set][way].state = ENTRY_FREE;
         table_row[set][way].order_id = '0;
+        table_row[set][way].marked = 0;
       end
       foreach (chain[set])
         chain[set].delete();
@@ -348,9 +349,9 @@ package bru_ref_model;
     // A FREE way first, then a TOMB: the lowest-numbered one in NORMAL and
     // REPLAY, the lowest-numbered one removed at or below S in LOADING, and the
     // one with the earliest removal sequence in RECOVERING, which is evicted.
-    // In LOADING a record takes no TOMB removed after START, because that TOMB
-    // may hold the way of an ID used again whose ADD at or below S is still
-    // to come.
+    // In LOADING a record takes no marked TOMB. Its order's own record was
+    // dropped on the LIVE entry, so the order's next ADD at or below S is
+    // covered on a miss and needs that way.
     function int insert_way(int set, logic record);
       int chosen;
       chosen = -1;
@@ -362,7 +363,7 @@ package bru_ref_model;
           continue;
         if (state == STATE_LOADING && !(s_valid && seq_at_or_before(table_row[set][way].removed_seq, s)))
           continue;
-        if (state == STATE_LOADING && record && table_row[set][way].removed_late)
+        if (state == STATE_LOADING && record && table_row[set][way].marked)
           continue;
         if (state != STATE_RECOVERING)
           return way;
@@ -823,6 +824,10 @@ package bru_ref_model;
         insert(bk, set, way, kind, id, side, instrument, price, shares, COUNT_APPLIED);
         return;
       end
+      // A record dropped on a LIVE entry marks it, and the mark stays on the
+      // TOMB that the entry leaves
+      if (state == ENTRY_LIVE)
+        bk.table_row[set][way].marked = 1;
       if (state == ENTRY_LIVE || state == ENTRY_TOMB) begin
         bk.count[COUNT_COVERED]++;
         return;
@@ -884,6 +889,7 @@ package bru_ref_model;
       bk.table_row[set][way].instrument = instrument;
       bk.table_row[set][way].price      = price;
       bk.table_row[set][way].shares     = shares;
+      bk.table_row[set][way].marked     = 0;
       bk.count[counter]++;
       expect_event(kind, STATUS_OK, id, side, instrument, price, shares);
     endfunction
@@ -975,11 +981,11 @@ package bru_ref_model;
       bk.count[counter]++;
       if (emptied) begin
         if (bk.keeps_tomb(at_or_below_s) && bk.table_row[set][way].state == ENTRY_LIVE) begin
-          bk.table_row[set][way].state        = ENTRY_TOMB;
-          bk.table_row[set][way].removed_seq  = seq;
-          bk.table_row[set][way].removed_late = bk.state != STATE_RECOVERING;
+          bk.table_row[set][way].state       = ENTRY_TOMB;
+          bk.table_row[set][way].removed_seq = seq;
         end else begin
-          bk.table_row[set][way].state = ENTRY_FREE;
+          bk.table_row[set][way].state  = ENTRY_FREE;
+          bk.table_row[set][way].marked = 0;
         end
       end
     endfunction

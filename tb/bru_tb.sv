@@ -6282,16 +6282,19 @@ module bru_tb;
   endtask
 
   // ==========================================================================
-  // Run: a record takes no TOMB of another order removed after START
+  // Run: a record takes no marked TOMB of another order
   // ==========================================================================
 
   // Counterexample C16 of the protocol models as a testbench case. The
-  // snapshot at S = base + 6 holds A, B, C, X and Y, one more order than the
-  // set holds, because Y is deleted and added again at or below S. ORDER Y
-  // is dropped on Y's LIVE entry, and the DELETE of Y leaves a TOMB after
-  // START, which ORDER X may not take. X is refused, which flags the
-  // episode, and the ADD of Y takes its own TOMB.
-  task automatic skips_tomb_case(input int set, input logic [47:0] base, output logic [47:0] next_seq);
+  // snapshot at S holds A, B, C, X and Y, one more order than the set
+  // holds, because Y is deleted and added again at or below S. ORDER Y is
+  // dropped on Y's LIVE entry and marks it, and the DELETE of Y leaves a
+  // marked TOMB, which ORDER X may not take. X is refused, which flags the
+  // episode, and the ADD of Y takes its own TOMB. With partial set, an
+  // EXECUTE of 40 shares of Y comes between ORDER Y and the DELETE and must
+  // keep the mark, and every later seq and S are one higher.
+  task automatic skips_tomb_case(input int set, input logic partial, input logic [47:0] base,
+                                 output logic [47:0] next_seq);
     logic [63:0] order_a;
     logic [63:0] order_b;
     logic [63:0] order_c;
@@ -6299,6 +6302,7 @@ module bru_tb;
     logic [63:0] order_y;
     logic [63:0] kept[3];
     string       name[3];
+    logic [47:0] shifted;
 
     order_a = id_in(0, set);
     order_b = id_in(0, set);
@@ -6307,6 +6311,7 @@ module bru_tb;
     order_y = id_in(0, set);
     kept    = '{order_a, order_b, order_c};
     name    = '{"A", "B", "C"};
+    shifted = base + 48'(partial);
 
     // NORMAL: A, B and C, then the join
     for (int k = 0; k < 3; k++)
@@ -6319,28 +6324,32 @@ module bru_tb;
     send(make_message(MSG_ADD, base + 48'd3, order_y, 24'd100, 1'b0, 15'd20, 32'd500));
     settle();
 
-    // LOADING: ORDER Y on the LIVE entry, then the DELETE of Y
-    send_record(make_record(SNAP_START, base + 48'd6, feed.spare_id()));
+    // LOADING: ORDER Y on the LIVE entry, then the removals of Y
+    send_record(make_record(SNAP_START, shifted + 48'd6, feed.spare_id()));
     send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, 15'd20, 32'd600));
     settle();
-    send(make_message(MSG_DELETE, base + 48'd4, order_y, 24'd0, 1'b0, 15'd20, 32'd0));
+    if (partial) begin
+      send(make_message(MSG_EXECUTE, base + 48'd4, order_y, 24'd40, 1'b0, 15'd20, 32'd0));
+      settle();
+    end
+    send(make_message(MSG_DELETE, shifted + 48'd4, order_y, 24'd0, 1'b0, 15'd20, 32'd0));
     settle();
     for (int k = 0; k < 3; k++)
       send_record(make_record(SNAP_ORDER, '0, kept[k], 24'd100, 1'b0, 15'd20, 32'(700 + 10 * k)));
     settle();
     expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING before ORDER X");
 
-    // ORDER X finds only Y's TOMB
+    // ORDER X finds only Y's marked TOMB
     send_record(make_record(SNAP_ORDER, '0, order_x, 24'd100, 1'b0, 15'd20, 32'd730));
     settle();
     expect_reg(REG_EPISODE, 32'd1, "EPISODE in LOADING after ORDER X");
     check_status();
 
     // ADD Y takes its TOMB, ADD X is covered
-    send(make_message(MSG_ADD, base + 48'd5, order_y, 24'd60, 1'b0, 15'd20, 32'd600));
-    send(make_message(MSG_ADD, base + 48'd6, order_x, 24'd100, 1'b0, 15'd20, 32'd730));
+    send(make_message(MSG_ADD, shifted + 48'd5, order_y, 24'd60, 1'b0, 15'd20, 32'd600));
+    send(make_message(MSG_ADD, shifted + 48'd6, order_x, 24'd100, 1'b0, 15'd20, 32'd730));
     settle();
-    send_record(make_record(SNAP_END, base + 48'd6, feed.spare_id()));
+    send_record(make_record(SNAP_END, shifted + 48'd6, feed.spare_id()));
     settle();
     finish_episode();
     for (int k = 0; k < 3; k++) begin
@@ -6348,7 +6357,12 @@ module bru_tb;
       check_order(kept[k], name[k]);
     end
     want(EVT_ADD, STATUS_OK, 32'd500, 24'd100);
-    want(EVT_DELETE, STATUS_EMPTIED, 32'd500, 24'd100);
+    if (partial) begin
+      want(EVT_EXECUTE, STATUS_OK, 32'd500, 24'd40);
+      want(EVT_DELETE, STATUS_EMPTIED, 32'd500, 24'd60);
+    end else begin
+      want(EVT_DELETE, STATUS_EMPTIED, 32'd500, 24'd100);
+    end
     want(EVT_ADD, STATUS_OK, 32'd600, 24'd60);
     check_order(order_y, "Y");
     want(EVT_SNAP_ORDER, STATUS_SET_FULL, 32'd730, 24'd100);
@@ -6362,9 +6376,93 @@ module bru_tb;
 
     // Book: A, B, C and Y at 600, X missing
     for (int k = 0; k < 3; k++)
-      send(make_message(MSG_DELETE, base + 48'(7 + k), kept[k], 24'd0, 1'b0, 15'd20, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd10, order_y, 24'd0, 1'b0, 15'd20, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd11, order_x, 24'd0, 1'b0, 15'd20, 32'd0));
+      send(make_message(MSG_DELETE, shifted + 48'(7 + k), kept[k], 24'd0, 1'b0, 15'd20, 32'd0));
+    send(make_message(MSG_DELETE, shifted + 48'd10, order_y, 24'd0, 1'b0, 15'd20, 32'd0));
+    send(make_message(MSG_DELETE, shifted + 48'd11, order_x, 24'd0, 1'b0, 15'd20, 32'd0));
+    settle();
+    for (int k = 0; k < 3; k++) begin
+      want(EVT_DELETE, STATUS_EMPTIED, 32'(700 + 10 * k), 24'd100);
+      check_order(kept[k], name[k]);
+    end
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd600, 24'd60);
+    check_order(order_y, "Y");
+    want(EVT_DELETE, STATUS_ORPHAN, 32'd0, 24'd0);
+    check_order(order_x, "X");
+    evt_log.delete();
+    next_seq = shifted + 48'd12;
+  endtask
+
+  // C16 with the message stream behind the records. The DELETE of Y's first
+  // use, Y's second ADD and the ADD of X at or below S come after END. The
+  // records of A, B and C fill the set beside Y's marked LIVE entry, so ORDER
+  // X is refused and flags the episode. In NORMAL the DELETE of Y applies on
+  // the marked entry, whose TOMB the ADD of Y takes back, and the ADD of X is
+  // covered, so Y is in the book afterwards.
+  task automatic skips_tomb_after_end(input int set, input logic [47:0] base, output logic [47:0] next_seq);
+    logic [63:0] order_x;
+    logic [63:0] order_y;
+    logic [63:0] kept[3];
+    string       name[3];
+
+    foreach (kept[k])
+      kept[k] = id_in(0, set);
+    order_x = id_in(0, set);
+    order_y = id_in(0, set);
+    name    = '{"A", "B", "C"};
+
+    // NORMAL: A, B and C, then the join
+    for (int k = 0; k < 3; k++)
+      send(make_message(MSG_ADD, base + 48'(k), kept[k], 24'd100, 1'b1, 15'd24, 32'(700 + 10 * k)));
+    quiesce();
+    join_command();
+    evt_log.delete();
+
+    // RECOVERING: Y
+    send(make_message(MSG_ADD, base + 48'd3, order_y, 24'd100, 1'b1, 15'd24, 32'd500));
+    settle();
+
+    // LOADING: every record ahead of the messages at or below S
+    send_record(make_record(SNAP_START, base + 48'd6, feed.spare_id()));
+    send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b1, 15'd24, 32'd600));
+    for (int k = 0; k < 3; k++)
+      send_record(make_record(SNAP_ORDER, '0, kept[k], 24'd100, 1'b1, 15'd24, 32'(700 + 10 * k)));
+    settle();
+    expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING before ORDER X");
+    send_record(make_record(SNAP_ORDER, '0, order_x, 24'd100, 1'b1, 15'd24, 32'd730));
+    settle();
+    expect_reg(REG_EPISODE, 32'd1, "EPISODE in LOADING after ORDER X");
+    check_status();
+    send_record(make_record(SNAP_END, base + 48'd6, feed.spare_id()));
+    settle();
+    finish_episode();
+
+    // NORMAL: DELETE Y, ADD Y and ADD X at or below S
+    send(make_message(MSG_DELETE, base + 48'd4, order_y, 24'd0, 1'b1, 15'd24, 32'd0));
+    send(make_message(MSG_ADD, base + 48'd5, order_y, 24'd60, 1'b1, 15'd24, 32'd600));
+    send(make_message(MSG_ADD, base + 48'd6, order_x, 24'd100, 1'b1, 15'd24, 32'd730));
+    settle();
+    for (int k = 0; k < 3; k++) begin
+      want(EVT_SNAP_ORDER, STATUS_OK, 32'(700 + 10 * k), 24'd100);
+      check_order(kept[k], name[k]);
+    end
+    want(EVT_ADD, STATUS_OK, 32'd500, 24'd100);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd500, 24'd100);
+    want(EVT_ADD, STATUS_OK, 32'd600, 24'd60);
+    check_order(order_y, "Y");
+    want(EVT_SNAP_ORDER, STATUS_SET_FULL, 32'd730, 24'd100);
+    check_order(order_x, "X");
+    expect_settled(STATE_NORMAL, 32'd1, "after the late messages");
+    if (model.bank[0].count[COUNT_COVERED] != 2 || model.bank[0].count[COUNT_SET_FULL] != 1)
+      fail("bench: ORDER Y and ADD X are not covered and ORDER X not refused in the model");
+    check_status();
+    check_counters();
+    evt_log.delete();
+
+    // Book: A, B, C and Y at 600, X missing
+    for (int k = 0; k < 3; k++)
+      send(make_message(MSG_DELETE, base + 48'(7 + k), kept[k], 24'd0, 1'b1, 15'd24, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd10, order_y, 24'd0, 1'b1, 15'd24, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd11, order_x, 24'd0, 1'b1, 15'd24, 32'd0));
     settle();
     for (int k = 0; k < 3; k++) begin
       want(EVT_DELETE, STATUS_EMPTIED, 32'(700 + 10 * k), 24'd100);
@@ -6381,9 +6479,9 @@ module bru_tb;
   // The message model's trace of C16, with four ways. F, G and U fill three
   // ways in RECOVERING, and the snapshot at S = base + 4 holds A, F, G, U
   // and N, because U is used again at base + 4 after the REPLACE of U by N.
-  // ORDER U is dropped on the LIVE entry of the earlier use, and the delete
-  // half leaves U's TOMB after START. ORDER N may not take it and is
-  // refused, and the ADD of U takes its own TOMB.
+  // ORDER U is dropped on the LIVE entry of the earlier use and marks it,
+  // and the delete half leaves U's marked TOMB. ORDER N may not take it and
+  // is refused, and the ADD of U takes its own TOMB.
   task automatic skips_tomb_replace(input int set, input logic [47:0] base, output logic [47:0] next_seq);
     logic [63:0] order_a;
     logic [63:0] order_f;
@@ -6413,7 +6511,7 @@ module bru_tb;
     send_record(make_record(SNAP_ORDER, '0, order_u, 24'd60, 1'b0, 15'd21, 32'd850));
     settle();
 
-    // REPLACE U by N: U's TOMB after START, the add half covered
+    // REPLACE U by N: U's marked TOMB, the add half covered
     send(make_message(MSG_REPLACE, base + 48'd3, order_u, 24'd70, 1'b0, 15'd21, 32'd840, order_n));
     settle();
     expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING after the REPLACE");
@@ -6468,15 +6566,18 @@ module bru_tb;
     next_seq = base + 48'd10;
   endtask
 
-  // C16 as the testbench case in set 50 of bank 0, then as the model's trace
-  // in set 30
+  // C16 as the testbench case in set 50 of bank 0, with a partial EXECUTE
+  // in set 51, as the model's trace in set 30 and with the messages after
+  // END in set 70
   task automatic test_order_skips_tomb();
     logic [47:0] seq;
 
     ready_mode = READY_ALWAYS;
     logging    = 1'b1;
-    skips_tomb_case(50, 48'd1, seq);
+    skips_tomb_case(50, 1'b0, 48'd1, seq);
+    skips_tomb_case(51, 1'b1, seq, seq);
     skips_tomb_replace(30, seq, seq);
+    skips_tomb_after_end(70, seq, seq);
     finish_run();
   endtask
 
@@ -6665,13 +6766,15 @@ module bru_tb;
   // Run: an ID used again in a full set in LOADING
   // ==========================================================================
 
-  // Y, P, Q and R fill one set of bank 0 in RECOVERING. In LOADING at
-  // S = base + 7, Y and P are deleted, Y is added again and Z added. The
-  // snapshot holds Y, Q, R and Z. Y's ADD takes its own TOMB, or Y's record
-  // takes it when it comes after the DELETE. Both TOMBs are removed after
-  // START, so ORDER Z may take neither, is refused and flags the episode.
-  task automatic reuse_episode(input int set, input logic order_late, input logic [47:0] base,
-                               output logic [47:0] next_seq);
+  // Y, P, Q and R fill one set in RECOVERING. In LOADING at S = base + 7, Y
+  // and P are deleted, Y is added again and Z added, so the snapshot holds
+  // Y, Q, R and Z. When ORDER Y comes first it is dropped on Y's LIVE entry
+  // and marks it, Y's TOMB keeps the mark and the ADD of Y takes it back.
+  // When ORDER Y comes after the DELETE it takes its own TOMB and the ADD is
+  // covered on the SNAP entry. P's TOMB carries no mark, so ORDER Z takes it
+  // and the episode stays complete.
+  task automatic reuse_episode(input int bank, input int set, input logic [14:0] instrument, input logic order_late,
+                               input logic [47:0] base, output logic [47:0] next_seq);
     logic [63:0] order_y;
     logic [63:0] order_p;
     logic [63:0] order_q;
@@ -6679,43 +6782,45 @@ module bru_tb;
     logic [63:0] order_z;
     logic [63:0] full[4];
 
-    order_y = id_in(0, set);
-    order_p = id_in(0, set);
-    order_q = id_in(0, set);
-    order_r = id_in(0, set);
-    order_z = id_in(0, set);
+    order_y = id_in(bank, set);
+    order_p = id_in(bank, set);
+    order_q = id_in(bank, set);
+    order_r = id_in(bank, set);
+    order_z = id_in(bank, set);
     full    = '{order_y, order_p, order_q, order_r};
 
     // RECOVERING: the set is full
     join_command();
     evt_log.delete();
     for (int k = 0; k < 4; k++)
-      send(make_message(MSG_ADD, base + 48'(k), full[k], 24'd100, 1'b0, 15'd22, 32'(500 + 10 * k)));
+      send(make_message(MSG_ADD, base + 48'(k), full[k], 24'd100, 1'b0, instrument, 32'(500 + 10 * k)));
     settle();
 
     // LOADING, records and messages in turn
     send_record(make_record(SNAP_START, base + 48'd7, feed.spare_id()));
     if (!order_late)
-      send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, 15'd22, 32'd560));
+      send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, instrument, 32'd560));
     settle();
-    send(make_message(MSG_DELETE, base + 48'd4, order_y, 24'd0, 1'b0, 15'd22, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd4, order_y, 24'd0, 1'b0, instrument, 32'd0));
     settle();
     if (order_late)
-      send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, 15'd22, 32'd560));
-    send(make_message(MSG_DELETE, base + 48'd5, order_p, 24'd0, 1'b0, 15'd22, 32'd0));
+      send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, instrument, 32'd560));
+    send(make_message(MSG_DELETE, base + 48'd5, order_p, 24'd0, 1'b0, instrument, 32'd0));
     settle();
-    send_record(make_record(SNAP_ORDER, '0, order_q, 24'd100, 1'b0, 15'd22, 32'd520));
+    send_record(make_record(SNAP_ORDER, '0, order_q, 24'd100, 1'b0, instrument, 32'd520));
     settle();
-    send(make_message(MSG_ADD, base + 48'd6, order_y, 24'd60, 1'b0, 15'd22, 32'd560));
+    send(make_message(MSG_ADD, base + 48'd6, order_y, 24'd60, 1'b0, instrument, 32'd560));
     settle();
-    send_record(make_record(SNAP_ORDER, '0, order_r, 24'd100, 1'b0, 15'd22, 32'd530));
+    send_record(make_record(SNAP_ORDER, '0, order_r, 24'd100, 1'b0, instrument, 32'd530));
     settle();
-    send(make_message(MSG_ADD, base + 48'd7, order_z, 24'd70, 1'b0, 15'd22, 32'd570));
+    send(make_message(MSG_ADD, base + 48'd7, order_z, 24'd70, 1'b0, instrument, 32'd570));
     settle();
     expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING before ORDER Z");
-    send_record(make_record(SNAP_ORDER, '0, order_z, 24'd70, 1'b0, 15'd22, 32'd570));
+
+    // ORDER Z takes P's TOMB
+    send_record(make_record(SNAP_ORDER, '0, order_z, 24'd70, 1'b0, instrument, 32'd570));
     settle();
-    expect_reg(REG_EPISODE, 32'd1, "EPISODE in LOADING after ORDER Z");
+    expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING after ORDER Z");
     check_status();
     send_record(make_record(SNAP_END, base + 48'd7, feed.spare_id()));
     settle();
@@ -6734,21 +6839,21 @@ module bru_tb;
     check_order(order_q, "Q");
     want(EVT_ADD, STATUS_OK, 32'd530, 24'd100);
     check_order(order_r, "R");
-    want(EVT_SNAP_ORDER, STATUS_SET_FULL, 32'd570, 24'd70);
+    want(EVT_SNAP_ORDER, STATUS_OK, 32'd570, 24'd70);
     check_order(order_z, "Z");
-    expect_settled(STATE_NORMAL, 32'd1, "after the episode");
-    if (model.bank[0].count[COUNT_COVERED] != 4 || model.bank[0].count[COUNT_SET_FULL] != 1)
-      fail("bench: bank 0 is not four covered operations and one SET_FULL in the model");
+    expect_settled(STATE_NORMAL, 32'd0, "after the episode");
+    if (model.bank[bank].count[COUNT_COVERED] != 4 || model.bank[bank].count[COUNT_SET_FULL] != 0)
+      fail($sformatf("bench: bank %0d is not four covered operations and no SET_FULL in the model", bank));
     check_status();
     check_counters();
     evt_log.delete();
 
-    // Book: Y at 560, Q and R, P and Z missing
-    send(make_message(MSG_DELETE, base + 48'd8, order_y, 24'd0, 1'b0, 15'd22, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd9, order_p, 24'd0, 1'b0, 15'd22, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd10, order_q, 24'd0, 1'b0, 15'd22, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd11, order_r, 24'd0, 1'b0, 15'd22, 32'd0));
-    send(make_message(MSG_DELETE, base + 48'd12, order_z, 24'd0, 1'b0, 15'd22, 32'd0));
+    // Book: Y at 560, Q, R and Z, P gone
+    send(make_message(MSG_DELETE, base + 48'd8, order_y, 24'd0, 1'b0, instrument, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd9, order_p, 24'd0, 1'b0, instrument, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd10, order_q, 24'd0, 1'b0, instrument, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd11, order_r, 24'd0, 1'b0, instrument, 32'd0));
+    send(make_message(MSG_DELETE, base + 48'd12, order_z, 24'd0, 1'b0, instrument, 32'd0));
     settle();
     want(EVT_DELETE, STATUS_EMPTIED, 32'd560, 24'd60);
     check_order(order_y, "Y");
@@ -6758,20 +6863,170 @@ module bru_tb;
     check_order(order_q, "Q");
     want(EVT_DELETE, STATUS_EMPTIED, 32'd530, 24'd100);
     check_order(order_r, "R");
-    want(EVT_DELETE, STATUS_ORPHAN, 32'd0, 24'd0);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd570, 24'd70);
     check_order(order_z, "Z");
     evt_log.delete();
     next_seq = base + 48'd13;
   endtask
 
-  // Set 20 with ORDER Y ahead of the DELETE of Y, then set 21 with it behind
+  // Set 20 of bank 0 with ORDER Y ahead of the DELETE of Y, then set 21
+  // with it behind
   task automatic test_reuse_set_full();
     logic [47:0] seq;
 
     ready_mode = READY_ALWAYS;
     logging    = 1'b1;
-    reuse_episode(20, 1'b0, 48'd100, seq);
-    reuse_episode(21, 1'b1, seq, seq);
+    reuse_episode(0, 20, 15'd22, 1'b0, 48'd100, seq);
+    reuse_episode(0, 21, 15'd22, 1'b1, seq, seq);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: the same in bank 1 from seq 1
+  // ==========================================================================
+
+  // Set 20 of bank 1, instrument 7, with ORDER Y ahead of the DELETE of Y.
+  // The join comes straight after power-on, so R is taken from the ADD of Y
+  // at seq 1 and START(8) covers every message of the episode.
+  task automatic test_reuse_record_takes_tomb();
+    logic [47:0] seq;
+
+    ready_mode = READY_ALWAYS;
+    logging    = 1'b1;
+    reuse_episode(1, 20, 15'd7, 1'b0, 48'd1, seq);
+    finish_run();
+  endtask
+
+  // ==========================================================================
+  // Run: a record takes the TOMB of an order that the snapshot does not hold
+  // ==========================================================================
+
+  // Z1, Z2 and Z3 are added in NORMAL, the join clears them and Y is added
+  // in RECOVERING. The feed deletes Y at base + 4 and adds W at base + 5, and
+  // the snapshot at S = base + 5 holds Z1, Z2, Z3 and W. The DELETE of Y
+  // leaves a TOMB with no mark, since no record was dropped on Y, and the
+  // ADD of W at S is covered. The records of Z1 to Z3 take the FREE ways and
+  // ORDER W takes Y's TOMB. With passed set, an ADD of another order of the
+  // bank at base + 6 comes before the records, so the bank has passed S.
+  task automatic record_tomb_case(input int bank, input int set, input logic passed, input logic [47:0] base,
+                                  output logic [47:0] next_seq);
+    logic [63:0] order_y;
+    logic [63:0] order_w;
+    logic [63:0] order_v;
+    logic [63:0] kept[3];
+    string       name[3];
+    logic [47:0] after;
+
+    foreach (kept[k])
+      kept[k] = id_in(bank, set);
+    order_y = id_in(bank, set);
+    order_w = id_in(bank, set);
+    order_v = id_in(bank, (set + 1) % SETS);
+    name    = '{"Z1", "Z2", "Z3"};
+
+    // NORMAL: Z1, Z2 and Z3, then the join
+    for (int k = 0; k < 3; k++)
+      send(make_message(MSG_ADD, base + 48'(k), kept[k], 24'd100, 1'b0, 15'd6, 32'(500 + 10 * k)));
+    quiesce();
+    join_command();
+    expect_reg(REG_RECOVERY_LO, 32'(base + 48'd3), "R after the join");
+    expect_reg(REG_EXPECTED_LO, 32'(base + 48'd3), "E after the join");
+    evt_log.delete();
+
+    // RECOVERING: Y
+    send(make_message(MSG_ADD, base + 48'd3, order_y, 24'd100, 1'b0, 15'd6, 32'd530));
+    settle();
+
+    // LOADING at S = base + 5: Y's TOMB, W covered
+    send_record(make_record(SNAP_START, base + 48'd5, feed.spare_id()));
+    settle();
+    send(make_message(MSG_DELETE, base + 48'd4, order_y, 24'd0, 1'b0, 15'd6, 32'd0));
+    settle();
+    send(make_message(MSG_ADD, base + 48'd5, order_w, 24'd100, 1'b0, 15'd6, 32'd540));
+    settle();
+    check_order(order_w, "W");
+    if (passed) begin
+      send(make_message(MSG_ADD, base + 48'd6, order_v, 24'd100, 1'b1, 15'd6, 32'd600));
+      settle();
+      if (!model.bank[bank].s_passed)
+        fail($sformatf("bench: bank %0d has not passed S in the model after the ADD of V", bank));
+    end
+    expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING before the records");
+
+    // Records: Z1 to Z3 take the FREE ways, W takes Y's TOMB
+    for (int k = 0; k < 3; k++)
+      send_record(make_record(SNAP_ORDER, '0, kept[k], 24'd100, 1'b0, 15'd6, 32'(500 + 10 * k)));
+    settle();
+    send_record(make_record(SNAP_ORDER, '0, order_w, 24'd100, 1'b0, 15'd6, 32'd540));
+    settle();
+    expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING after ORDER W");
+    check_status();
+    send_record(make_record(SNAP_END, base + 48'd5, feed.spare_id()));
+    settle();
+    finish_episode();
+    for (int k = 0; k < 3; k++) begin
+      want(EVT_SNAP_ORDER, STATUS_OK, 32'(500 + 10 * k), 24'd100);
+      check_order(kept[k], name[k]);
+    end
+    want(EVT_ADD, STATUS_OK, 32'd530, 24'd100);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd530, 24'd100);
+    check_order(order_y, "Y");
+    want(EVT_SNAP_ORDER, STATUS_OK, 32'd540, 24'd100);
+    check_order(order_w, "W");
+    if (passed)
+      want(EVT_ADD, STATUS_OK, 32'd600, 24'd100);
+    check_order(order_v, "V");
+    expect_settled(STATE_NORMAL, 32'd0, "after the episode");
+    if (model.bank[bank].count[COUNT_COVERED] != 1 || model.bank[bank].count[COUNT_SET_FULL] != 0)
+      fail($sformatf("bench: ADD W is not the one covered operation of bank %0d in the model, or a SET_FULL is", bank));
+    check_status();
+    check_counters();
+    evt_log.delete();
+
+    // Book: Z1, Z2, Z3 and W, Y gone, and V with passed set
+    after = base + 48'd6 + 48'(passed);
+    for (int k = 0; k < 3; k++)
+      send(make_message(MSG_DELETE, after + 48'(k), kept[k], 24'd0, 1'b0, 15'd6, 32'd0));
+    send(make_message(MSG_DELETE, after + 48'd3, order_w, 24'd0, 1'b0, 15'd6, 32'd0));
+    send(make_message(MSG_DELETE, after + 48'd4, order_y, 24'd0, 1'b0, 15'd6, 32'd0));
+    if (passed)
+      send(make_message(MSG_DELETE, after + 48'd5, order_v, 24'd0, 1'b1, 15'd6, 32'd0));
+    settle();
+    for (int k = 0; k < 3; k++) begin
+      want(EVT_DELETE, STATUS_EMPTIED, 32'(500 + 10 * k), 24'd100);
+      check_order(kept[k], name[k]);
+    end
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd540, 24'd100);
+    check_order(order_w, "W");
+    want(EVT_DELETE, STATUS_ORPHAN, 32'd0, 24'd0);
+    check_order(order_y, "Y");
+    if (passed)
+      want(EVT_DELETE, STATUS_EMPTIED, 32'd600, 24'd100);
+    check_order(order_v, "V");
+    evt_log.delete();
+    next_seq = after + 48'd5 + 48'(passed);
+  endtask
+
+  // Set 13 of bank 3 from seq 1, then set 13 of bank 0
+  task automatic test_record_takes_tomb();
+    logic [47:0] seq;
+
+    ready_mode = READY_ALWAYS;
+    logging    = 1'b1;
+    record_tomb_case(3, 13, 1'b0, 48'd1, seq);
+    record_tomb_case(0, 13, 1'b0, seq, seq);
+    finish_run();
+  endtask
+
+  // Set 17 of bank 2 from seq 1, then set 17 of bank 0, each bank past S
+  // before the records
+  task automatic test_record_takes_tomb_passed();
+    logic [47:0] seq;
+
+    ready_mode = READY_ALWAYS;
+    logging    = 1'b1;
+    record_tomb_case(2, 17, 1'b1, 48'd1, seq);
+    record_tomb_case(0, 17, 1'b1, seq, seq);
     finish_run();
   endtask
 
@@ -6825,6 +7080,9 @@ module bru_tb;
       "order_skips_tomb":  return 20000;
       "order_takes_tomb":  return 20000;
       "reuse_set_full":    return 30000;
+      "record_takes_tomb": return 20000;
+      "record_takes_tomb_passed": return 20000;
+      "reuse_record_takes_tomb": return 20000;
       default:             return 0;
     endcase
   endfunction
@@ -6876,6 +7134,9 @@ module bru_tb;
       "order_skips_tomb":  return 40;
       "order_takes_tomb":  return 41;
       "reuse_set_full":    return 42;
+      "record_takes_tomb": return 43;
+      "record_takes_tomb_passed": return 44;
+      "reuse_record_takes_tomb": return 45;
       default:             return -1;
     endcase
   endfunction
@@ -7142,6 +7403,24 @@ module bru_tb;
   initial begin : run_reuse_set_full
     wait (active_test == 42);
     test_reuse_set_full();
+    active_test = -1;
+  end
+
+  initial begin : run_record_takes_tomb
+    wait (active_test == 43);
+    test_record_takes_tomb();
+    active_test = -1;
+  end
+
+  initial begin : run_record_takes_tomb_passed
+    wait (active_test == 44);
+    test_record_takes_tomb_passed();
+    active_test = -1;
+  end
+
+  initial begin : run_reuse_record_takes_tomb
+    wait (active_test == 45);
+    test_reuse_record_takes_tomb();
     active_test = -1;
   end
 
