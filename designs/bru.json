@@ -64,13 +64,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bank_throughput,read_back_to_back",
-      "+test=latency,read_increment,read_axi_reset_sweep",
+      "+test=bank_throughput,read_back_to_back,record_takes_tomb",
+      "+test=latency,read_increment,read_axi_reset_sweep,record_takes_tomb_passed",
       "+test=late_join,read_delayed_r,read_reset_race",
       "+test=framing,read_clear,covered_add_snapshot_way,covered_add_replay,covered_add_normal",
       "+test=limits,read_axi_reset_fall",
       "+test=resets,axi_reset_release,read_axi_reset,read_core_reset",
-      "+test=fields,read_counter_clear",
+      "+test=fields,read_counter_clear,reuse_record_takes_tomb",
       "+test=clear_stale_start,reset_clear_event,order_skips_tomb,order_takes_tomb,reuse_set_full",
       "+test=replay_tomb,replay_timing,read_sum",
       "+test=axi_reset_valids,seq_wrap,park_add_set_full,add_order_reuse,add_over_tomb,replay_load",

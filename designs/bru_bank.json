@@ -62,11 +62,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bank_throughput",
-      "+test=late_join",
+      "+test=bank_throughput,reuse_record_takes_tomb",
+      "+test=late_join,record_takes_tomb",
       "+test=replay_load",
       "+test=limits",
-      "+test=resets",
+      "+test=resets,record_takes_tomb_passed",
       "+test=backpressure",
       "+test=fields,covered_add_snapshot_way,covered_add_replay,covered_add_normal",
       "+test=reset_clear_event,order_skips_tomb,order_takes_tomb,reuse_set_full",
