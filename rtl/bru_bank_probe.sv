@@ -61,9 +61,10 @@ module bru_bank_probe
     assign state[w]       = row[ENTRY_STATE_LSB +: 2];
     assign fields[w]      = row[127:ENTRY_SIDE_BIT];
     assign removal_seq[w] = row[REMOVAL_LSB +: SEQ_W];
-    assign hit[w]         = (row[ENTRY_STATE_LSB +: 2] != ENTRY_FREE) & (row[ENTRY_TAG_LSB +: TAG_W] == op_tag);
+    assign tomb[w]        = (row[ENTRY_STATE_LSB +: 2] == ENTRY_FREE) & row[ENTRY_TOMB_BIT];
+    assign hit[w]         = ((row[ENTRY_STATE_LSB +: 2] != ENTRY_FREE) | row[ENTRY_TOMB_BIT]) &
+                            (row[ENTRY_TAG_LSB +: TAG_W] == op_tag);
     assign covered[w]     = snapshot_valid & seq_at_or_before(removal_seq[w], snapshot_seq);
-    assign tomb[w]        = row[ENTRY_STATE_LSB +: 2] == ENTRY_TOMB;
     assign remains[w]     = op_shares < row[ENTRY_SHARES_LSB +: SHARES_W];
 
   end

@@ -90,9 +90,10 @@ module bru_bank_update
 );
 
   // A TOMB keeps its removal sequence in the price and shares fields, and
-  // the bit above it marks a removal after START
+  // the bit above it marks an order whose snapshot record was dropped on its
+  // LIVE entry
   localparam int REMOVAL_LSB = ENTRY_PRICE_LSB;
-  localparam int LATE_BIT    = REMOVAL_LSB + SEQ_W;
+  localparam int SEEN_BIT    = REMOVAL_LSB + SEQ_W;
 
   logic                          code_add;
   logic                          code_remove;
@@ -111,6 +112,7 @@ module bru_bank_update
 
   logic                          hit_any;
   logic                          hit_live;
+  logic                          hit_seen;
   logic                          hit_snap;
   logic                          hit_tomb;
   logic                          hit_covered;
@@ -119,7 +121,7 @@ module bru_bank_update
 
   logic [WAYS-1:0]               free_ways;
   logic [WAYS-1:0]               tomb_ways;
-  logic [WAYS-1:0]               late_ways;
+  logic [WAYS-1:0]               seen_ways;
   logic [WAYS-1:0]               usable_tomb;
   logic [WAYS-1:0]               insert_way;
   logic                          insert_ok;
@@ -134,6 +136,7 @@ module bru_bank_update
   logic                          park_remove;
   logic                          result_insert;
   logic                          result_apply;
+  logic                          result_seen;
   logic                          result_park;
   logic                          result_covered;
   logic                          result_duplicate;
@@ -192,9 +195,11 @@ module bru_bank_update
   end
 
   assign hit_any  = |way_hit;
-  assign hit_live = hit_any & (hit_state == ENTRY_LIVE);
+  // A hit in state 0 is a TOMB
+  assign hit_live = hit_any & ((hit_state == ENTRY_LIVE) | (hit_state == ENTRY_SEEN));
+  assign hit_seen = hit_any & (hit_state == ENTRY_SEEN);
   assign hit_snap = hit_any & (hit_state == ENTRY_SNAP);
-  assign hit_tomb = hit_any & (hit_state == ENTRY_TOMB);
+  assign hit_tomb = hit_any & (hit_state == ENTRY_FREE);
 
   // The snapshot already holds a removal at or below S
   assign hit_covered = |(way_hit & way_covered);
@@ -207,18 +212,18 @@ module bru_bank_update
   // then a TOMB: any in NORMAL and REPLAY, the oldest one before START
   // (evicted), one removed at or below S in LOADING. No snapshot record
   // arrives after END, so in REPLAY a TOMB blocks nothing. In LOADING a
-  // record passes over a TOMB removed after START, which may hold the way of
-  // an order whose own record was dropped on its LIVE entry.
+  // record passes over the TOMB of an order whose own record was dropped on
+  // its LIVE entry, because that order's next ADD at or below S needs it.
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign free_ways[w]   = way_state[w] == ENTRY_FREE;
-    assign tomb_ways[w]   = way_state[w] == ENTRY_TOMB;
-    assign late_ways[w]   = way_fields[w][LATE_BIT];
+    assign free_ways[w]   = (way_state[w] == ENTRY_FREE) & ~way_fields[w][ENTRY_TOMB_BIT];
+    assign tomb_ways[w]   = (way_state[w] == ENTRY_FREE) & way_fields[w][ENTRY_TOMB_BIT];
+    assign seen_ways[w]   = way_fields[w][SEEN_BIT];
     assign removal_seq[w] = way_fields[w][REMOVAL_LSB +: SEQ_W];
     assign way_left[w]    = way_fields[w][ENTRY_SHARES_LSB +: SHARES_W] - op_shares;
   end
 
   assign usable_tomb = (in_normal | in_replay) ? tomb_ways :
-                       (in_recovering ? way_oldest : (tomb_ways & way_covered & ~(late_ways & {WAYS{kind_snap}})));
+                       (in_recovering ? way_oldest : (tomb_ways & way_covered & ~(seen_ways & {WAYS{kind_snap}})));
   assign insert_way  = hit_tomb    ? way_hit :
                        (|free_ways) ? (free_ways & (~free_ways + WAYS'(1))) : (usable_tomb & (~usable_tomb + WAYS'(1)));
   assign insert_ok   = |insert_way;
@@ -251,6 +256,7 @@ module bru_bank_update
   assign result_insert       = try_insert & insert_ok;
   assign result_set_full     = try_insert & ~insert_ok;
   assign result_apply        = (kind_remove & apply_remove) | (walk_remove & (hit_live | (hit_snap & ~seq_covered)));
+  assign result_seen         = kind_snap & hit_live;
   assign result_park         = ((kind_remove & park_remove) | park_add) & free_available;
   assign result_pending_full = ((kind_remove & park_remove) | park_add) & ~free_available;
   assign result_duplicate    = (add_now & (hit_live | (hit_snap & ~seq_covered))) | (kind_snap & hit_snap);
@@ -269,7 +275,8 @@ module bru_bank_update
   // the removal sequence, so that its snapshot record is dropped later. One
   // removed at or below S becomes a TOMB in REPLAY and NORMAL too, because its
   // record may have been dropped on it and a later add at or below S of the
-  // same order must find its way.
+  // same order must find its way. A record dropped on a LIVE entry marks it
+  // SEEN, and its TOMB keeps the mark.
   assign removal_tomb = (~in_normal & ~in_replay) | seq_covered;
 
   assign remaining = hit_fields[ENTRY_SHARES_LSB +: SHARES_W];
@@ -302,14 +309,17 @@ module bru_bank_update
     apply_entry                                   = '0;
     apply_entry[ENTRY_TAG_LSB +: TAG_W]           = op_tag;
     apply_entry[127:ENTRY_SIDE_BIT]               = hit_fields;
-    if (partial) begin
+    if (kind_snap) begin
+      apply_entry[ENTRY_STATE_LSB +: 2]           = ENTRY_SEEN;
+    end else if (partial) begin
       apply_entry[ENTRY_STATE_LSB +: 2]           = hit_state;
       apply_entry[ENTRY_SHARES_LSB +: SHARES_W]   = shares_left;
     end else begin
-      apply_entry[ENTRY_STATE_LSB +: 2]           = (hit_live & removal_tomb) ? ENTRY_TOMB : ENTRY_FREE;
+      apply_entry[ENTRY_STATE_LSB +: 2]           = ENTRY_FREE;
       apply_entry[127:REMOVAL_LSB]                = '0;
       apply_entry[REMOVAL_LSB +: SEQ_W]           = op_seq;
-      apply_entry[LATE_BIT]                       = snapshot_valid;
+      apply_entry[SEEN_BIT]                       = hit_seen;
+      apply_entry[ENTRY_TOMB_BIT]                 = hit_live & removal_tomb;
     end
   end
 
@@ -339,7 +349,7 @@ module bru_bank_update
     link_extra   <= {op_price, op_instr, op_side};
     if (result_insert)
       write_data <= insert_entry;
-    else if (result_apply)
+    else if (result_apply | result_seen)
       write_data <= apply_entry;
     else
       write_data <= park_entry;
@@ -351,7 +361,7 @@ module bru_bank_update
       payload_write <= 1'b0;
       link_write    <= 1'b0;
     end else begin
-      table_write   <= stage_update & (result_insert | result_apply);
+      table_write   <= stage_update & (result_insert | result_apply | result_seen);
       payload_write <= stage_update & result_park;
       link_write    <= stage_update & result_park & chain_nonempty;
     end

@@ -130,10 +130,13 @@ package bru_pkg;
   localparam int ENTRY_PRICE_LSB  = 72;  // 32 bits
   localparam int ENTRY_SHARES_LSB = 104; // 24 bits
 
+  // A TOMB is state 0 with bit [127] set. SEEN is a LIVE order whose
+  // snapshot record was dropped on it.
   localparam logic [1:0] ENTRY_FREE = 2'd0;
   localparam logic [1:0] ENTRY_LIVE = 2'd1;
   localparam logic [1:0] ENTRY_SNAP = 2'd2;
-  localparam logic [1:0] ENTRY_TOMB = 2'd3;
+  localparam logic [1:0] ENTRY_SEEN = 2'd3;
+  localparam int         ENTRY_TOMB_BIT = 127;
 
   // --------------------------------------------------------------------------
   // Parked operation (pending payload, 128 bits)
