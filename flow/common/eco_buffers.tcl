@@ -254,6 +254,7 @@ set touched [dict create]
 set added   {}
 set count   0
 set clock_split 0
+set slew_split  0
 
 global_route -start_incremental
 
@@ -350,8 +351,21 @@ foreach net_name [lsort [dict keys $split_nets]] {
     set sum_y [expr {$sum_y + $y}]
     lappend far_pins [get_pins $name]
   }
-  set x [expr {$sum_x / [llength $far]}]
-  set y [expr {$sum_y / [llength $far]}]
+
+  # The buffer goes on the way from the driver to the far loads' centre, as
+  # far out as the nearest far load. Placed at the centre itself, it left
+  # the driver a single long wire to the buffer's input, 406.6 ps at
+  # eco_slew_1388961/A (run top-final-10).
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  set centre_distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  set reach [lindex [lindex $far 0] 1]
+  set fraction 1.0
+  if {$centre_distance > $reach} {
+    set fraction [expr {double($reach) / $centre_distance}]
+  }
+  set x [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}]
+  set y [expr {round($driver_y + $fraction * ($centre_y - $driver_y))}]
   set name eco_slew_$count
   insert_buffer -buffer_cell $split_cell -net [get_full_name [get_nets -of_objects [lindex $far_pins 0]]] -load_pins $far_pins \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
@@ -361,9 +375,10 @@ foreach net_name [lsort [dict keys $split_nets]] {
   if {[$net getSigType] eq "CLOCK"} {
     [[[$block findInst $name] findITerm Y] getNet] setSigType CLOCK
   }
-  ebuf_log [format "slew  net %s at %.1f ps: %d of %d loads behind %s (%s)" $net_name \
-    [dict get $split_nets $net_name] [llength $far] [llength $loads] $name $split_cell]
+  ebuf_log [format "slew  net %s at %.1f ps: %d of %d loads behind %s (%s), %.0f%% of the way to their centre" \
+    $net_name [dict get $split_nets $net_name] [llength $far] [llength $loads] $name $split_cell [expr {100.0 * $fraction}]]
   incr count
+  incr slew_split
 }
 
 # ----------------------------------------------------------------------------
@@ -433,7 +448,8 @@ detailed_route {*}$::all_args
 close $::report_handle
 file delete $odb $spef
 
-if {$clock_split && $::ebuf_round == 1} {
+# A split net is judged again on its new wires, in a second round
+if {($clock_split || $slew_split) && $::ebuf_round == 1} {
   set ::ebuf_round 2
   source $::ebuf_script
 }
