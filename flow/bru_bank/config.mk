@@ -109,6 +109,16 @@ export POST_CTS_TCL           = $(FLOW_COMMON)/cts_post.tcl
 export GATE_SPLIT             = 1
 export SRAM_CLOCK_LEAD        = 60
 
+# The registers of one set's pending chain spread over up to 94 um of
+# height, since each bit goes to its own read multiplexer, and one such leaf
+# reached 84.8 ps of clock-pin slew at TT (limit 60 ps, run bank-final-10).
+# Leaves taller or wider than 48 um are cut into groups with a copy of the
+# leaf buffer each, on the same gate output (leaf_split.tcl). The copies sit
+# at the level of the buffer they copy, so no repeater is added ahead of them.
+export LEAF_SPLIT             = 1
+export LEAF_SPLIT_SPAN_UM     = 48
+export LEAF_SPLIT_REPEATERS   = 0
+
 # Scan chains are regrouped by clock leaf after the tree (scan_restitch.tcl),
 # and early leaves are delayed to the mean (leaf_balance.tcl)
 export SCAN_RESTITCH          = 1

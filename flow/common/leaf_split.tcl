@@ -10,8 +10,14 @@
 # the leaf buffer, every other group gets a copy of it on the same input
 # net, and each buffer is placed at the centre of its own group, so the
 # distance is crossed by the single-load net ahead of the buffer.
+# LEAF_SPLIT_SPAN_UM sets the span (default 24 um), and LEAF_SPLIT_REPEATERS
+# = 0 leaves out the repeaters below.
 set block      [ord::get_db_block]
-set group_span [ord::microns_to_dbu 24.0]
+set span_um    24.0
+if {[info exists ::env(LEAF_SPLIT_SPAN_UM)] && $::env(LEAF_SPLIT_SPAN_UM) ne ""} {
+  set span_um $::env(LEAF_SPLIT_SPAN_UM)
+}
+set group_span [ord::microns_to_dbu $span_um]
 
 proc leaf_groups {sinks span} {
   set groups {}
@@ -159,7 +165,11 @@ foreach net [$block getNets] {
 set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set repeater_span   [ord::microns_to_dbu 30.0]
 set repeaters 0
-foreach upstream [lsort -unique $::split_inputs] {
+set upstream_nets [lsort -unique $::split_inputs]
+if {[info exists ::env(LEAF_SPLIT_REPEATERS)] && !$::env(LEAF_SPLIT_REPEATERS)} {
+  set upstream_nets {}
+}
+foreach upstream $upstream_nets {
   set net [$block findNet $upstream]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
