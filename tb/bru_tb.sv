@@ -6291,8 +6291,10 @@ module bru_tb;
   // dropped on Y's LIVE entry and marks it, and the DELETE of Y leaves a
   // marked TOMB, which ORDER X may not take. X is refused, which flags the
   // episode, and the ADD of Y takes its own TOMB. With partial set, an
-  // EXECUTE of 40 shares of Y comes between ORDER Y and the DELETE and must
-  // keep the mark, and every later seq and S are one higher.
+  // EXECUTE of 40 shares of Y is sent as soon as ORDER Y is taken, so it
+  // issues right behind the record and reads the mark by forwarding. The
+  // EXECUTE must keep the mark for the DELETE, and every later seq and S
+  // are one higher.
   task automatic skips_tomb_case(input int set, input logic partial, input logic [47:0] base,
                                  output logic [47:0] next_seq);
     logic [63:0] order_a;
@@ -6327,11 +6329,11 @@ module bru_tb;
     // LOADING: ORDER Y on the LIVE entry, then the removals of Y
     send_record(make_record(SNAP_START, shifted + 48'd6, feed.spare_id()));
     send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b0, 15'd20, 32'd600));
-    settle();
     if (partial) begin
+      wait (snap_queue.size() == 0);
       send(make_message(MSG_EXECUTE, base + 48'd4, order_y, 24'd40, 1'b0, 15'd20, 32'd0));
-      settle();
     end
+    settle();
     send(make_message(MSG_DELETE, shifted + 48'd4, order_y, 24'd0, 1'b0, 15'd20, 32'd0));
     settle();
     for (int k = 0; k < 3; k++)
