@@ -139,8 +139,40 @@ if {[llength [get_cells -quiet [lindex $banks 0]/*]] < 1000} {
 puts "Linked bru with [llength [get_cells -hierarchical *]] instances; partitions $banks"
 
 # ----------------------------------------------------------------------------
-# Constraints
+# Parasitics, constraints, parasitics again
 # ----------------------------------------------------------------------------
+# The SDC's port budgets take their reference register from the clock
+# arrivals, which sign-off reads with the wires, so the SPEF comes first.
+# With the SDC read ahead of the SPEF, the layouts of run top-final-10 had
+# their budgets count from a partition register at 316.9 ps at FF, against
+# a mean of 378.2 ps over all registers, and the message inputs read -15.1
+# ps of hold, +22.6 ps with the reference taken after the SPEF. A load set
+# after the SPEF is timed wrongly until the SPEF is read again, so it is
+# read once more after the SDC.
+set top_spef  [setting FLAT_TOP_SPEF]
+set bank_spef [setting FLAT_BANK_SPEF]
+set annotated 0
+proc read_parasitics {} {
+  global top_spef bank_spef banks
+  foreach file [list $top_spef $bank_spef] {
+    if {![file readable $file]} {
+      fail "SPEF $file can't be read"
+    }
+  }
+  if {![read_spef $top_spef]} {
+    fail "read_spef $top_spef failed"
+  }
+  foreach bank $banks {
+    if {![read_spef -path $bank $bank_spef]} {
+      fail "read_spef -path $bank $bank_spef failed"
+    }
+  }
+}
+if {$top_spef ne "" || $bank_spef ne ""} {
+  read_parasitics
+  set annotated 1
+}
+
 # After the tree, the budgets count from the mean clock arrival and every clock
 # is propagated, as at sign-off
 if {!$ideal} {
@@ -156,29 +188,8 @@ if {!$ideal} {
   set_propagated_clock [all_clocks]
 }
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# Read after the SDC: a load set after the SPEF is timed wrongly until the
-# SPEF is read again.
-set top_spef  [setting FLAT_TOP_SPEF]
-set bank_spef [setting FLAT_BANK_SPEF]
-set annotated 0
-if {$top_spef ne "" || $bank_spef ne ""} {
-  foreach file [list $top_spef $bank_spef] {
-    if {![file readable $file]} {
-      fail "SPEF $file can't be read"
-    }
-  }
-  if {![read_spef $top_spef]} {
-    fail "read_spef $top_spef failed"
-  }
-  foreach bank $banks {
-    if {![read_spef -path $bank $bank_spef]} {
-      fail "read_spef -path $bank $bank_spef failed"
-    }
-  }
-  set annotated 1
+if {$annotated} {
+  read_parasitics
 }
 
 set unannotated -1
