@@ -84,6 +84,7 @@ $(eval $(call variant,covered_add_replay,bru_messages,COVER_ADD_WALK,ADD that S 
 $(eval $(call variant,covered_add_normal,bru_messages,COVER_ADD_LATE,ADD that S covers refused for a full set))
 $(eval $(call variant,order_takes_late_tomb,bru_messages,ORDER_SKIPS_TOMB,book equals the true book after a complete episode,SNAPSHOTS=1))
 $(eval $(call variant,order_dropped_on_tomb,bru_messages,ORDER_TAKES_TOMB,book equals the true book after a complete episode,SNAPSHOTS=1))
+$(eval $(call variant,order_skips_unmarked_tomb,bru_messages,RECORD_TAKES_UNMARKED_TOMB,snapshot ORDER refused for a set that the book at S fits))
 $(eval $(call variant,covered_add_inserted,bru_messages,COVER_ADD_LOADING COVER_ADD_WALK COVER_ADD_LATE TOMB_BELOW_S ORDER_SKIPS_TOMB ORDER_TAKES_TOMB,insert refused while an ADD that S covers holds a way))
 $(eval $(call variant,fields_own_slot,bru_bank_pipeline,FIELDS_AHEAD,two writes to the link macro in one cycle))
 $(eval $(call variant,snoop_without_fields,bru_bank_pipeline,SNOOP_FIELDS,walk replays an add whose fields were never written))
@@ -92,7 +93,8 @@ COUNTEREXAMPLES := no_snoop free_map_same_set r_first_message add_hits_tomb \
                    add_not_parked add_set_full add_covered_below_s \
                    covered_not_parked fields_own_slot snoop_without_fields \
                    covered_add_snapshot_way covered_add_replay covered_add_normal \
-                   order_takes_late_tomb order_dropped_on_tomb covered_add_inserted
+                   order_takes_late_tomb order_dropped_on_tomb \
+                   order_skips_unmarked_tomb covered_add_inserted
 
 counterexamples: $(COUNTEREXAMPLES:%=$(BUILD)/%.log)
 

@@ -45,9 +45,15 @@ const
   -- of the order at or below S finds its way. False frees the way.
   TOMB_BELOW_S    : true;
 
-  -- A snapshot ORDER in LOADING takes no TOMB of another order removed after
-  -- START, whose own record may have been dropped on its LIVE entry.
+  -- A snapshot ORDER in LOADING takes no marked TOMB of another order, whose
+  -- own record was dropped on its LIVE entry. False lets it take any TOMB
+  -- removed at or below S.
   ORDER_SKIPS_TOMB : true;
+
+  -- A mark is left only by a record dropped on a LIVE entry, so a record may
+  -- take an unmarked TOMB removed after START. False marks every TOMB
+  -- removed after START.
+  RECORD_TAKES_UNMARKED_TOMB : true;
 
   -- A snapshot ORDER that hits its order's TOMB removed at or below S takes
   -- that way. False drops it.
@@ -108,6 +114,7 @@ type
                  price   : Seq;
                  removed : Seq;
                  late    : boolean;      -- TOMB removed after START
+                 marked  : boolean;      -- record dropped on the LIVE entry
                  covered : boolean;      -- LIVE put in by an ADD at or below S
                end;
 
@@ -436,19 +443,61 @@ begin
   endfor;
 end;
 
+-- A record is refused for a full set only when the ways run short. With
+-- every message up to S applied and none above, the set holds orders of the
+-- book at S and TOMBs, so a book at S that fits the set leaves a way for each
+-- record. A gap moves E past a lost message and starts a CLEAR, so the check
+-- is made only while the spine is in LOADING or REPLAY.
+procedure CheckRecordRefusal();
+var
+  held : 0..IDS;
+begin
+  if (spine != SP_LOADING & spine != SP_REPLAY) | expected != sSeq + 1 | cLen > 0 then
+    return;
+  endif;
+  for i := 0 to FDEPTH-1 do
+    if i < fLen then
+      switch fifo[i].kind
+      case OP_ADD, OP_EXECUTE, OP_CANCEL, OP_DELETE:
+        return;
+      endswitch;
+    endif;
+  endfor;
+  held := 0;
+  for id: OrderId do
+    if snapHeld[id] then
+      held := held + 1;
+    endif;
+  endfor;
+  if held <= WAYS then
+    error "snapshot ORDER refused for a set that the book at S fits";
+  endif;
+  cover "snapshot ORDER refused with every message up to S applied" true;
+end;
+
+function Marked(w: WayIndex): boolean;
+begin
+  return !isundefined(table[w].marked);
+end;
+
 -- A TOMB keeps out a record that may still arrive, and after a removal at
 -- or below S it also holds the way for a later ADD of the order at or below
 -- S, whose record may have been dropped on the LIVE entry. Any other LIVE
--- order removed in REPLAY or NORMAL leaves its way FREE.
+-- order removed in REPLAY or NORMAL leaves its way FREE. The TOMB keeps the
+-- mark of its LIVE entry.
 procedure RemoveEntry(w: WayIndex; seq: Seq);
 begin
   if table[w].state = E_LIVE
      & ((bank != B_NORMAL & bank != B_REPLAY) | (TOMB_BELOW_S & sValid & seq <= sSeq)) then
     cover "LIVE entry removed at or below S leaves a TOMB after END"
       bank = B_NORMAL | bank = B_REPLAY;
+    cover "marked LIVE entry leaves a marked TOMB" Marked(w);
     table[w].state := E_TOMB;
     table[w].removed := seq;
     table[w].late := sValid;
+    if !RECORD_TAKES_UNMARKED_TOMB & sValid then
+      table[w].marked := true;
+    endif;
     undefine table[w].shares;
     undefine table[w].price;
     undefine table[w].covered;
@@ -464,13 +513,13 @@ end;
 procedure Insert(id: OrderId; shares: Shares; price: Seq; state: EntryState;
                  rank: Rank; behind: boolean; below: boolean);
 var
-  w    : WayIndex;
-  low  : WayIndex;
-  late : boolean;
+  w       : WayIndex;
+  low     : WayIndex;
+  skipped : boolean;
 begin
   w := WAYS;
   low := WAYS;
-  late := false;
+  skipped := false;
   for i := 0 to WAYS-1 do
     if w = WAYS & table[i].state = E_FREE then
       w := i;
@@ -478,12 +527,12 @@ begin
   endfor;
 
   -- no FREE way, lowest TOMB that the insert may take. In LOADING a record
-  -- passes over a TOMB removed after START.
+  -- passes over a marked TOMB.
   if w = WAYS then
     for i := 0 to WAYS-1 do
       if table[i].state = E_TOMB then
-        if bank = B_LOADING & state = E_SNAP & ORDER_SKIPS_TOMB & table[i].late then
-          late := true;
+        if bank = B_LOADING & state = E_SNAP & ORDER_SKIPS_TOMB & Marked(i) then
+          skipped := true;
         elsif low = WAYS then
           low := i;
         elsif table[i].removed < table[low].removed then
@@ -502,6 +551,8 @@ begin
         if table[low].removed <= sSeq then
           w := low;
           cover "TOMB at or below S reused after START" true;
+          cover "snapshot ORDER takes an unmarked TOMB removed after START"
+            state = E_SNAP & table[low].late;
         endif;
       else
         if table[low].removed > evictMax then
@@ -515,12 +566,15 @@ begin
 
   if w = WAYS then
     cover "insert dropped, set full" true;
-    cover "snapshot ORDER refused beside a TOMB removed after START" late;
+    cover "snapshot ORDER refused beside a marked TOMB" skipped;
     if behind then
       error "ADD refused for a full set while an earlier operation of its set is parked";
     endif;
     if sValid then
       CheckRefusal(id, below);
+    endif;
+    if state = E_SNAP then
+      CheckRecordRefusal();
     endif;
     lossy := true;
     if bank != B_NORMAL then
@@ -552,6 +606,7 @@ begin
     elsif op.shares = table[w].shares then
       RemoveEntry(w, op.seq);
     else
+      cover "marked LIVE entry keeps its mark through an execute or cancel" Marked(w);
       table[w].shares := table[w].shares - op.shares;
     endif;
   endif;
@@ -614,6 +669,7 @@ begin
       cover "ADD takes its own TOMB in LOADING" bank = B_LOADING;
       cover "ADD at or below S takes its own TOMB" below;
       cover "ADD at or below S takes its own TOMB removed after START" below & table[w].late;
+      cover "ADD at or below S takes its own marked TOMB" below & Marked(w);
       WriteEntry(w, E_LIVE, op.id, op.shares, op.price);
       Event(op.id, OpRank(op));
     else
@@ -693,6 +749,7 @@ begin
     switch table[w].state
     case E_LIVE:
       cover "snapshot ORDER dropped on LIVE" true;
+      table[w].marked := true;
     case E_TOMB:
       -- The snapshot already holds a removal at or below S, so the record is
       -- a later use of the ID.
