@@ -21,7 +21,8 @@ with ``cc -O2 -mcx16 -pthread`` and runs it on four threads, or on the
 number given in ``THREADS``. A model fails the target when the verifier
 reports an error, when a cover is never reached, or when it runs past 300 s.
 Outputs go to ``build/model/``, or to the folder given in ``BUILD``. The last
-run of each model on the 15-core build machine gave the results below.
+run of each model, at commit 967a8ea on the 15-core build machine, gave
+the results below.
 
 .. list-table::
    :header-rows: 1
@@ -34,16 +35,16 @@ run of each model on the 15-core build machine gave the results below.
      - Run time
      - Result
    * - ``bru_messages``
-     - 39,090,012
-     - 103,698,036
+     - 41,822,733
+     - 110,432,165
      - 4
-     - 156 s
+     - 192 s
      - No error, every cover reached
    * - ``bru_bank_pipeline``
      - 6,392,751
      - 11,240,266
      - 4
-     - 59 s
+     - 68 s
      - No error, every cover reached
 
 Run times depend on the thread count and on the other load of the machine,
@@ -147,7 +148,9 @@ every state in which the unit is in step with the exchange.
    * - Set order
      - An ADD is never refused for a full set while an operation that arrived before it is parked on its set
    * - Covered adds
-     - An insert refused for a full set is never an ADD at or below S of an order that the snapshot does not hold, and never meets a LIVE entry that such an ADD put into a FREE way or another order's TOMB. The model keeps the orders of the accepted snapshot from START to the next CLEAR for this check alone
+     - An insert refused for a full set is never an ADD at or below S of an order that the snapshot does not hold, and never meets a LIVE entry that such an ADD put into a FREE way or another order's TOMB
+   * - Record refusals
+     - A snapshot ORDER is never refused for a full set when the snapshot holds no more orders than the set has ways, the spine is in LOADING or REPLAY with E at S + 1, and neither the request FIFO nor the chain holds an operation. Every message up to S has then been applied and none above S has reached the bank
    * - Unexplained errors
      - An orphan or duplicate error, or an execute or cancel larger than its order, occurs only in an episode already flagged incomplete or after an earlier drop. No ORDER hits a SNAP entry
    * - Chains in NORMAL
@@ -156,6 +159,9 @@ every state in which the unit is in step with the exchange.
      - Every state other than a quiescent one (nothing in flight, no snapshot record offered, no sweep or replay under way) has a rule enabled
    * - Liveness
      - From every state, REPLAY can end and the spine's CLEAR stall can end
+
+The model keeps the orders of the accepted snapshot from START to the next
+CLEAR for the checks of covered adds and record refusals alone.
 
 2.4 Cases reached
 -----------------
@@ -176,64 +182,73 @@ the last run, as many times as the table gives.
      - 188,841
    * - R2
      - Add at or below S covered by a SNAP hit
-     - 1,129,930
+     - 1,180,387
    * - R2, C13 to C15
      - Add at or below S covered on a miss in LOADING, replayed, and after END
-     - 446,775, 16,615 and 195,976
+     - 483,887, 16,615 and 197,683
    * - R2
      - Execute, cancel or delete at or below S covered after the bank is back in NORMAL
-     - 184,110
+     - 184,926
    * - R3
      - Gap in NORMAL, RECOVERING, LOADING and REPLAY
-     - 541,761, 75,033, 368,721 and 344,712
+     - 550,770, 75,033, 404,214 and 354,690
    * - R3
      - START in LOADING or REPLAY restarts from CLEAR
-     - 4,597,245
+     - 5,243,940
    * - R3
      - START with S below R minus 1 dropped as stale
      - 169,697
    * - R3
      - Snapshot in NORMAL skipped, ORDER before START, END without START
-     - 1,453,600, 232,672 and 2,167,366
+     - 1,528,426, 232,672 and 2,296,786
    * - R4
      - TOMB evicted before START, and the episode flagged because its removal sequence is above S
      - 76,482 and 60,300
    * - R4
      - TOMB taken in LOADING with its removal sequence at or below S, and in NORMAL
-     - 58,548 and 110,286
+     - 109,268 and 130,299
    * - R4
      - Snapshot ORDER dropped on a TOMB and on a LIVE entry
-     - 266,634 and 1,137,982
+     - 269,868 and 1,173,032
    * - R15
      - TOMB with its removal sequence above S taken by an insert in REPLAY, and LIVE entry freed by a removal in REPLAY
-     - 32,244 and 656,148
+     - 40,722 and 702,672
    * - C6
      - ADD takes its own order's TOMB, in LOADING, and at or below S
-     - 1,153,707, 504,801 and 283,188
+     - 1,332,779, 619,775 and 316,595
    * - C7, C8
      - ADD parks behind its chain, also at or below S, and a parked ADD is replayed
-     - 1,424,404, 131,502 and 507,381
+     - 1,440,353, 131,718 and 510,639
    * - C8
      - A removal is replayed in a full set with an ADD parked behind it
-     - 155,634
+     - 159,075
    * - C9
      - LIVE entry removed at or below S leaves a TOMB in REPLAY or NORMAL, and an ADD at or below S takes its own TOMB removed after START
-     - 376,725 and 263,730
+     - 383,361 and 295,839
    * - C10
      - Execute, cancel or delete at or below S parks on a miss behind its chain
-     - 52,236
+     - 52,371
    * - C16
-     - Snapshot ORDER refused for a full set that holds a TOMB removed after START
-     - 66,113
+     - A LIVE entry marked by a dropped snapshot ORDER keeps its mark through an execute or cancel, and its removal leaves a marked TOMB
+     - 374,532 and 323,242
+   * - C16
+     - Snapshot ORDER takes an unmarked TOMB of another order removed after START, and an ADD at or below S takes its own marked TOMB
+     - 43,859 and 204,576
+   * - C16
+     - Snapshot ORDER refused for a full set that holds a marked TOMB
+     - 6,432
+   * - C16
+     - Snapshot ORDER refused with every message up to S applied and none above, for a snapshot that holds more orders than the set has ways
+     - 19,948
    * - C17
      - Snapshot ORDER takes its own order's TOMB
-     - 24,146
+     - 24,242
    * - none
      - Set full, pending store full
-     - 811,006 and 498,018
+     - 851,267 and 499,242
    * - none
      - Books compared after a recovered episode
-     - 1,399,409
+     - 1,587,164
 
 2.5 What the model leaves out
 -----------------------------
@@ -252,6 +267,15 @@ left to the testbench. The passed bit of S (BRU interface, section 7.1)
 changes no outcome in the model, because operations reach the bank in
 sequence order.
 
+The check of record refusals judges a refusal only while the bank is in
+step with S. After an ADD or removal above S has reached the bank, or while
+a message up to S is still in flight or parked, a refusal is not judged,
+because the set can then truly run out of ways (a TOMB removed above S
+keeps out a record that may still arrive, and a LIVE entry may belong to an
+order that the feed has already removed). The model has one set, so an
+operation above S on another set of the bank, which leaves this set as it
+was, is not modelled either.
+
 A set of two ways stands for the four ways of the design. The case of a full
 set of four orders with a parked removal and a later add is reached as a
 full set of two orders with the same parked removal and add (section 2.4,
@@ -259,9 +283,10 @@ C8), and the bench runs it with four ways (section 6, C8).
 
 The shipped model stops at sequence number 4, within the limit of ``make
 model``. A run with sequence numbers 1 to 5 and one snapshot, made outside
-``make model``, searched 100,715,376 states in 177 s on six threads with no
-error. Its only miss was the cover of a START that restarts LOADING or
-REPLAY, which needs a second snapshot, and its liveness search was not made.
+``make model`` at commit 967a8ea, searched 108,613,809 states in 306 s on
+four threads with no error. Its only miss was the cover of a START that
+restarts LOADING or REPLAY, which needs a second snapshot, and its liveness
+search was not made.
 Case C10 needs a fifth message, so ``make -C model counterexamples`` runs its
 variant with sequence numbers 1 to 5, two order IDs and one snapshot. A set of
 four ways would need five order IDs and at least six sequence numbers, so it
@@ -441,9 +466,11 @@ The model keeps the pipeline's data hazards and leaves the protocol's content
 to the message model. It has no snapshot sequence S and no SNAP or TOMB state,
 so a live operation parks or applies as in section 3.3, a replayed execute or
 delete applies on a hit and is dropped on a miss, and an add stands for every
-insert, snapshot ORDER records included. CLEAR, the sweep and START are not
-modelled, and RECOVERING and LOADING are one state. The return register, the
-event merge, credits and the request bus are not modelled. The sizes of
+insert, snapshot ORDER records included. The TOMB rules, the mark of a
+dropped record among them, are left to the message model. CLEAR, the sweep
+and START are not modelled, and RECOVERING and LOADING are one state. The
+return register, the event merge, credits and the request bus are not
+modelled. The sizes of
 section 3.2 bound the run to about a minute, and larger ones (a sixth live
 operation, a fourth slot) are not run by ``make model``.
 
@@ -528,7 +555,11 @@ in section 6. The switches of the models reproduce every case but C4, and
    * - C16
      - A snapshot ORDER in LOADING may take any TOMB removed at or below S (``ORDER_SKIPS_TOMB`` false)
      - A record takes the TOMB of an order whose own record was dropped on its LIVE entry, and the order's next ADD at or below S misses and is covered. The order is lost in an episode not flagged
-     - A record takes no TOMB of another order removed after START (decision M19)
+     - A record dropped on a LIVE entry marks it, the TOMB it leaves keeps the mark, and a record takes no marked TOMB of another order (decision M19)
+   * - C16
+     - Every TOMB removed after START is marked, so a record in LOADING takes none of another order (``RECORD_TAKES_UNMARKED_TOMB`` false)
+     - A record is refused with SET_FULL beside the TOMB of an order that the snapshot does not hold, and the episode is flagged incomplete, although every message up to S has been applied and the snapshot fits the set
+     - Only a record dropped on a LIVE entry marks it, and a record takes any other TOMB removed at or below S (decision M19)
    * - C17
      - A snapshot ORDER that hits its order's TOMB is dropped (``ORDER_TAKES_TOMB`` false)
      - Another record takes that TOMB, and the ADD of the later use of the ID misses and is covered. The order is lost in an episode not flagged
@@ -839,10 +870,10 @@ order 0 (seq 1) lost.
 4. ADD order 1 (seq 4) misses and is covered. The bank returns to NORMAL
    without order 1, and no error was given.
 
-Under decision M19 ORDER 2 is refused with SET_FULL, which flags the episode,
-and ADD order 1 takes its own TOMB. The rule also refuses a record in a full
-set whose only TOMB was removed after START when no record was dropped on
-that TOMB's order, which the cover of section 2.4 shows to be reachable.
+Under decision M19 ORDER 1 marks the LIVE entry on which it is dropped, and
+the delete half leaves a marked TOMB. ORDER 2 is refused with SET_FULL,
+which flags the episode, and ADD order 1 takes its own TOMB. The snapshot
+holds three orders for two ways, so the set truly overflows.
 
 4.14 C17, a record dropped on its own order's TOMB
 --------------------------------------------------
@@ -864,6 +895,29 @@ order 1 (seq 1) lost.
 Under decision M18 ORDER 0 takes its own TOMB, ORDER 1 is refused with
 SET_FULL, which flags the episode, and the add half is covered on the SNAP
 entry.
+
+4.15 C16, a record refused beside a TOMB that holds no way
+----------------------------------------------------------
+
+With every TOMB removed after START marked, a record is kept from TOMBs that
+no later ADD needs. The variant ``order_skips_unmarked_tomb`` fails without a
+lost message or a join. The shortest trace starts after reset.
+
+1. ADD order 0 (seq 1), ADD order 2 (seq 2) and REPLACE order 0 by order 1
+   (seq 3) are sent. The snapshot is taken at S = 3 and holds orders 1 and
+   2, as many as the set has ways.
+2. ADD order 0 and ADD order 2 fill the set with LIVE entries in
+   RECOVERING, and START(3) is accepted.
+3. The delete half of the replace leaves a TOMB of order 0 with removal
+   sequence 3. The add half is at or below S, misses and is covered.
+4. ORDER 1 finds no FREE way. With ``RECORD_TAKES_UNMARKED_TOMB`` false the
+   TOMB is marked because it was removed after START, so ORDER 1 is refused
+   with SET_FULL and the episode is flagged incomplete. Every message up to
+   S has been applied, and the check of record refusals stops the model.
+
+Under decision M19 no record was dropped on order 0, so its TOMB is unmarked
+and ORDER 1 takes it. ORDER 2 is dropped on its LIVE entry, and the episode
+ends complete with orders 1 and 2.
 
 5 Decisions
 ===========
@@ -937,8 +991,8 @@ state, or states otherwise, is marked.
      - A snapshot ORDER that hits its own order's TOMB removed at or below S inserts a SNAP entry into that way
      - Case C17. The record belongs to a later use of the ID, whose ADD M15 covers. As in BRU interface, sections 7.2 and 7.3
    * - M19
-     - In LOADING a snapshot ORDER takes no TOMB of another order removed after START. An ADD above S may take it
-     - Case C16. The TOMB may hold the way of an order whose record was dropped on its LIVE entry. An ADD above S comes after every message at or below S of its set, so none of them is still to come. As in BRU interface, section 7.3
+     - In LOADING a snapshot ORDER dropped on a LIVE entry marks it. The marked entry acts as LIVE in every other rule, and a removal that leaves a TOMB keeps the mark. A snapshot ORDER of another order takes no marked TOMB, and may take any other TOMB removed at or below S. An ADD above S may take a marked TOMB. The CLEAR sweep clears every mark
+     - Case C16. Only a TOMB whose order's own record was dropped on its LIVE entry can hold the way that the order's next ADD at or below S needs, since decision M15 covers that ADD on a miss. Any other TOMB removed at or below S holds no order's way. An ADD above S comes after every message at or below S of its set, so none of them is still to come. As in BRU interface, section 7.3
 
 5.2 Pipeline
 ------------
@@ -1046,7 +1100,10 @@ order given.
      - No event for messages 4 to 7 (covered). Book A, B, C, D and O. ``test=covered_add_normal``
    * - C16
      - A, B, C, X and Y in one set. NORMAL: ADD A, B and C seq 1 to 3. Join, CLEARED. ADD Y 100@500 seq 4. START(7), ORDER Y 60@600, DELETE Y seq 5, ORDER A, B, C and X. ADD Y 60@600 seq 6, ADD X seq 7, END
-     - ORDER Y is dropped on the LIVE entry. DELETE Y OK (emptied, 100). ORDER X gives SET_FULL, since the only TOMB was removed after START, and the episode is flagged incomplete. ADD OK Y 60@600 in Y's TOMB way, ADD X covered. Book A, B, C and Y. ``test=order_skips_tomb``
+     - ORDER Y is dropped on the LIVE entry and marks it. DELETE Y OK (emptied, 100), and Y's TOMB keeps the mark. ORDER X gives SET_FULL, since the only TOMB is marked, and the episode is flagged incomplete. The feed's book holds five orders of the set at seq 7, so the set truly overflows. ADD OK Y 60@600 in Y's TOMB way, ADD X covered. Book A, B, C and Y. ``test=order_skips_tomb``
+   * - C16
+     - Z1, Z2, Z3, Y and W in one set of bank 3 (mixed bits [1:0] = 3, [9:2] = 13), side 0, instrument 6, 100 shares each, prices 500, 510, 520, 530 and 540. NORMAL: ADD Z1, Z2 and Z3 seq 1 to 3. Join, CLEARED. ADD Y seq 4. START(6), DELETE Y seq 5, ADD W seq 6. ORDER Z1, Z2, Z3 and W, END
+     - DELETE Y OK (emptied, 100), no event for ADD W (covered). SNAP_ORDER OK for Z1, Z2 and Z3 in the FREE ways and for W in Y's unmarked TOMB way. Book Z1, Z2, Z3 and W, episode complete, and a later DELETE of W is OK. ``test=record_takes_tomb``, and ``test=record_takes_tomb_passed`` with an ADD above S of another set of the bank before the records. ``test=reuse_record_takes_tomb`` fills a set with an ID used again, where ADD Y takes its own marked TOMB and a record takes another order's unmarked TOMB
    * - C17
      - A, B, C, D and Y in one set. NORMAL: ADD A, B, C and D seq 1 to 4. Join, CLEARED. ADD Y 100@500 seq 5, DELETE Y seq 6. START(7), ORDER Y 60@600, ORDER A, B, C and D, END. ADD Y 60@600 seq 7
      - SNAP_ORDER OK Y 60@600 in Y's TOMB way. ORDER D gives SET_FULL and the episode is flagged incomplete. ADD Y covered. Book A, B, C and Y. ``test=order_takes_tomb``
@@ -1059,10 +1116,109 @@ counts. It fails on a verifier error, an unreached cover, or a run past 300 s.
 Both failures were seen once, with the snoop removed from the pipeline model
 and with the limit set to 2 s for the message model. A liveness failure was
 seen once as well, with the prefetch removed from the pipeline model, where
-the walk never issues. ``make -C model counterexamples`` builds the sixteen
-switched variants of section 4.1 on one thread, so that each trace is the
-shortest, and fails unless each stops with its expected message. The traces
-are kept in ``build/model/``. The variants of C10, C14, C16 and C17 run with
-the smaller sizes given in their rules of ``model/Makefile``, so that each
-stays within the limit. The variants of C9, C10 and C15 are the longest, at
-about 11 million states and 70 to 80 s each.
+the walk never issues. ``make -C model counterexamples`` builds the
+seventeen switched variants of section 4.1 on one thread, so that each trace
+is the shortest, and fails unless each stops with its expected message. The
+traces are kept in ``build/model/``. The variants ``covered_not_parked``,
+``covered_add_replay``, ``order_takes_late_tomb`` and
+``order_dropped_on_tomb`` run with the smaller sizes given in their rules of
+``model/Makefile``, so that each stays within the limit.
+
+The last run of the variants, at commit 967a8ea, gave the figures below.
+States and run time are those of the search up to the failure, and the trace
+length counts the rules fired after the start state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 15 15
+
+   * - Variant
+     - Case
+     - States
+     - Run time
+     - Trace length
+   * - ``no_snoop``
+     - C1
+     - 659,490
+     - 6 s
+     - 9
+   * - ``free_map_same_set``
+     - C2
+     - 272,179
+     - 3 s
+     - 8
+   * - ``r_first_message``
+     - C3
+     - 7,412,504
+     - 54 s
+     - 14
+   * - ``add_hits_tomb``
+     - C6
+     - 51,074
+     - 0 s
+     - 7
+   * - ``add_not_parked``
+     - C7
+     - 783,217
+     - 4 s
+     - 10
+   * - ``add_set_full``
+     - C8
+     - 3,077,409
+     - 21 s
+     - 14
+   * - ``add_covered_below_s``
+     - C9
+     - 11,321,332
+     - 84 s
+     - 16
+   * - ``covered_not_parked``
+     - C10
+     - 11,175,783
+     - 87 s
+     - 24
+   * - ``fields_own_slot``
+     - C11
+     - 95,297
+     - 0 s
+     - 7
+   * - ``snoop_without_fields``
+     - C12
+     - 3,297,054
+     - 41 s
+     - 13
+   * - ``covered_add_snapshot_way``
+     - C13
+     - 2,765,557
+     - 17 s
+     - 12
+   * - ``covered_add_replay``
+     - C14
+     - 6,949,012
+     - 57 s
+     - 19
+   * - ``covered_add_normal``
+     - C15
+     - 11,101,363
+     - 87 s
+     - 16
+   * - ``order_takes_late_tomb``
+     - C16
+     - 9,287,456
+     - 85 s
+     - 25
+   * - ``order_skips_unmarked_tomb``
+     - C16
+     - 8,308,639
+     - 60 s
+     - 15
+   * - ``order_dropped_on_tomb``
+     - C17
+     - 9,209,552
+     - 84 s
+     - 24
+   * - ``covered_add_inserted``
+     - C9, C13 to C17
+     - 2,765,572
+     - 18 s
+     - 12
