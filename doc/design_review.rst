@@ -127,7 +127,7 @@ message.
    * - C16
      - A snapshot record in LOADING takes the TOMB of an order Y removed at or below S, after Y's own record was dropped on its LIVE entry. The next ADD of Y, at or below S, misses and is covered, and Y is lost in an episode that is not flagged.
      - high
-     - In LOADING a record takes no TOMB of another order removed after START, which bit [120] of the TOMB marks (BRU interface, section 7.3, decision M19 of BRU protocol models). The ADD of Y takes its own TOMB. A record is then refused in a full set whose only TOMB was removed after START.
+     - A record dropped on a LIVE entry marks it, the TOMB that its removal leaves keeps the mark in bit [120], and in LOADING a record takes no marked TOMB of another order (BRU interface, section 7.3, decision M19 of BRU protocol models). The ADD of Y takes its own TOMB.
      - Message model variant ``order_takes_late_tomb``. No bench run
    * - C17
      - A snapshot record that hits its own order's TOMB removed at or below S is dropped, and another record takes that TOMB. The ADD of the later use of the ID, at or below S, misses and is covered, and the order is lost in an episode that is not flagged.
@@ -528,7 +528,10 @@ The finding below was made on the bank's rules with three legal feeds, in
 which an ADD at or below S of an order that the snapshot does not hold misses.
 The message model reproduces each feed as a variant (BRU protocol models,
 section 4.12), and the rule that mends it was decided with that model, which
-also found cases C16 and C17 (section 2).
+also found cases C16 and C17 (section 2). Finding R1.5-2 came from three
+more legal feeds in which a snapshot record met a TOMB that held no order's
+way, and the message model's check on refused records finds it (BRU protocol
+models, section 4.15).
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +547,8 @@ also found cases C16 and C17 (section 2).
      - high
      - An ADD at or below S that misses is covered, on arrival or replayed and in every state, because the order's snapshot record inserts the order or S shows it removed (BRU interface, sections 7.2 and 7.4, decision M15 of BRU protocol models). An ID used again at or below S keeps its way by the TOMB rules of C16, C17 and R1.4-1.
      - Message model variants ``covered_add_snapshot_way``, ``covered_add_replay`` and ``covered_add_normal`` (C13 to C15), and ``covered_add_inserted``, in ``make -C model counterexamples``. ``test=covered_add_snapshot_way``, ``test=covered_add_replay``, ``test=covered_add_normal``. ``test=order_skips_tomb`` and ``test=order_takes_tomb`` (C16 and C17), ``test=reuse_set_full``
+   * - R1.5-2
+     - S = 6, and order Y, added at seq 4 before START, is deleted at 5 after START. Its TOMB is the only way left when the record of W (added at 6) arrives, and in LOADING no record takes a TOMB removed after START, so ORDER W is refused with SET_FULL, W is lost and the episode is flagged incomplete. The same refusal comes after the bank has passed S, and for a reused ID whose later use has already taken its own TOMB while another order's TOMB removed after START is left.
+     - high
+     - A record dropped on a LIVE entry marks the entry, the TOMB of a marked entry keeps the mark in bit [120], and in LOADING a record passes over only a marked TOMB of another order (BRU interface, section 7.3, decision M19 of BRU protocol models). Only such a TOMB can hold the way of a later ADD at or below S.
+     - Message model check on refused records and variant ``order_skips_unmarked_tomb``. ``test=record_takes_tomb``, ``test=record_takes_tomb_passed``, ``test=reuse_record_takes_tomb``, ``test=reuse_set_full``

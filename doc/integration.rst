@@ -581,12 +581,10 @@ Release 1.5 keeps release 1.4's ports, register map, latency and
 throughput. An ADD at or below S that misses is now covered in every state,
 so it takes no way that a snapshot record needs. A removal at or below S
 leaves a TOMB in REPLAY and NORMAL too, and a snapshot record that finds
-its own order's TOMB with such a removal takes that way. In LOADING a
-record does not take another order's TOMB removed after START. BRU
-interface, sections 7.2 to 7.4, states the rules. A feed that refills a set
-with orders removed after START can now have a record refused with
-SET_FULL and the episode flagged incomplete, where release 1.4 inserted the
-order; the flag is the host's cue to join again.
+its own order's TOMB with such a removal takes that way. A record dropped on
+a LIVE entry marks it, its TOMB keeps the mark, and in LOADING a record does
+not take another order's marked TOMB. BRU interface, sections 7.2 to 7.4,
+states the rules.
 
 The partition is one band pitch taller, 109.08 x 230.40 um, with its pins
 spread over the new height (BRU specification, section 9.3), and the north

@@ -823,7 +823,7 @@ Parking and inserting are defined in section 7.3. The rules are these.
      - Parks on a miss, a TOMB hit, or when the set's chain holds an operation. Otherwise it applies
    * - SNAP_ORDER
      - any
-     - A miss inserts a SNAP entry (SNAP_ORDER OK, ``cnt_applied``). A TOMB hit whose removal sequence is at most S inserts a SNAP entry into the TOMB's own way, with the same event and count. A LIVE hit, or a TOMB hit whose removal sequence is above S, is covered. A SNAP hit is a DUPLICATE error
+     - A miss inserts a SNAP entry (SNAP_ORDER OK, ``cnt_applied``). A TOMB hit whose removal sequence is at most S inserts a SNAP entry into the TOMB's own way, with the same event and count. A LIVE hit is covered and marks the entry (section 7.3). A TOMB hit whose removal sequence is above S is covered. A SNAP hit is a DUPLICATE error
 
 An operation that applies removes ``min(shares, remaining)`` for EXECUTE and
 CANCEL, and every remaining share for DELETE, and counts in ``cnt_applied``.
@@ -831,7 +831,8 @@ The order is removed by a DELETE, or when no shares remain after an EXECUTE
 or CANCEL, and its event then has the emptied bit. A removed SNAP entry
 becomes FREE. A removed LIVE entry becomes a TOMB that keeps the operation's
 seq as its removal sequence in RECOVERING and LOADING, and in REPLAY and
-NORMAL when seq <= S. Otherwise it becomes FREE. A TOMB keeps out the
+NORMAL when seq <= S, and the TOMB keeps the LIVE entry's mark. Otherwise
+it becomes FREE. A TOMB keeps out the
 order's snapshot record while S does not cover the removal, and gives its way
 to a later ADD of the same order, whatever that ADD's seq. Every error counts
 in the counter of its outcome (``cnt_duplicate``, ``cnt_orphan``,
@@ -863,14 +864,17 @@ TOMB way that it may take, as follows.
    * - NORMAL, REPLAY
      - Any TOMB
    * - LOADING
-     - A TOMB whose removal sequence is at most S. A SNAP_ORDER takes only such a TOMB removed before START
+     - A TOMB whose removal sequence is at most S. A SNAP_ORDER takes no such TOMB that is marked
    * - RECOVERING
      - The TOMB with the earliest removal sequence. The bank keeps the latest removal sequence it has evicted
 
-A TOMB removed after START may hold the way of an order whose snapshot record
-was dropped on its LIVE entry and whose next ADD at or below S is still to
-come (section 7.2), so a SNAP_ORDER of another order does not take it.
-Taking the order's own TOMB is not an eviction and leaves the latest evicted
+A SNAP_ORDER dropped on a LIVE entry marks it, and the mark stays with the
+entry until it is freed or taken. A marked TOMB may hold the way of an order
+whose next ADD at or below S is still to come (section 7.2), so a SNAP_ORDER
+of another order does not take it. Any other TOMB removed at or below S holds
+no order's way. Where the message stream runs behind the records, a set can
+still hold an order whose removal at or below S has not arrived, and a record
+refused for it flags the episode incomplete. Taking the order's own TOMB is not an eviction and leaves the latest evicted
 removal sequence unchanged. With no way left the insert is refused with a
 SET_FULL error, and outside NORMAL the incomplete flag is set.
 

@@ -89,7 +89,7 @@ per bank and 4,096 in the unit. An entry has the layout below.
      - Contents
    * - [1:0]
      - state
-     - 0 FREE, 1 LIVE (added from the messages), 2 SNAP (inserted from the snapshot), 3 TOMB
+     - 0 FREE, or TOMB when bit [127] is set, 1 LIVE (added from the messages), 2 SNAP (inserted from the snapshot), 3 SEEN (a LIVE order whose snapshot record was dropped on it)
    * - [55:2]
      - tag
      - Mixed ID bits [63:10]
@@ -112,7 +112,9 @@ order's snapshot record, which may still arrive, and to hold the way for a
 later add of the same order. It keeps the 48-bit sequence of its removal in
 bits [119:72], the price field and the low part of the shares field, so that
 it can be freed once the snapshot covers it. Bit [120] of a TOMB is set when
-the removal came after START, and bits [127:121] are written 0.
+the removed entry was SEEN, bit [127] is set, and bits [126:121] are written
+0. A LIVE entry uses every bit, so the TOMB shares state 0 with FREE, which
+has bit [127] clear. SEEN acts as LIVE in every rule.
 
 2.4 Pending store
 -----------------
@@ -203,8 +205,10 @@ is used again at or below S, for example by a replace that keeps its ID. The
 snapshot record of the later use may have been dropped on the LIVE entry of
 the earlier use before that entry was removed, and the add is then the order's
 only copy. A LIVE order removed at or below S therefore leaves a TOMB in every
-state, and a snapshot record in LOADING takes no TOMB of another order removed
-after START, so that the TOMB still holds the way when the add arrives. A
+state. A record dropped on a LIVE entry marks it SEEN, its TOMB keeps the
+mark, and a snapshot record in LOADING takes no marked TOMB of another order,
+so that the TOMB still holds the way when the add arrives. Any other TOMB
+removed at or below S holds no order's way, and a record may take it. A
 record that finds its own order's TOMB removed at or below S takes that way,
 because the snapshot then holds a later use of the ID. An execute, cancel or
 delete at or below S parks behind
