@@ -165,6 +165,12 @@ export SKIP_REPORT_METRICS    = 1
 # runs again (flow/common/eco_buffers.tcl).
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_COMMON)/route_post.tcl
 export ECO_BUFFERS            = 1
+# A hold buffer needs 40 ps of setup slack at SS for each delay cell. With
+# the default of 60 ps, the ECO left scan_in[0] straight into the SI of the
+# chain's new head register at -20.1 ps of hold at SS, since the port's
+# budget left 148.8 ps of setup and three cells asked for 180 ps
+# (release-run-14). A BUFx2_ASAP7_75t_R adds about 20 ps at SS.
+export ECO_BUFFER_SETUP_GUARD_PS = 40
 
 # The last ps of setup and hold are mended on the routed database by swapping
 # cells between threshold-voltage flavours, judged one corner and one mode a
