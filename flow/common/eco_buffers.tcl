@@ -336,10 +336,12 @@ foreach net_name [lsort [dict keys $split_nets]] {
       lappend loads [list [$iterm getName] [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
     }
   }
-  if {[llength $loads] < 2} {
-    ebuf_log "slew  net $net_name: [llength $loads] load, left"
+  if {![llength $loads]} {
+    ebuf_log "slew  net $net_name: no load, left"
     continue
   }
+
+  # A single load gets a repeater halfway along its wire
   set loads [lsort -integer -index 1 $loads]
   set far [lrange $loads [expr {[llength $loads] / 2}] end]
   set sum_x 0
@@ -361,7 +363,9 @@ foreach net_name [lsort [dict keys $split_nets]] {
   set centre_distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
   set reach [lindex [lindex $far 0] 1]
   set fraction 1.0
-  if {$centre_distance > $reach} {
+  if {[llength $loads] == 1} {
+    set fraction 0.5
+  } elseif {$centre_distance > $reach} {
     set fraction [expr {double($reach) / $centre_distance}]
   }
   set x [expr {round($driver_x + $fraction * ($centre_x - $driver_x))}]
