@@ -242,17 +242,16 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the earliest
 and the latest register at each corner. The committed models are release
-1.5's, from runs bank-final-10 (partition) and top-final-10 (top). The
-partition follows the clock plan of BRU specification, section 7.1, which
-aims at a mean insertion delay of 270 to 350 ps at SS. The routed
-partition's registers have a mean of 335.2 ps at SS and 214.4 ps at FF from
-its clock pin. The top delays each copy's clock pin so that the copies'
-registers are clocked with the top's own (BRU specification, section 7.2).
-In the flat timing of top-final-10 the top's registers have a mean of
-578.3 ps at SS and 364.1 ps at FF from ``clk``, and the copies' means lie
-from 32.0 ps before to 39.5 ps after it at SS and from 16.1 ps before to
-45.1 ps after it at FF. The committed models give the delays below, for the
-rising edge.
+1.5's, from run release-run-15. The partition follows the clock plan of
+BRU specification, section 7.1, which aims at a mean insertion delay of 270
+to 350 ps at SS. The routed partition's registers have a mean of 325.2 ps
+at SS and 204.4 ps at FF from its clock pin. The top delays each copy's
+clock pin so that the copies' registers are clocked with the top's own (BRU
+specification, section 7.2). In the flat timing of release-run-15 the top's
+registers have a mean of 584.1 ps at SS and 374.0 ps at FF from ``clk``, and
+the copies' means lie from 17.3 ps before to 33.3 ps after it at SS and from
+18.6 ps before to 32.9 ps after it at FF. The committed models give the
+delays below, for the rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -264,15 +263,15 @@ rising edge.
      - FF earliest (ps)
      - FF latest (ps)
    * - ``bru_bank``
-     - 136.4
-     - 392.0
-     - 98.7
-     - 256.1
+     - 141.5
+     - 352.9
+     - 102.1
+     - 225.7
    * - ``bru``
-     - 333.5
-     - 667.4
-     - 225.8
-     - 448.3
+     - 369.2
+     - 638.0
+     - 246.7
+     - 425.9
 
 7 Resets
 ========
@@ -444,14 +443,11 @@ The earliest clock-to-output of each output is shown beside the latest but
 not judged, because the model holds one clock-to-output per edge, the latest.
 The model's earliest clock-to-output therefore equals its latest, so a hold
 check against the model at the outputs is optimistic by the spread between
-them. The committed views are those of runs bank-final-10 (partition) and
-top-final-10 (top), on the partition of 109.08 x 230.40 um with the north
-partitions at y = 253.44 um; the model check has not been run on them.
-Release 1.4's models (release-run-12) passed it: the partition's at SS and
-FF, since the output port buffers sit at their pins, and the top's
-at SS and FF on all 2,386 arcs and edges, the setup arcs of
-``s_axi_aresetn`` within 0.001 ps and its input-to-output arcs within
-0.43 ps. The models of release 1.0, whose buffers lay up to 103 um from
+them. The committed views are those of run release-run-15, on the
+partition of 109.08 x 230.40 um with the north partitions at y = 253.44 um,
+and they pass the check: the partition's at SS and FF, since the output
+port buffers sit at their pins, and the top's at SS and FF on all 2,386
+arcs and edges. The models of release 1.0, whose buffers lay up to 103 um from
 their pins, missed it.
 
 11 Estimates and status
@@ -468,14 +464,12 @@ are estimates:
   timing model, except flat timing, which reads both levels' netlists and
   parasitics.
 
-Release 1.5 is not signed off, and no ``make signoff`` of it ran to its
-end (runs/release-run-13.rst). Its partition (run bank-final-10) gives
-SIGNOFF OPEN, with four clock pins at 84.8 ps of slew at TT against 60 ps
-in the sign-off pending list. Its top (run top-final-10) meets setup and
-hold on the views and misses the slew limit on one pin that the buffer ECO
-made (406.6 ps). Flat timing misses hold at FF by 15.1 ps on the input
-ports' capture registers, and the north copies come 45 ps after the top's
-registers at FF. Every figure in these notes names its run. The open misses
+Release 1.5 is signed off at both levels in run release-run-15, a ``make
+signoff`` whose partition was seeded from earlier runs of the same flow
+(runs/release-run-15.rst): SIGNOFF PASS for ``bru_bank`` and for ``bru``.
+Flat timing meets setup, hold and the clock goals, and misses the partition
+budget of the north copies' ``scan_in`` ports at SS by up to 40.4 ps.
+Every figure in these notes names its run. The open misses
 stand in the sign-off pending list, and the README's table sets every
 target against its last measured figure.
 
@@ -589,8 +583,8 @@ states the rules.
 The partition is one band pitch taller, 109.08 x 230.40 um, with its pins
 spread over the new height (BRU specification, section 9.3), and the north
 partitions stand at y = 253.44 um. The top's outline is unchanged. The
-partition's LEF and timing models are new, from run bank-final-10; the
-committed views of the top are from run top-final-10. The routed partition's
-registers have a mean clock latency of 335.2 ps at SS and 214.4 ps at FF
-from its clock pin (release 1.4: 331.6 and 203.9 ps).
+partition's LEF, unchanged from its first layout at this outline, and its
+timing models and the top's views are from run release-run-15. The routed
+partition's registers have a mean clock latency of 325.2 ps at SS and
+204.4 ps at FF from its clock pin (release 1.4: 331.6 and 203.9 ps).
 Release 1.4 stays buildable from ``a13705e``.

@@ -543,6 +543,15 @@ BUFx8 net to 17 leaf buffers over about 80 x 80 um at 383.7 ps at SS, and
 at M3 the same net came out at 360.2 ps; at M4 no net of the tree was over
 the slew limit (runs release-run-13 and bank-final-10).
 
+Each set's chain bits feed their own read multiplexers, so the 17 registers
+behind one chain gate spread over the height of the interface band, and one
+leaf of nine such registers over 94 um reached 84.8 ps of clock-pin slew at
+TT against 60 ps (run bank-final-10). After the tree is built, every leaf
+taller or wider than 48 um is cut into groups no larger, each with a copy
+of the leaf buffer at its centre on the same gate output (``leaf_split.tcl``,
+without the repeaters that the top adds). In run bank-final-11 this split 67
+leaves, and no clock pin was over the limit.
+
 The SRAMs' clock pins are taken off the tree builder's nets and tapped from
 the built tree, each through a buffer of its own at the tap and repeaters
 every 40 um to the clock pin. The tap is chosen so that the SRAM's clock
@@ -737,6 +746,14 @@ registers at SS and +47.3 and +46.8 ps at FF, over the 40 ps of the targets
 at FF. A fourth delay buffer ahead of the top's tree, estimated at 592.1 ps,
 would have brought them within 40 ps at FF, and a limit of 590 ps kept it
 out.
+
+With release 1.5's partition (run bank-final-11) the copies' registers sit
+325.2 ps at SS and 204.4 ps at FF from its pin, 10 ps sooner than in run
+bank-final-10. In release-run-15 the balance estimated the north copies
+31.7 ps after the top's registers at SS and 31.8 ps at FF, and flat timing
+read the top's registers at 584.1 ps at SS and the copies at -17.3 to
++33.3 ps at SS and -18.6 to +32.9 ps at FF, with flop-weighted offsets of
++8.5 and +7.8 ps. Every target is met.
 
 The rest of the tree is release 1.1's: leaves taller than 24 um split at
 their register groups, early leaves delayed to the mean of all registers,
@@ -1548,9 +1565,13 @@ register input under the hold target gets delay cells ahead of it, one for
 each 10 ps it lacks and at most three, if its setup slack at SS leaves the
 guard for each cell. Otherwise it is left and listed. A net that has a
 standard-cell pin over the slew limit gets a buffer for the farther half of
-its loads, at their centre. Only standard-cell pins count, as in sign-off,
-because the SRAM and partition models give their pins no limit, and a net
-with one load is left. A clock net is left to the tree: a split puts its far
+its loads, on the straight line from the driver to their centre and no
+further out than the nearest of them, and a net with one load gets one
+halfway to it. Placed at the far loads' centre, the buffer left the driver
+one long wire to its input, at 406.6 ps (run top-final-10). Only
+standard-cell pins count, as in sign-off, because the SRAM and partition
+models give their pins no limit. When a net was split, a second round
+judges the routed result again and mends what is left. A clock net is left to the tree: a split puts its far
 leaves a buffer later, which took the port registers' skew to 63.5 ps, and
 a larger driver brought a whole branch up to 43 ps earlier, with 941
 register inputs under the hold target (run release-run-13). The new cells are legalized with every other cell
@@ -1567,7 +1588,7 @@ following.
    * - Hold target at every register input, every view
      - 8 ps
    * - Setup slack at SS that each delay cell needs (guard)
-     - 60 ps
+     - 60 ps at the top, 40 ps in the partition (about twice the cell's 20 ps at SS; at 60 ps the partition's ECO left ``scan_in[0]`` at -20.1 ps of hold, run bank-final-11)
    * - Delay cell
      - BUFx2_ASAP7_75t_R, about 10 ps of hold at FF
    * - Slew limit on standard-cell pins
@@ -1590,8 +1611,9 @@ sign-off does: in one session with both corners, OpenSTA took some fast
 cells' delays from the slow library's arcs.
 
 The partition has been routed on its outline of 109.08 x 230.40 um with the
-clock plan of section 7.1 and the buffer ECO (run bank-final-10), and the
-top around it with the trunk of section 7.2 (run top-final-10). The release
+clock plan of section 7.1, its long leaves split and the buffer ECO (run
+bank-final-11), and the top around it with the trunk of section 7.2 (run
+release-run-15). The release
 records give the sign-off state of each release. ``make top-synth``
 writes the routed partition's LEF, its Liberty views at SS, FF and TT, each in a session
 with one corner loaded, and its mean register latency at each corner, from which the top is built. Flat timing across both levels

@@ -574,6 +574,36 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 4,356.7
+   * - release-run-14
+     - 9967439 (brought forward to 54a3e46)
+     - both
+     - GDS, sign-off and flat timing (marked-TOMB RTL, split partition leaves); the partition missed hold on one pin
+     - +14.6 (partition), +43.5 (top)
+     - 0
+     - -20.1 (partition, SS, one pin), +8.0 (top, FF)
+     - 0
+     - 0
+     - 5,067.1 (partition), 4,389.9 (top)
+   * - bank-final-11
+     - 8767ace (from release-run-14's global routing)
+     - bru_bank
+     - GDS (release 1.5's partition, routed again with the ECO's 40 ps guard)
+     - +14.1
+     - 0
+     - +5.8 (FF), +7.7 (SS)
+     - 0
+     - 0
+     - 5,067.3
+   * - release-run-15
+     - b0ed910 (partition seeded from bank-final-11; brought forward to e09e1ac)
+     - both
+     - GDS, sign-off at both levels (SIGNOFF PASS), flat timing and own checks (release 1.5)
+     - +14.1 (partition), +41.8 (top)
+     - 0
+     - +5.8 (partition), +8.0 (top, FF)
+     - 0
+     - 0
+     - 5,067.3 (partition), 4,365.6 (top)
 
 The runs without layout are these.
 
@@ -607,6 +637,9 @@ The runs without layout are these.
    * - bank-budget-1
      - top-recovery-1.rst (section 1) and BRU specification, section 8.3
      - the partition of release-run-10 meets the revised budgets (minimum output delay -40 ps): its earliest output, ``ret_data[51]``, holds by +7.4 ps at FF and +63.1 ps at SS in func and shift mode, and its timing views do not change
+   * - flat-order-1
+     - commit message of ``e44df42``
+     - flat timing at func and FF on the layouts of top-final-10, with the SPEF read before the SDC so that the port budgets' reference register is picked on the wires, as sign-off picks it: worst hold -15.1 ps before, +0.3 ps after, on the same netlists
 
 The release records are these.
 
@@ -638,6 +671,6 @@ The release records are these.
      - release-1.4.rst, on run release-run-12; bank-route-3, bank-final-8, bench-2
      - not signed off: both levels SIGNOFF OPEN with small hold and slew misses, the top's clock-arrival goal, and flat timing
    * - 1.5
-     - 02965c0 (flow), abd18a1 (views)
-     - release-1.5.rst, on runs bank-final-10 and top-final-10; release-run-13, bank-final-9, bank-eco-2, top-trunk-1, top-final-9
-     - not signed off: no make signoff ran to its end; the partition's clock-pin slew, the top's slew, flat timing and the copies' offsets at FF
+     - 72f25c8 (flow), 7eb3df6 and 78f9e2a (views)
+     - release-1.5.rst, on run release-run-15; release-run-14, bank-final-11, bank-final-10, top-final-10, release-run-13, bank-final-9, bank-eco-2, top-trunk-1, top-final-9
+     - signed off at both levels (SIGNOFF PASS); flat timing misses the north copies' ``scan_in`` budgets at SS, and the top's hold buffers miss their own target

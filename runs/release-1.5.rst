@@ -6,47 +6,52 @@ release-1.5: state of release 1.5
 =======
 
 Release 1.5 mends the rule of an ADD at or below S that misses (it is now
-covered in every state, with the TOMB rules that keep a reused ID's way)
-and lays both levels out again to repair release 1.4's hold, slew and
-utilization misses. Its RTL is at ``21bb81e``, its documents and bench at
-``7dfabd0``, and its flow at ``02965c0``.
+covered in every state, with the TOMB rules that keep a reused ID's way),
+mends the rule by which a snapshot record passes over a TOMB (only the TOMB
+of an order whose own record was dropped on its LIVE entry), and lays both
+levels out again to repair release 1.4's hold, slew and utilization misses.
+Its RTL is at ``cb098b6``, its flow at ``72f25c8`` (partition at
+``8767ace``), and its views and records at the commits of
+release-run-15.rst.
 
 2 What ran
 ==========
 
-No ``make signoff`` of release 1.5 ran to its end. The clean clone of
-release-run-13 laid the partition out three times from one placement while
-the flow was mended, and was stopped in the top's flow. The figures below
-come from run bank-final-10 (the same placement, with the tree as the flow
-now builds it) and run top-final-10 on it, each followed by ``signoff run``
-on its own tree. ``make sim`` passed 43 of 43 runs at ``7dfabd0``, and
-``make ci`` passed 8 of 8 at ``72fb199`` (clone ci13, 2026-12-27).
+Release-run-15 is the release's ``make signoff``, in a clean clone whose
+partition folder was seeded from runs release-run-14 and bank-final-11 of
+the same flow; its record gives each step. ``make sim`` passed 46 of 46
+runs in it, and ``make ci`` passed 8 of 8 at ``ee14f0a`` (clone ci15).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-   * - ``bru_bank`` sign-off (bank-final-10, views and record committed)
-     - SIGNOFF OPEN: 29 passed; open: clocks (clock-pin slew 84.8 ps at TT on four pins, limit 60 ps)
-   * - ``bru`` sign-off (top-final-10, before its views and record were committed)
-     - SIGNOFF FAIL before its views, figure record and pending rows were committed: 25 passed; failed: slack and goals on stale pending rows (hold at FF and the clock-arrival goal were met), electrical on one pin at 406.6 ps that the buffer ECO made, rebuilt on the views; open: levels. Clocks, IR, LVS and DRC passed. A run after ``abd18a1``: every check that had ended when this record was written passed, rebuilt among them, and electrical was open on the pending slew row; its DRC had not ended, so no verdict of that run is stated
+   * - ``bru_bank`` sign-off
+     - SIGNOFF PASS, 29 passed, with its views and record committed
+   * - ``bru`` sign-off
+     - SIGNOFF PASS, 30 passed, with its views and record committed
    * - Flat timing
-     - missed: hold -15.1 ps at FF on input-port capture registers; north copies 45.1 and 44.4 ps after the top's registers at FF; weighted offset 17.1 ps at FF; 9 partition ports over budget at SS. Met at SS: top's registers 578.3 ps, copies -32.0 to +39.5 ps, weighted +8.6 ps
-   * - Utilization, SLVT, channels
-     - met: 53.08%; 17.4% and 5.1%; 11.52 um
+     - met: setup, hold (+11.9 ps at SS, +1.6 ps at FF) and the clock goals; missed: the north copies' ``scan_in`` budgets at SS (eight ports by up to 40.4 ps in func mode, three by up to 12.3 ps in shift mode)
+   * - Utilization, SLVT, channels, latency
+     - met: 52.72%; 15.8% and 5.0%; 11.52 um; 11 cycles, every bank equal
+   * - Model check, four-state reset check, scan shift
+     - MODEL CHECK PASS at both levels and corners; XCHECK PASS at both levels; SCAN SHIFT PASSED at both levels
    * - Hold buffers at the top
-     - 3,433, missed against 2,000 (release 1.3: 3,853)
-   * - Not run on release 1.5's layouts
-     - scan shift, model check, IR sum and power split (the four-state reset check passed in CI); the layout pictures
+     - 3,531, missed against 2,000 (release 1.3: 3,853)
+   * - IR sum, clock and hold power
+     - IR SUM MET (VDD 1.49%, VSS 1.36% across both levels, limit 3%); clock network and hold buffers 4.042 mW, RESULT power split MET (limit 4.258 mW)
 
 3 Against release 1.3 and 1.4
 =============================
 
-Better than release 1.4: the partition's hold at SS (+10.7 ps) and slew,
-its utilization (53.08%), the top's hold at FF on its views (+8.1 ps), the
-top's registers' insertion (578.3 ps), the copies' offsets at SS. Worse
-than release 1.3: the partition's clock-pin slew at TT (84.8 ps against
-37.0 ps), the top's slew (one pin at 406.6 ps, which the buffer ECO made),
-flat hold at FF (-15.1 ps against -0.5 ps) and the copies' offsets at FF.
-These are listed in ``signoff/pending`` with their causes.
+Better than release 1.3: the partition's setup (+14.1 ps) and hold
+(+5.8 ps), the top's hold at FF (+8.0 ps), the partition's utilization
+(52.72%), the top's registers' insertion (584.1 ps), the hold buffers
+(3,531) and flat hold at FF (+1.6 ps). Worse than release 1.3: the top's
+setup (+41.8 ps against +53.8 ps, above its +5.0 ps goal), the copies'
+weighted offset at SS (+8.5 ps against +0.1 ps, inside its 10 ps goal),
+and the north copies' ``scan_in`` budgets at SS in flat timing (eight ports
+by up to 40.4 ps in func mode, three by up to 12.3 ps in shift mode, where
+release 1.3 had one port 2.5 ps over in shift mode). The last is a miss and
+stands in ``signoff/pending`` with its cause.
