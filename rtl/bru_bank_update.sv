@@ -155,6 +155,7 @@ module bru_bank_update
   logic [1:0]                    park_type;
   logic                          partial;
   logic [SHARES_W-1:0]           removed;
+  logic                          takes_mark;
   logic [127:0]                  insert_entry;
   logic [127:0]                  apply_entry;
   logic [127:0]                  park_entry;
@@ -276,7 +277,8 @@ module bru_bank_update
   // removed at or below S becomes a TOMB in REPLAY and NORMAL too, because its
   // record may have been dropped on it and a later add at or below S of the
   // same order must find its way. A record dropped on a LIVE entry marks it
-  // SEEN, and its TOMB keeps the mark.
+  // SEEN, its TOMB keeps the mark, and an add of the same order that takes
+  // that TOMB is SEEN again.
   assign removal_tomb = (~in_normal & ~in_replay) | seq_covered;
 
   assign remaining = hit_fields[ENTRY_SHARES_LSB +: SHARES_W];
@@ -295,9 +297,15 @@ module bru_bank_update
       shares_left |= way_left[w] & {SHARES_W{way_hit[w]}};
   end
 
+  // An add that takes its own order's marked TOMB writes SEEN, so that the
+  // mark stays with the order's way through each later use until the way is
+  // freed or taken by another order. A record never takes a marked TOMB of
+  // its own order: the mark says that order's record has come.
+  assign takes_mark = hit_tomb & |(way_hit & seen_ways);
+
   always_comb begin
     insert_entry                                  = '0;
-    insert_entry[ENTRY_STATE_LSB +: 2]            = code_add ? ENTRY_LIVE : ENTRY_SNAP;
+    insert_entry[ENTRY_STATE_LSB +: 2]            = code_add ? (takes_mark ? ENTRY_SEEN : ENTRY_LIVE) : ENTRY_SNAP;
     insert_entry[ENTRY_TAG_LSB +: TAG_W]          = op_tag;
     insert_entry[ENTRY_SIDE_BIT]                  = op_side;
     insert_entry[ENTRY_INSTR_LSB +: INSTR_W]      = op_instr;
