@@ -131,7 +131,15 @@ export SCAN_RESTITCH         = 1
 # every path was met. The pass may then add a quarter as many buffers as
 # there are instances, since the return ports alone are 640 pins.
 export HOLD_PARTITION_BUDGET = 1
-export HOLD_SCAN_IN_MARGIN_PS = 40
+# The pass holds the copies' scan_in pins 15 ps longer than their budget
+# (flow only). Release 1.5 held them 40 ps longer, for the 27 ps by which
+# the pass once read the north copies' clock early (run top-recovery-4);
+# with the trunk estimated as M3 it read them 4 to 5 ps early in run
+# release-run-15, and the 40 ps took the paths from the top's scan_in[8] to
+# scan_in[15] up to 40.4 ps past the late budget at SS. The pass also holds
+# each input to its late budget less 15 ps, as a setup check (flow only).
+export HOLD_SCAN_IN_MARGIN_PS = 15
+export PARTITION_LATE_GUARD_PS = 15
 export HOLD_MAX_BUFFER_PERCENT = 25
 export LEAF_BALANCE          = 1
 # The partitions' clock pins are off the tree builder's net: it builds the

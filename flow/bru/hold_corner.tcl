@@ -173,6 +173,45 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
   }
   set output_earliest [expr {$budget_mean - $budget_min(output)}]
   set input_hold      [expr {$budget_mean + $budget_min(input)}]
+
+  # Flow only: each input's late budget as a setup check at the copy's pin,
+  # so that no hold buffer of this pass takes a port past it. The timing
+  # model's setup arcs give the partition's own path instead, which left the
+  # north copies' scan_in pins up to 40.4 ps past their budget at SS in the
+  # flat timing of run release-run-15 while the full paths met setup. The
+  # check requires arrival by the mean latency plus the budget, less
+  # PARTITION_LATE_GUARD_PS for the derated capture clock and the
+  # partition's own port wire.
+  set budget_max_ports {}
+  set budget_max_lines 0
+  foreach line [split $bank_text "\n"] {
+    if {![regexp {^\s*set_input_delay\s.*-max\s} $line]} {
+      continue
+    }
+    incr budget_max_lines
+    if {[regexp {^\s*set_input_delay\s+\{\*\}\$outside\s+-max\s+(-?[0-9.]+)\s+\[all_inputs -no_clocks\]\s*$} $line -> value]} {
+      set budget_max(default) $value
+    } elseif {[regexp {^\s*set_input_delay\s+\{\*\}\$outside\s+-max\s+(-?[0-9.]+)\s+\[get_ports \{([^\}]+)\}\]\s*$} $line -> value patterns]} {
+      lappend budget_max_ports $patterns $value
+    } else {
+      puts "ERROR hold_corner: $bank_sdc: maximum input delay not read: $line"
+      exit 1
+    }
+  }
+  if {![info exists budget_max(default)] || $budget_max_lines != 1 + [llength $budget_max_ports] / 2} {
+    puts "ERROR hold_corner: $bank_sdc gives no maximum delay for all inputs"
+    exit 1
+  }
+  set top_text [read [set handle [open $::env(CONSTRAINTS_DIR)/bru_$mode.sdc]]]
+  close $handle
+  set uncertainties [regexp -all -inline -line -- {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $top_text]
+  if {[llength $uncertainties] != 2} {
+    puts "ERROR hold_corner: bru_$mode.sdc gives [expr {[llength $uncertainties] / 2}] setup uncertainties, expected one"
+    exit 1
+  }
+  set setup_uncertainty [lindex $uncertainties 1]
+  set period [get_property [get_clocks [dict get {func core_clk shift scan_clk} $mode]] period]
+  set ::late_guard $::env(PARTITION_LATE_GUARD_PS)
   # Flow only: the partitions' scan_in pins are held HOLD_SCAN_IN_MARGIN_PS
   # longer. They take the top's chain tails with no logic between, and after
   # routing the north copies were clocked up to 27 ps later at FF than this
@@ -184,6 +223,7 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
   }
   set annotated_outputs 0
   set annotated_inputs 0
+  set ::late_budget [dict create]
   foreach bank [get_cells -filter "ref_name == bru_bank" *] {
     set clock_pin [get_pins [get_full_name $bank]/clk]
     foreach pin [get_pins -of_objects $bank] {
@@ -210,6 +250,17 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
             set hold [expr {$hold + $scan_in_margin}]
           }
           set_assigned_check -hold -from $clock_pin -to $pin $hold
+          set late $budget_max(default)
+          foreach {patterns value} $budget_max_ports {
+            foreach pattern $patterns {
+              if {[string match $pattern $name]} {
+                set late $value
+              }
+            }
+          }
+          set_assigned_check -setup -from $clock_pin -to $pin \
+            [expr {$period - $setup_uncertainty - $budget_mean - $late + $::late_guard}]
+          dict set ::late_budget [get_full_name $pin] $late
           incr annotated_inputs
         }
       }
@@ -221,6 +272,36 @@ if {[info exists ::env(HOLD_PARTITION_BUDGET)] && $::env(HOLD_PARTITION_BUDGET)}
   }
   puts [format "Partition budget: clock-to-output (min) %.1f ps on %d output pins and hold %.1f ps on %d input pins at %s in %s mode, from the mean latency %.1f ps and the minimum delays of %s (flow only)" \
     $output_earliest $annotated_outputs $input_hold $annotated_inputs $corner $mode $budget_mean [file tail $bank_sdc]]
+  puts [format "Partition budget: setup at the late budgets less %.1f ps on %d input pins (default %s ps, %s) (flow only)" \
+    $::late_guard $annotated_inputs $budget_max(default) $budget_max_ports]
+}
+
+# Each copy's inputs against their late budget: the time after the copy's
+# mean latency at which each arrives, with the guard
+proc report_late_budget {when} {
+  if {![info exists ::late_budget]} {
+    return
+  }
+  set worst [dict create]
+  set over [dict create]
+  dict for {name late} $::late_budget {
+    set bank [file dirname $name]
+    set slack [get_property [get_pins $name] slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e9} {
+      continue
+    }
+    set used [expr {$late - $::late_guard - $slack}]
+    if {![dict exists $worst $bank] || $used - $late > [dict get $worst $bank]} {
+      dict set worst $bank [expr {$used - $late}]
+    }
+    if {$slack < 0} {
+      dict incr over $bank
+    }
+  }
+  dict for {bank margin} $worst {
+    puts [format "Partition late budget %s: %s, worst input %.1f ps from its budget, %d inside the guard" \
+      $when $bank $margin [expr {[dict exists $over $bank] ? [dict get $over $bank] : 0}]]
+  }
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -228,6 +309,7 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
+report_late_budget before
 
 set buffer_percent 10
 if {[info exists ::env(HOLD_MAX_BUFFER_PERCENT)] && $::env(HOLD_MAX_BUFFER_PERCENT) ne ""} {
@@ -243,4 +325,5 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max
+report_late_budget after
 write_db $::env(RESULTS_DIR)/4_cts.odb
