@@ -127,8 +127,8 @@ message.
    * - C16
      - A snapshot record in LOADING takes the TOMB of an order Y removed at or below S, after Y's own record was dropped on its LIVE entry. The next ADD of Y, at or below S, misses and is covered, and Y is lost in an episode that is not flagged.
      - high
-     - A record dropped on a LIVE entry marks it, the TOMB that its removal leaves keeps the mark in bit [120], and in LOADING a record takes no marked TOMB of another order (BRU interface, section 7.3, decision M19 of BRU protocol models). The ADD of Y takes its own TOMB.
-     - Message model variant ``order_takes_late_tomb``. No bench run
+     - A record dropped on a LIVE entry marks it, the TOMB that its removal leaves keeps the mark in bit [120], and an ADD of the same order that takes a marked TOMB writes SEEN again. The mark stays with Y's way through each later use of the ID until the way is freed or taken by another order, and in LOADING a record takes no marked TOMB of another order (BRU interface, section 7.3, decision M19 of BRU protocol models). The ADD of Y takes its own TOMB.
+     - Message model variant ``order_takes_late_tomb``. ``test=order_skips_tomb``, and ``test=add_keeps_mark``, in which Y's record is dropped on its first use and the TOMB is left by a later use
    * - C17
      - A snapshot record that hits its own order's TOMB removed at or below S is dropped, and another record takes that TOMB. The ADD of the later use of the ID, at or below S, misses and is covered, and the order is lost in an episode that is not flagged.
      - high
@@ -550,5 +550,5 @@ models, section 4.15).
    * - R1.5-2
      - S = 6, and order Y, added at seq 4 before START, is deleted at 5 after START. Its TOMB is the only way left when the record of W (added at 6) arrives, and in LOADING no record takes a TOMB removed after START, so ORDER W is refused with SET_FULL, W is lost and the episode is flagged incomplete. The same refusal comes after the bank has passed S, and for a reused ID whose later use has already taken its own TOMB while another order's TOMB removed after START is left.
      - high
-     - A record dropped on a LIVE entry marks the entry, the TOMB of a marked entry keeps the mark in bit [120], and in LOADING a record passes over only a marked TOMB of another order (BRU interface, section 7.3, decision M19 of BRU protocol models). Only such a TOMB can hold the way of a later ADD at or below S.
-     - Message model check on refused records and variant ``order_skips_unmarked_tomb``. ``test=record_takes_tomb``, ``test=record_takes_tomb_passed``, ``test=reuse_record_takes_tomb``, ``test=reuse_set_full``
+     - In LOADING a record passes over only a marked TOMB of another order and may take any other TOMB removed at or below S. The mark is that of C16, which a TOMB keeps in bit [120] and which stays with the order's way through each later use of its ID (BRU interface, section 7.3, decision M19 of BRU protocol models). Only a marked TOMB can hold the way of a later ADD at or below S.
+     - Message model check on refused records and variant ``order_skips_unmarked_tomb``. ``test=record_takes_tomb``, ``test=record_takes_tomb_passed``, ``test=reuse_record_takes_tomb``, ``test=reuse_set_full``, ``test=add_keeps_mark``

@@ -576,9 +576,10 @@ throughput. An ADD at or below S that misses is now covered in every state,
 so it takes no way that a snapshot record needs. A removal at or below S
 leaves a TOMB in REPLAY and NORMAL too, and a snapshot record that finds
 its own order's TOMB with such a removal takes that way. A record dropped on
-a LIVE entry marks it, its TOMB keeps the mark, and in LOADING a record does
-not take another order's marked TOMB. BRU interface, sections 7.2 to 7.4,
-states the rules.
+a LIVE entry marks it. The mark stays with the order's way, in its TOMB and in
+each later ADD of the same order that takes the TOMB, until the way is freed
+or taken by another order, and in LOADING a record does not take another
+order's marked TOMB. BRU interface, sections 7.2 to 7.4, states the rules.
 
 The partition is one band pitch taller, 109.08 x 230.40 um, with its pins
 spread over the new height (BRU specification, section 9.3), and the north

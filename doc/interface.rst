@@ -868,15 +868,19 @@ TOMB way that it may take, as follows.
    * - RECOVERING
      - The TOMB with the earliest removal sequence. The bank keeps the latest removal sequence it has evicted
 
-A SNAP_ORDER dropped on a LIVE entry marks it, and the mark stays with the
-entry until it is freed or taken. A marked TOMB may hold the way of an order
-whose next ADD at or below S is still to come (section 7.2), so a SNAP_ORDER
-of another order does not take it. Any other TOMB removed at or below S holds
-no order's way. Where the message stream runs behind the records, a set can
-still hold an order whose removal at or below S has not arrived, and a record
-refused for it flags the episode incomplete. Taking the order's own TOMB is not an eviction and leaves the latest evicted
-removal sequence unchanged. With no way left the insert is refused with a
-SET_FULL error, and outside NORMAL the incomplete flag is set.
+A SNAP_ORDER dropped on a LIVE entry marks it. The TOMB that the entry's
+removal leaves keeps the mark, and an ADD of the same order that takes that
+TOMB inserts a marked LIVE entry. The mark thus stays with the order's way
+through each later use of its ID until the way is freed or taken by another
+order. A marked TOMB may hold the way of an order whose next ADD at or below
+S is still to come (section 7.2), so a SNAP_ORDER of another order does not
+take it. An unmarked TOMB removed at or below S holds no order's way. Where
+the message stream runs behind the records, a set can still hold an order
+whose removal at or below S has not arrived, and a record refused for it
+flags the episode incomplete. Taking the order's own TOMB is not an eviction
+and leaves the latest evicted removal sequence unchanged. With no way left
+the insert is refused with a SET_FULL error, and outside NORMAL the
+incomplete flag is set.
 
 An operation parks in the pending store of its bank, which has 256 slots. It
 takes a free slot, stores its type, tag, shares and seq, and for an ADD also

@@ -205,12 +205,16 @@ is used again at or below S, for example by a replace that keeps its ID. The
 snapshot record of the later use may have been dropped on the LIVE entry of
 the earlier use before that entry was removed, and the add is then the order's
 only copy. A LIVE order removed at or below S therefore leaves a TOMB in every
-state. A record dropped on a LIVE entry marks it SEEN, its TOMB keeps the
-mark, and a snapshot record in LOADING takes no marked TOMB of another order,
-so that the TOMB still holds the way when the add arrives. Any other TOMB
-removed at or below S holds no order's way, and a record may take it. A
-record that finds its own order's TOMB removed at or below S takes that way,
-because the snapshot then holds a later use of the ID. An execute, cancel or
+state. A record dropped on a LIVE entry marks it SEEN, and its TOMB keeps the
+mark. An add of the same order that takes a marked TOMB writes SEEN again,
+because the dropped record may belong to a use after this one, whose add, also
+at or below S, is still to come. The mark therefore stays with the order's way
+through each later use until the way is freed or taken by another order. A
+snapshot record in LOADING takes no marked TOMB of another order, so that the
+TOMB still holds the way when the add arrives. An unmarked TOMB removed at or
+below S holds no order's way, and a record may take it. A record that finds
+its own order's TOMB removed at or below S takes that way, because the
+snapshot then holds a later use of the ID. An execute, cancel or
 delete at or below S parks behind
 a chain that holds an operation, whatever it finds, because a parked add of
 its order may be ahead of it. Messages reach a bank in sequence order, so once
