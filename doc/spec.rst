@@ -89,7 +89,7 @@ per bank and 4,096 in the unit. An entry has the layout below.
      - Contents
    * - [1:0]
      - state
-     - 0 FREE, or TOMB when bit [127] is set, 1 LIVE (added from the messages), 2 SNAP (inserted from the snapshot), 3 SEEN (a LIVE order whose snapshot record was dropped on it)
+     - 0 FREE, or TOMB when bit [127] is set, 1 LIVE (added from the messages), 2 SNAP (inserted from the snapshot), 3 SEEN (a LIVE order whose snapshot record was dropped on it or on an earlier use of its ID, section 3)
    * - [55:2]
      - tag
      - Mixed ID bits [63:10]
