@@ -22,7 +22,7 @@ BENCH_RUNS   := workload bank_throughput latency late_join replay_load framing l
                 read_axi_reset read_core_reset read_counter_clear read_sum \
                 covered_add_snapshot_way covered_add_replay covered_add_normal \
                 order_skips_tomb order_takes_tomb reuse_set_full \
-                record_takes_tomb record_takes_tomb_passed reuse_record_takes_tomb
+                record_takes_tomb record_takes_tomb_passed reuse_record_takes_tomb add_keeps_mark
 
 .PHONY: all rtl sim model synth floorplan place images signoff ci clean
 

@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=bank_throughput,read_back_to_back,record_takes_tomb",
+      "+test=bank_throughput,read_back_to_back,record_takes_tomb,add_keeps_mark",
       "+test=latency,read_increment,read_axi_reset_sweep,record_takes_tomb_passed",
       "+test=late_join,read_delayed_r,read_reset_race",
       "+test=framing,read_clear,covered_add_snapshot_way,covered_add_replay,covered_add_normal",

@@ -63,7 +63,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bank_throughput,reuse_record_takes_tomb",
-      "+test=late_join,record_takes_tomb",
+      "+test=late_join,record_takes_tomb,add_keeps_mark",
       "+test=replay_load",
       "+test=limits",
       "+test=resets,record_takes_tomb_passed",

@@ -874,6 +874,7 @@ package bru_ref_model;
     // Insert into the given way, or into the way that the state allows
     function void insert(bank_model bk, int set, int way, logic [3:0] kind, logic [63:0] id, logic side,
                          logic [14:0] instrument, logic [31:0] price, logic [23:0] shares, int counter);
+      logic keep_mark;
       if (way < 0)
         way = bk.insert_way(set, kind == EVT_SNAP_ORDER);
       if (way < 0) begin
@@ -883,13 +884,19 @@ package bru_ref_model;
         expect_event(kind, STATUS_SET_FULL, id, side, instrument, price, shares);
         return;
       end
+
+      // An ADD that takes its own order's marked TOMB keeps the mark. The
+      // order's record was dropped on an earlier use, so its last ADD at or
+      // below S may still be to come and needs the way.
+      keep_mark = kind == EVT_ADD && bk.table_row[set][way].state == ENTRY_TOMB &&
+                  bk.table_row[set][way].order_id == id && bk.table_row[set][way].marked;
       bk.table_row[set][way].state      = (kind == EVT_SNAP_ORDER) ? ENTRY_SNAP : ENTRY_LIVE;
       bk.table_row[set][way].order_id   = id;
       bk.table_row[set][way].side       = side;
       bk.table_row[set][way].instrument = instrument;
       bk.table_row[set][way].price      = price;
       bk.table_row[set][way].shares     = shares;
-      bk.table_row[set][way].marked     = 0;
+      bk.table_row[set][way].marked     = keep_mark;
       bk.count[counter]++;
       expect_event(kind, STATUS_OK, id, side, instrument, price, shares);
     endfunction

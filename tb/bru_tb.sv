@@ -7033,6 +7033,141 @@ module bru_tb;
   endtask
 
   // ==========================================================================
+  // Run: an ADD that takes its own marked TOMB keeps the mark
+  // ==========================================================================
+
+  // Y, A, B, C and D lie in set 42 of bank 0, all side 1 and instrument 8.
+  // The join comes straight after power-on, and Y, A and B are added in
+  // RECOVERING at seq 1 to 3. The feed then deletes Y at 4, adds it at 5,
+  // deletes it at 6, adds it at 7, deletes A at 8 and adds C at 9, and D was
+  // added before the join, so the snapshot at S = 9 holds Y, B, C and D.
+  // ORDER Y is dropped on Y's LIVE entry and marks it, and the ADD of Y at 5
+  // must keep the mark on the TOMB that it takes, so that the TOMB left at 6
+  // is marked too. The messages from 7 on come after END. ORDER C then finds
+  // A, B, D and Y's marked TOMB and is refused, which flags the episode, and
+  // the late ADD of Y takes its own TOMB back.
+  task automatic test_add_keeps_mark();
+    logic [63:0] order_y;
+    logic [63:0] order_a;
+    logic [63:0] order_b;
+    logic [63:0] order_c;
+    logic [63:0] order_d;
+    logic [63:0] orders[5];
+    int          way;
+
+    order_y = 64'hea16_7b64_e192_2cb1;
+    order_a = 64'h5910_e55d_8b6f_d604;
+    order_b = 64'hc81d_6f35_513b_6068;
+    order_c = 64'h3f1d_d92f_5e94_236e;
+    order_d = 64'hae10_5347_84c0_9502;
+    orders  = '{order_y, order_a, order_b, order_c, order_d};
+    foreach (orders[k]) begin
+      if (bank_of(orders[k]) != 0 || set_of(orders[k]) != 42)
+        fail($sformatf("bench: order %016h is not in set 42 of bank 0", orders[k]));
+      feed.used[orders[k]] = 1;
+    end
+
+    ready_mode = READY_ALWAYS;
+    logging    = 1'b1;
+
+    // Join after power-on
+    evt_log.delete();
+    join_command();
+    settle();
+    if (logged(EVT_SNAPSHOT, STATUS_CLEARED) != 1)
+      fail($sformatf("%0d CLEARED events after the join, expected 1", logged(EVT_SNAPSHOT, STATUS_CLEARED)));
+    evt_log.delete();
+
+    // RECOVERING: Y, A and B
+    send(make_message(MSG_ADD, 48'd1, order_y, 24'd100, 1'b1, 15'd8, 32'd500));
+    send(make_message(MSG_ADD, 48'd2, order_a, 24'd100, 1'b1, 15'd8, 32'd510));
+    send(make_message(MSG_ADD, 48'd3, order_b, 24'd100, 1'b1, 15'd8, 32'd520));
+    settle();
+    expect_reg(REG_RECOVERY_LO, 32'd1, "R after the ADDs");
+    expect_reg(REG_EXPECTED_LO, 32'd4, "E after the ADDs");
+    if (model.bank[0].entries(42) != 3)
+      fail("bench: set 42 of bank 0 does not hold three entries in the model");
+
+    // LOADING at S = 9
+    send_record(make_record(SNAP_START, 48'd9, feed.spare_id()));
+    settle();
+
+    // ORDER Y on Y's LIVE entry
+    send_record(make_record(SNAP_ORDER, '0, order_y, 24'd60, 1'b1, 15'd8, 32'd560));
+    settle();
+
+    // Second use of Y
+    send(make_message(MSG_DELETE, 48'd4, order_y, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_ADD, 48'd5, order_y, 24'd50, 1'b1, 15'd8, 32'd550));
+    send(make_message(MSG_DELETE, 48'd6, order_y, 24'd0, 1'b1, 15'd8, 32'd0));
+    settle();
+    way = model.bank[0].hit_way(42, order_y);
+    if (way < 0 || model.bank[0].table_row[42][way].state != ENTRY_TOMB || !model.bank[0].table_row[42][way].marked)
+      fail("bench: Y is not a marked TOMB in the model after its second use");
+
+    // ORDER B on B's LIVE entry, ORDER D into the FREE way
+    send_record(make_record(SNAP_ORDER, '0, order_b, 24'd100, 1'b1, 15'd8, 32'd520));
+    send_record(make_record(SNAP_ORDER, '0, order_d, 24'd100, 1'b1, 15'd8, 32'd530));
+    settle();
+    expect_reg(REG_EPISODE, 32'd0, "EPISODE in LOADING before ORDER C");
+
+    // ORDER C finds no way
+    send_record(make_record(SNAP_ORDER, '0, order_c, 24'd100, 1'b1, 15'd8, 32'd540));
+    send_record(make_record(SNAP_END, 48'd9, feed.spare_id()));
+    settle();
+    finish_episode();
+    expect_settled(STATE_NORMAL, 32'd1, "after END");
+    check_status();
+
+    // Messages behind the records
+    send(make_message(MSG_ADD, 48'd7, order_y, 24'd60, 1'b1, 15'd8, 32'd560));
+    send(make_message(MSG_DELETE, 48'd8, order_a, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_ADD, 48'd9, order_c, 24'd100, 1'b1, 15'd8, 32'd540));
+    settle();
+    want(EVT_ADD, STATUS_OK, 32'd500, 24'd100);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd500, 24'd100);
+    want(EVT_ADD, STATUS_OK, 32'd550, 24'd50);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd550, 24'd50);
+    want(EVT_ADD, STATUS_OK, 32'd560, 24'd60);
+    check_order(order_y, "Y");
+    want(EVT_ADD, STATUS_OK, 32'd510, 24'd100);
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd510, 24'd100);
+    check_order(order_a, "A");
+    want(EVT_ADD, STATUS_OK, 32'd520, 24'd100);
+    check_order(order_b, "B");
+    want(EVT_SNAP_ORDER, STATUS_SET_FULL, 32'd540, 24'd100);
+    check_order(order_c, "C");
+    want(EVT_SNAP_ORDER, STATUS_OK, 32'd530, 24'd100);
+    check_order(order_d, "D");
+    expect_settled(STATE_NORMAL, 32'd1, "after the episode");
+    if (model.bank[0].count[COUNT_COVERED] != 3 || model.bank[0].count[COUNT_SET_FULL] != 1)
+      fail("bench: ORDER Y, ORDER B and ADD C are not covered and ORDER C not refused in the model");
+    check_status();
+    check_counters();
+    evt_log.delete();
+
+    // Book: Y at 560, B and D, A gone and C missing
+    send(make_message(MSG_DELETE, 48'd10, order_y, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_DELETE, 48'd11, order_a, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_DELETE, 48'd12, order_b, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_DELETE, 48'd13, order_c, 24'd0, 1'b1, 15'd8, 32'd0));
+    send(make_message(MSG_DELETE, 48'd14, order_d, 24'd0, 1'b1, 15'd8, 32'd0));
+    settle();
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd560, 24'd60);
+    check_order(order_y, "Y");
+    want(EVT_DELETE, STATUS_ORPHAN, 32'd0, 24'd0);
+    check_order(order_a, "A");
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd520, 24'd100);
+    check_order(order_b, "B");
+    want(EVT_DELETE, STATUS_ORPHAN, 32'd0, 24'd0);
+    check_order(order_c, "C");
+    want(EVT_DELETE, STATUS_EMPTIED, 32'd530, 24'd100);
+    check_order(order_d, "D");
+    evt_log.delete();
+    finish_run();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -7085,6 +7220,7 @@ module bru_tb;
       "record_takes_tomb": return 20000;
       "record_takes_tomb_passed": return 20000;
       "reuse_record_takes_tomb": return 20000;
+      "add_keeps_mark":    return 20000;
       default:             return 0;
     endcase
   endfunction
@@ -7139,6 +7275,7 @@ module bru_tb;
       "record_takes_tomb": return 43;
       "record_takes_tomb_passed": return 44;
       "reuse_record_takes_tomb": return 45;
+      "add_keeps_mark":    return 46;
       default:             return -1;
     endcase
   endfunction
@@ -7423,6 +7560,12 @@ module bru_tb;
   initial begin : run_reuse_record_takes_tomb
     wait (active_test == 45);
     test_reuse_record_takes_tomb();
+    active_test = -1;
+  end
+
+  initial begin : run_add_keeps_mark
+    wait (active_test == 46);
+    test_add_keeps_mark();
     active_test = -1;
   end
 
