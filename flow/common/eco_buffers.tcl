@@ -264,6 +264,15 @@ foreach pin_name [lsort [dict keys $hold_worst]] {
   set setup [expr {[dict exists $setup_at $pin_name] ? [dict get $setup_at $pin_name] : 1e6}]
   set cells [expr {int(ceil(($hold_target - $slack) / double($hold_step)))}]
   set cells [expr {max(1, min(3, $cells))}]
+  # Fewer cells where setup pays for fewer and they still lift the pin to
+  # zero. Release 1.6's first route left 20 input registers at -2.1 to
+  # -4.3 ps, each with setup for one cell but not for the two of the target.
+  set affordable [expr {min($cells, int(floor($setup / double($setup_guard))))}]
+  if {$affordable < $cells && $affordable >= 1 && $slack + $affordable * $hold_step >= 0} {
+    ebuf_log [format "hold  %s at %.1f ps: setup at SS %.1f ps pays for %d of %d cells" \
+      $pin_name $slack $setup $affordable $cells]
+    set cells $affordable
+  }
   if {$setup < $setup_guard * $cells} {
     ebuf_log [format "hold  %s at %.1f ps: setup at SS %.1f ps, under %d ps for %d cells, left" \
       $pin_name $slack $setup [expr {$setup_guard * $cells}] $cells]
