@@ -291,16 +291,17 @@ proc report_late_budget {when} {
       continue
     }
     set used [expr {$late - $::late_guard - $slack}]
-    if {![dict exists $worst $bank] || $used - $late > [dict get $worst $bank]} {
-      dict set worst $bank [expr {$used - $late}]
+    if {![dict exists $worst $bank] || $used - $late > [lindex [dict get $worst $bank] 0]} {
+      dict set worst $bank [list [expr {$used - $late}] [file tail $name]]
     }
     if {$slack < 0} {
       dict incr over $bank
     }
   }
-  dict for {bank margin} $worst {
-    puts [format "Partition late budget %s: %s, worst input %.1f ps from its budget, %d inside the guard" \
-      $when $bank $margin [expr {[dict exists $over $bank] ? [dict get $over $bank] : 0}]]
+  dict for {bank found} $worst {
+    lassign $found margin pin
+    puts [format "Partition late budget %s: %s, worst input %s at %.1f ps from its budget, %d inside the guard" \
+      $when $bank $pin $margin [expr {[dict exists $over $bank] ? [dict get $over $bank] : 0}]]
   }
 }
 
