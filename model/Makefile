@@ -11,7 +11,7 @@ LIMIT   := 300
 
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(THREADS) --colour off
 
-MODELS  := bru_messages bru_bank_pipeline
+MODELS  := bru_messages bru_messages_behind bru_bank_pipeline
 
 .PHONY: all counterexamples clean
 .SECONDARY:
@@ -30,6 +30,26 @@ $(BUILD)/%.c: %.m | $(BUILD)
 
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $<
+
+# The behind run lets a snapshot run three messages ahead of the bank, with
+# five sequence numbers, one snapshot and no fault. Its covers of a fault or
+# a second START cannot be reached there, so they are taken out and left to
+# the first run.
+BEHIND_COVERS := gap in [A-Z]*\|START in LOADING or REPLAY restarts\|START with S below R minus 1 dropped\|ORDER after CLEAR before START dropped\|ORDER outside LOADING dropped\|END outside LOADING dropped
+
+$(BUILD)/bru_messages_behind.m: bru_messages.m Makefile | $(BUILD)
+	test $$(grep -c 'cover "\($(BEHIND_COVERS)\)" true;' $<) -eq 9
+	sed -e 's/^\(  QDEPTH *: \)[0-9]*;/\13;/' \
+	    -e 's/^\(  MAXSEQ *: \)[0-9]*;/\15;/' \
+	    -e 's/^\(  SNAPSHOTS *: \)[0-9]*;/\11;/' \
+	    -e 's/^\(  FAULTS *: \)[0-9]*;/\10;/' \
+	    -e 's/cover "\($(BEHIND_COVERS)\)" true;//' $< > $@
+	grep -q '^  QDEPTH *: 3;' $@ && grep -q '^  MAXSEQ *: 5;' $@
+	grep -q '^  SNAPSHOTS *: 1;' $@ && grep -q '^  FAULTS *: 0;' $@
+	! grep -q 'cover "\($(BEHIND_COVERS)\)"' $@
+
+$(BUILD)/bru_messages_behind.c: $(BUILD)/bru_messages_behind.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
 # A log is kept only for a run that ends with no error within the limit.
 $(BUILD)/%.log: $(BUILD)/%.bin
@@ -85,6 +105,7 @@ $(eval $(call variant,covered_add_normal,bru_messages,COVER_ADD_LATE,ADD that S 
 $(eval $(call variant,order_takes_late_tomb,bru_messages,ORDER_SKIPS_TOMB,book equals the true book after a complete episode,SNAPSHOTS=1))
 $(eval $(call variant,order_dropped_on_tomb,bru_messages,ORDER_TAKES_TOMB,book equals the true book after a complete episode,SNAPSHOTS=1))
 $(eval $(call variant,order_skips_unmarked_tomb,bru_messages,RECORD_TAKES_UNMARKED_TOMB,snapshot ORDER refused for a set that the book at S fits))
+$(eval $(call variant,add_clears_mark,bru_messages,ADD_KEEPS_MARK,book equals the true book after a complete episode,QDEPTH=3 MAXSEQ=5 SNAPSHOTS=1 FAULTS=0))
 $(eval $(call variant,covered_add_inserted,bru_messages,COVER_ADD_LOADING COVER_ADD_WALK COVER_ADD_LATE TOMB_BELOW_S ORDER_SKIPS_TOMB ORDER_TAKES_TOMB,insert refused while an ADD that S covers holds a way))
 $(eval $(call variant,fields_own_slot,bru_bank_pipeline,FIELDS_AHEAD,two writes to the link macro in one cycle))
 $(eval $(call variant,snoop_without_fields,bru_bank_pipeline,SNOOP_FIELDS,walk replays an add whose fields were never written))
@@ -94,7 +115,7 @@ COUNTEREXAMPLES := no_snoop free_map_same_set r_first_message add_hits_tomb \
                    covered_not_parked fields_own_slot snoop_without_fields \
                    covered_add_snapshot_way covered_add_replay covered_add_normal \
                    order_takes_late_tomb order_dropped_on_tomb \
-                   order_skips_unmarked_tomb covered_add_inserted
+                   order_skips_unmarked_tomb add_clears_mark covered_add_inserted
 
 counterexamples: $(COUNTEREXAMPLES:%=$(BUILD)/%.log)
 

@@ -59,6 +59,11 @@ const
   -- that way. False drops it.
   ORDER_TAKES_TOMB : true;
 
+  -- An ADD that takes its own order's marked TOMB keeps the mark, so the
+  -- entry is SEEN (acts as LIVE) and its next removal leaves a marked TOMB.
+  -- False writes an unmarked LIVE entry.
+  ADD_KEEPS_MARK  : true;
+
   -- An execute, cancel or delete at or below S parks behind a chain that
   -- holds an operation whatever it hits. False parks it only on a LIVE hit.
   PARK_COVERED    : true;
@@ -114,7 +119,8 @@ type
                  price   : Seq;
                  removed : Seq;
                  late    : boolean;      -- TOMB removed after START
-                 marked  : boolean;      -- record dropped on the LIVE entry
+                 marked  : boolean;      -- order's record dropped on this way
+                 retaken : boolean;      -- SEEN entry over its own marked TOMB
                  covered : boolean;      -- LIVE put in by an ADD at or below S
                end;
 
@@ -492,6 +498,8 @@ begin
     cover "LIVE entry removed at or below S leaves a TOMB after END"
       bank = B_NORMAL | bank = B_REPLAY;
     cover "marked LIVE entry leaves a marked TOMB" Marked(w);
+    cover "SEEN entry that took its own marked TOMB leaves a marked TOMB at or below S"
+      Marked(w) & !isundefined(table[w].retaken) & sValid & seq <= sSeq;
     table[w].state := E_TOMB;
     table[w].removed := seq;
     table[w].late := sValid;
@@ -516,10 +524,12 @@ var
   w       : WayIndex;
   low     : WayIndex;
   skipped : boolean;
+  again   : boolean;
 begin
   w := WAYS;
   low := WAYS;
   skipped := false;
+  again := false;
   for i := 0 to WAYS-1 do
     if w = WAYS & table[i].state = E_FREE then
       w := i;
@@ -533,6 +543,9 @@ begin
       if table[i].state = E_TOMB then
         if bank = B_LOADING & state = E_SNAP & ORDER_SKIPS_TOMB & Marked(i) then
           skipped := true;
+          if !isundefined(table[i].retaken) then
+            again := true;
+          endif;
         elsif low = WAYS then
           low := i;
         elsif table[i].removed < table[low].removed then
@@ -567,6 +580,7 @@ begin
   if w = WAYS then
     cover "insert dropped, set full" true;
     cover "snapshot ORDER refused beside a marked TOMB" skipped;
+    cover "snapshot ORDER refused beside a TOMB that kept its mark through a reuse" again;
     if behind then
       error "ADD refused for a full set while an earlier operation of its set is parked";
     endif;
@@ -632,9 +646,10 @@ end;
 -- ADD rules after parking, for a live ADD and a replayed one alike
 procedure AddRules(op: Request; behind: boolean; walked: boolean);
 var
-  w     : WayIndex;
-  below : boolean;
+  w      : WayIndex;
+  below  : boolean;
   covers : boolean;
+  seen   : boolean;
 begin
   w := FindWay(op.id);
   below := sValid & op.seq <= sSeq;
@@ -670,7 +685,12 @@ begin
       cover "ADD at or below S takes its own TOMB" below;
       cover "ADD at or below S takes its own TOMB removed after START" below & table[w].late;
       cover "ADD at or below S takes its own marked TOMB" below & Marked(w);
+      seen := Marked(w) & ADD_KEEPS_MARK;
       WriteEntry(w, E_LIVE, op.id, op.shares, op.price);
+      if seen then
+        table[w].marked := true;
+        table[w].retaken := true;
+      endif;
       Event(op.id, OpRank(op));
     else
       ErrorEvent(op.id, OpRank(op));
@@ -746,6 +766,12 @@ begin
   if w = WAYS then
     Insert(op.id, op.shares, op.price, E_SNAP, 2 * sSeq + 1, false, false);
   else
+    -- A snapshot holds one record per order and CLEAR frees every way, so a
+    -- record never meets a way that its own order's record marked. With
+    -- RECORD_TAKES_UNMARKED_TOMB false a removal marks its TOMB as well.
+    if Marked(w) & RECORD_TAKES_UNMARKED_TOMB then
+      error "snapshot ORDER hits a way that its order's record marked";
+    endif;
     switch table[w].state
     case E_LIVE:
       cover "snapshot ORDER dropped on LIVE" true;
