@@ -18,11 +18,12 @@ collide.
 ``make model`` calls ``make -C model``, which translates each model with
 rumur (Debian package ``rumur``, version 2025.02.02), compiles the verifier
 with ``cc -O2 -mcx16 -pthread`` and runs it on four threads, or on the
-number given in ``THREADS``. A model fails the target when the verifier
-reports an error, when a cover is never reached, or when it runs past 300 s.
-Outputs go to ``build/model/``, or to the folder given in ``BUILD``. The last
-run of each model, at commit 967a8ea on the 15-core build machine, gave
-the results below.
+number given in ``THREADS``. The message model runs twice, at the sizes of
+section 2.2 and in the behind run, whose sizes the same section gives. A
+model fails the target when the verifier reports an error, when a cover is
+never reached, or when it runs past 300 s. Outputs go to ``build/model/``, or
+to the folder given in ``BUILD``. The last run of each model, at commit
+3f249de on the 15-core build machine, gave the results below.
 
 .. list-table::
    :header-rows: 1
@@ -35,16 +36,22 @@ the results below.
      - Run time
      - Result
    * - ``bru_messages``
-     - 41,822,733
-     - 110,432,165
+     - 42,412,668
+     - 111,891,758
      - 4
-     - 192 s
+     - 197 s
      - No error, every cover reached
+   * - ``bru_messages_behind``
+     - 19,811,566
+     - 45,533,023
+     - 4
+     - 63 s
+     - No error, every cover of the run reached
    * - ``bru_bank_pipeline``
      - 6,392,751
      - 11,240,266
      - 4
-     - 68 s
+     - 64 s
      - No error, every cover reached
 
 Run times depend on the thread count and on the other load of the machine,
@@ -64,10 +71,10 @@ and replace messages with sequence numbers, and keeps the true book. Order
 IDs are reused: an ID may be added again once its order has been removed, and
 a replace may keep its ID. Each order carries as its price the sequence of
 the message that added it, so two uses of one ID never carry the same data.
-Messages reach the spine through a queue of two, where one can be lost or
-sent twice. A recovery engine takes a snapshot of the true book at the
-exchange, so the snapshot runs ahead of any message still in the queue, and
-sends START(S), one ORDER per resting order and END. It may start a second
+Messages reach the spine through a queue of two (three in the behind run),
+where one can be lost or sent twice. A recovery engine takes a snapshot of
+the true book at the exchange, so the snapshot runs ahead of any message
+still in the queue, and sends START(S), one ORDER per resting order and END. It may start a second
 snapshot in the middle of the first, which gives a second START. A join
 command and a stray ORDER or END outside any snapshot are the other faults.
 
@@ -90,41 +97,55 @@ in NORMAL and in step with the exchange from its first message.
 The sizes below are the smallest at which TOMB eviction, a full set and a
 full pending store occur together with every framing fault, and at which a
 removal and a new add of one order can both park behind another order's
-operation.
+operation. The behind run (``bru_messages_behind``) lets a snapshot run three
+messages ahead of the bank, which the lost order of section 4.16 needs. It
+has no fault and one snapshot, so that it stays within the limit, and its
+nine covers of a gap, a join, a stray record and a second START are taken
+out by ``model/Makefile`` and left to the first run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 34 13 13 40
 
    * - Item
-     - Size
+     - First run
+     - Behind run
      - Note
    * - Order IDs
+     - 3
      - 3
      - All in one set of one bank
    * - Table ways
      - 2
+     - 2
      -
    * - Pending store slots
+     - 3
      - 3
      - One chain
    * - Sequence numbers
      - 1 to 4
+     - 1 to 5
      - Replace makes TOMB eviction reachable within four messages
    * - Shares
+     - 2
      - 2
      - An add rests 2 shares, a replace's new order 1. An execute removes 1, a cancel all
    * - Messages in flight to the spine
      - 2
+     - 3
      -
    * - Request FIFO
+     - 2
      - 2
      - Room for both halves of a replace
    * - Snapshots in one run
      - 2
+     - 1
      -
    * - Faults in one run
      - 1
+     - 0
      - A lost message, a message sent twice, a join, or a stray ORDER or END
 
 2.3 Checks
@@ -152,7 +173,7 @@ every state in which the unit is in step with the exchange.
    * - Record refusals
      - A snapshot ORDER is never refused for a full set when the snapshot holds no more orders than the set has ways, the spine is in LOADING or REPLAY with E at S + 1, and neither the request FIFO nor the chain holds an operation. Every message up to S has then been applied and none above S has reached the bank
    * - Unexplained errors
-     - An orphan or duplicate error, or an execute or cancel larger than its order, occurs only in an episode already flagged incomplete or after an earlier drop. No ORDER hits a SNAP entry
+     - An orphan or duplicate error, or an execute or cancel larger than its order, occurs only in an episode already flagged incomplete or after an earlier drop. No ORDER hits a SNAP entry, or a way that its own order's record has marked
    * - Chains in NORMAL
      - The chain is empty whenever the bank is in NORMAL
    * - Deadlock
@@ -168,7 +189,9 @@ CLEAR for the checks of covered adds and record refusals alone.
 
 Each case of the design review that the model covers, and each rule of an
 ADD that reuses an ID, is a cover of the model. Every cover was reached in
-the last run, as many times as the table gives.
+the last run of ``bru_messages``, as many times as the table gives. The
+behind run reached each of its 47 covers, the two of the SEEN entry 7,823
+and 926 times.
 
 .. list-table::
    :header-rows: 1
@@ -182,61 +205,64 @@ the last run, as many times as the table gives.
      - 188,841
    * - R2
      - Add at or below S covered by a SNAP hit
-     - 1,180,387
+     - 1,181,219
    * - R2, C13 to C15
      - Add at or below S covered on a miss in LOADING, replayed, and after END
-     - 483,887, 16,615 and 197,683
+     - 484,849, 16,615 and 197,683
    * - R2
      - Execute, cancel or delete at or below S covered after the bank is back in NORMAL
      - 184,926
    * - R3
      - Gap in NORMAL, RECOVERING, LOADING and REPLAY
-     - 550,770, 75,033, 404,214 and 354,690
+     - 552,477, 75,033, 405,717 and 356,640
    * - R3
      - START in LOADING or REPLAY restarts from CLEAR
-     - 5,243,940
+     - 5,358,822
    * - R3
      - START with S below R minus 1 dropped as stale
      - 169,697
    * - R3
      - Snapshot in NORMAL skipped, ORDER before START, END without START
-     - 1,528,426, 232,672 and 2,296,786
+     - 1,550,626, 232,672 and 2,338,025
    * - R4
      - TOMB evicted before START, and the episode flagged because its removal sequence is above S
      - 76,482 and 60,300
    * - R4
      - TOMB taken in LOADING with its removal sequence at or below S, and in NORMAL
-     - 109,268 and 130,299
+     - 109,691 and 131,835
    * - R4
      - Snapshot ORDER dropped on a TOMB and on a LIVE entry
-     - 269,868 and 1,173,032
+     - 270,537 and 1,177,287
    * - R15
      - TOMB with its removal sequence above S taken by an insert in REPLAY, and LIVE entry freed by a removal in REPLAY
-     - 40,722 and 702,672
+     - 41,190 and 720,510
    * - C6
      - ADD takes its own order's TOMB, in LOADING, and at or below S
-     - 1,332,779, 619,775 and 316,595
+     - 1,347,455, 630,767 and 317,387
    * - C7, C8
      - ADD parks behind its chain, also at or below S, and a parked ADD is replayed
-     - 1,440,353, 131,718 and 510,639
+     - 1,440,887, 131,718 and 510,747
    * - C8
      - A removal is replayed in a full set with an ADD parked behind it
-     - 159,075
+     - 159,237
    * - C9
      - LIVE entry removed at or below S leaves a TOMB in REPLAY or NORMAL, and an ADD at or below S takes its own TOMB removed after START
-     - 383,361 and 295,839
+     - 383,361 and 296,613
    * - C10
      - Execute, cancel or delete at or below S parks on a miss behind its chain
      - 52,371
    * - C16
      - A LIVE entry marked by a dropped snapshot ORDER keeps its mark through an execute or cancel, and its removal leaves a marked TOMB
-     - 374,532 and 323,242
+     - 378,561 and 355,291
    * - C16
      - Snapshot ORDER takes an unmarked TOMB of another order removed after START, and an ADD at or below S takes its own marked TOMB
-     - 43,859 and 204,576
+     - 43,922 and 211,134
    * - C16
      - Snapshot ORDER refused for a full set that holds a marked TOMB
-     - 6,432
+     - 6,777
+   * - C16
+     - ADD that takes its own order's marked TOMB writes a SEEN entry, whose removal at or below S leaves a marked TOMB, and a snapshot ORDER is refused for a full set that holds such a TOMB
+     - 3,483 and 345
    * - C16
      - Snapshot ORDER refused with every message up to S applied and none above, for a snapshot that holds more orders than the set has ways
      - 19,948
@@ -245,10 +271,10 @@ the last run, as many times as the table gives.
      - 24,242
    * - none
      - Set full, pending store full
-     - 851,267 and 499,242
+     - 863,189 and 499,242
    * - none
      - Books compared after a recovered episode
-     - 1,587,164
+     - 1,656,317
 
 2.5 What the model leaves out
 -----------------------------
@@ -281,12 +307,20 @@ set of four orders with a parked removal and a later add is reached as a
 full set of two orders with the same parked removal and add (section 2.4,
 C8), and the bench runs it with four ways (section 6, C8).
 
-The shipped model stops at sequence number 4, within the limit of ``make
-model``. A run with sequence numbers 1 to 5 and one snapshot, made outside
-``make model`` at commit 967a8ea, searched 108,613,809 states in 306 s on
-four threads with no error. Its only miss was the cover of a START that
-restarts LOADING or REPLAY, which needs a second snapshot, and its liveness
-search was not made.
+The first run stops at sequence number 4, within the limit of ``make
+model``. A run with sequence numbers 1 to 5, one snapshot and the other sizes
+of the first run, made outside ``make model`` at commit 3f249de, searched
+110,918,820 states in 293 s on four threads with no error. Its only miss was
+the cover of a START that restarts LOADING or REPLAY, which needs a second
+snapshot, and after a miss the verifier makes no liveness search.
+
+A snapshot runs at most two messages ahead of the bank in the first run and
+three in the behind run. A lost order that needs a longer lag is not
+reached, and neither is a lag of three together with a second snapshot. A
+behind run with one fault, made outside ``make model`` at commit 3f249de,
+searched 158,674,547 states in 422 s on four threads with the same single
+miss and no liveness search.
+
 Case C10 needs a fifth message, so ``make -C model counterexamples`` runs its
 variant with sequence numbers 1 to 5, two order IDs and one snapshot. A set of
 four ways would need five order IDs and at least six sequence numbers, so it
@@ -564,6 +598,10 @@ in section 6. The switches of the models reproduce every case but C4, and
      - A snapshot ORDER that hits its order's TOMB is dropped (``ORDER_TAKES_TOMB`` false)
      - Another record takes that TOMB, and the ADD of the later use of the ID misses and is covered. The order is lost in an episode not flagged
      - A record takes its own order's TOMB removed at or below S (decision M18)
+   * - C16
+     - An ADD that takes its own order's marked TOMB writes an unmarked LIVE entry (``ADD_KEEPS_MARK`` false)
+     - An ID is used a third time at or below S. The ADD of its second use takes the marked TOMB and drops the mark, its removal leaves an unmarked TOMB, and a record of another order takes that way. The ADD of the third use misses and is covered, so the order is lost in an episode not flagged
+     - The ADD writes a SEEN entry, so the mark stays with the way and the next removal leaves a marked TOMB (decision M19)
 
 The six switches of C9 and C13 to C17 together give the rule under which an
 ADD at or below S is inserted on a miss and a record takes any TOMB removed
@@ -919,6 +957,38 @@ Under decision M19 no record was dropped on order 0, so its TOMB is unmarked
 and ORDER 1 takes it. ORDER 2 is dropped on its LIVE entry, and the episode
 ends complete with orders 1 and 2.
 
+4.16 C16, a reused ID's way loses its mark
+------------------------------------------
+
+An ADD that takes its own order's marked TOMB starts a new use of the ID,
+and that use can be removed at or below S again. The variant
+``add_clears_mark`` needs a snapshot three messages ahead of the bank, so it
+runs at the sizes of the behind run. The shortest trace starts after reset.
+
+1. ADD order 0 (seq 1), ADD order 1 (seq 2), REPLACE order 0 by order 0
+   (seq 3), REPLACE order 0 by order 2 (seq 4) and REPLACE order 1 by order 0
+   (seq 5) are sent. The snapshot is taken at S = 5 and holds order 0 with 1
+   share at price 5 and order 2. The spine has accepted only the two ADDs.
+2. The ADDs fill the set with LIVE entries, START(5) is accepted, and ORDER 0
+   is dropped on the LIVE entry of the first use, which it marks.
+3. The delete half of seq 3 leaves a marked TOMB, and its add half takes it.
+   With ``ADD_KEEPS_MARK`` false the entry is written LIVE without the mark.
+4. The delete half of seq 4 leaves an unmarked TOMB of order 0 with removal
+   sequence 4. Its add half, order 2 at or below S, misses and is covered.
+5. ORDER 2 finds no FREE way and takes that TOMB, and END follows.
+6. In REPLAY the delete half of seq 5 leaves a TOMB of order 1, and the add
+   half, order 0 at or below S, misses and is covered. The bank returns to
+   NORMAL without order 0, and no error was given.
+
+Under decision M19 the add half of seq 3 writes a SEEN entry, the delete
+half of seq 4 leaves a marked TOMB, and ORDER 2 is refused with SET_FULL,
+which flags the episode. Order 1 still holds its way at that point, because
+its removal at seq 5 runs behind the records, and the set has truly run out
+of ways. The add half of seq 5 then takes order 0's TOMB. At the sizes of
+the first run the variant finds no fault and misses only the two covers of
+the SEEN entry, because the ADD of the third use would be a third message
+behind the snapshot.
+
 5 Decisions
 ===========
 
@@ -991,8 +1061,8 @@ state, or states otherwise, is marked.
      - A snapshot ORDER that hits its own order's TOMB removed at or below S inserts a SNAP entry into that way
      - Case C17. The record belongs to a later use of the ID, whose ADD M15 covers. As in BRU interface, sections 7.2 and 7.3
    * - M19
-     - In LOADING a snapshot ORDER dropped on a LIVE entry marks it. The marked entry acts as LIVE in every other rule, and a removal that leaves a TOMB keeps the mark. A snapshot ORDER of another order takes no marked TOMB, and may take any other TOMB removed at or below S. An ADD above S may take a marked TOMB. The CLEAR sweep clears every mark
-     - Case C16. Only a TOMB whose order's own record was dropped on its LIVE entry can hold the way that the order's next ADD at or below S needs, since decision M15 covers that ADD on a miss. Any other TOMB removed at or below S holds no order's way. An ADD above S comes after every message at or below S of its set, so none of them is still to come. As in BRU interface, section 7.3
+     - In LOADING a snapshot ORDER dropped on a LIVE entry marks it SEEN, which acts as LIVE in every other rule. A removal that leaves a TOMB keeps the mark. An ADD of the same order that takes a marked TOMB writes a SEEN entry again, and the mark stays with the way through each later use until the way is freed or taken by another order. A snapshot ORDER of another order takes no marked TOMB, and may take any other TOMB removed at or below S. An ADD above S may take a marked TOMB. The CLEAR sweep clears every mark
+     - Case C16. Once an order's record has been dropped on its LIVE entry, each removal of the order at or below S is followed by a later ADD of the order at or below S. That ADD needs the way, because decision M15 covers it on a miss. An unmarked TOMB removed at or below S belongs to an order whose record is still to come or that the snapshot does not hold, and no later ADD needs its way. An ADD above S comes after every message at or below S of its set, so none of them is still to come. A snapshot holds one record per order, and a record never meets a mark of its own order. As in BRU interface, section 7.3
 
 5.2 Pipeline
 ------------
@@ -1107,24 +1177,34 @@ order given.
    * - C17
      - A, B, C, D and Y in one set. NORMAL: ADD A, B, C and D seq 1 to 4. Join, CLEARED. ADD Y 100@500 seq 5, DELETE Y seq 6. START(7), ORDER Y 60@600, ORDER A, B, C and D, END. ADD Y 60@600 seq 7
      - SNAP_ORDER OK Y 60@600 in Y's TOMB way. ORDER D gives SET_FULL and the episode is flagged incomplete. ADD Y covered. Book A, B, C and Y. ``test=order_takes_tomb``
+   * - C16
+     - Y, A, B, C and D in one set of bank 0 (mixed bits [1:0] = 0, [9:2] = 42), side 1, instrument 8, 100 shares unless given. After reset: join, CLEARED. ADD Y 100@500, A 100@510 and B 100@520, seq 1 to 3. START(9), ORDER Y 60@560. DELETE Y seq 4, ADD Y 50@550 seq 5, DELETE Y seq 6. ORDER B, ORDER D, ORDER C 100@540, END. ADD Y 60@560 seq 7, DELETE A seq 8, ADD C seq 9
+     - ORDER Y is dropped on Y's LIVE entry and marks it. ADD OK Y 50@550 in Y's TOMB way, which keeps the mark, and DELETE Y at seq 6 leaves a marked TOMB. ORDER B is dropped on B's LIVE entry and ORDER D takes the FREE way. ORDER C gives SET_FULL, since A, B, D and the marked TOMB hold the set, and the episode is flagged incomplete. ADD OK Y 60@560 in Y's TOMB way. Book Y 60@560, B and D. ``test=add_keeps_mark``
 
 7 Running the models
 ====================
 
-``make model`` (or ``make -C model``) runs both models and prints their state
-counts. It fails on a verifier error, an unreached cover, or a run past 300 s.
-Both failures were seen once, with the snoop removed from the pipeline model
-and with the limit set to 2 s for the message model. A liveness failure was
-seen once as well, with the prefetch removed from the pipeline model, where
-the walk never issues. ``make -C model counterexamples`` builds the
-seventeen switched variants of section 4.1 on one thread, so that each trace
-is the shortest, and fails unless each stops with its expected message. The
-traces are kept in ``build/model/``. The variants ``covered_not_parked``,
+``make model`` (or ``make -C model``) runs both models, the message model at
+both sizes, and prints their state counts. It fails on a verifier error, an
+unreached cover, or a run past 300 s. Both failures were seen once, with the
+snoop removed from the pipeline model and with the limit set to 2 s for the
+message model. A liveness failure was seen once as well, with the prefetch
+removed from the pipeline model, where the walk never issues. The behind run
+stops before translation when one of its nine covers is no longer found in
+the model, which was seen once with a cover renamed. The check that no
+record meets a way marked by its own order's record was seen to fail once,
+on a copy of the message model whose CLEAR keeps marked ways.
+
+``make -C model counterexamples`` builds the eighteen switched variants of
+section 4.1 on one thread, so that each trace is the shortest, and fails
+unless each stops with its expected message. The traces are kept in
+``build/model/``. The variants ``covered_not_parked``,
 ``covered_add_replay``, ``order_takes_late_tomb`` and
 ``order_dropped_on_tomb`` run with the smaller sizes given in their rules of
-``model/Makefile``, so that each stays within the limit.
+``model/Makefile``, so that each stays within the limit, and
+``add_clears_mark`` runs with the sizes of the behind run.
 
-The last run of the variants, at commit 967a8ea, gave the figures below.
+The last run of the variants, at commit 3f249de, gave the figures below.
 States and run time are those of the search up to the failure, and the trace
 length counts the rules fired after the start state.
 
@@ -1140,17 +1220,17 @@ length counts the rules fired after the start state.
    * - ``no_snoop``
      - C1
      - 659,490
-     - 6 s
+     - 5 s
      - 9
    * - ``free_map_same_set``
      - C2
      - 272,179
-     - 3 s
+     - 2 s
      - 8
    * - ``r_first_message``
      - C3
-     - 7,412,504
-     - 54 s
+     - 7,413,068
+     - 53 s
      - 14
    * - ``add_hits_tomb``
      - C6
@@ -1165,17 +1245,17 @@ length counts the rules fired after the start state.
    * - ``add_set_full``
      - C8
      - 3,077,409
-     - 21 s
+     - 22 s
      - 14
    * - ``add_covered_below_s``
      - C9
-     - 11,321,332
-     - 84 s
+     - 11,326,176
+     - 86 s
      - 16
    * - ``covered_not_parked``
      - C10
-     - 11,175,783
-     - 87 s
+     - 11,389,755
+     - 83 s
      - 24
    * - ``fields_own_slot``
      - C11
@@ -1185,40 +1265,45 @@ length counts the rules fired after the start state.
    * - ``snoop_without_fields``
      - C12
      - 3,297,054
-     - 41 s
+     - 37 s
      - 13
    * - ``covered_add_snapshot_way``
      - C13
-     - 2,765,557
+     - 2,765,558
      - 17 s
      - 12
    * - ``covered_add_replay``
      - C14
-     - 6,949,012
-     - 57 s
+     - 6,973,309
+     - 58 s
      - 19
    * - ``covered_add_normal``
      - C15
-     - 11,101,363
-     - 87 s
+     - 11,105,404
+     - 82 s
      - 16
    * - ``order_takes_late_tomb``
      - C16
-     - 9,287,456
-     - 85 s
+     - 9,395,094
+     - 78 s
      - 25
    * - ``order_skips_unmarked_tomb``
      - C16
-     - 8,308,639
-     - 60 s
+     - 8,347,738
+     - 66 s
      - 15
+   * - ``add_clears_mark``
+     - C16
+     - 19,412,539
+     - 178 s
+     - 29
    * - ``order_dropped_on_tomb``
      - C17
-     - 9,209,552
-     - 84 s
+     - 9,325,998
+     - 83 s
      - 24
    * - ``covered_add_inserted``
      - C9, C13 to C17
-     - 2,765,572
+     - 2,765,573
      - 18 s
      - 12
