@@ -119,6 +119,13 @@ export LEAF_SPLIT             = 1
 export LEAF_SPLIT_SPAN_UM     = 48
 export LEAF_SPLIT_REPEATERS   = 0
 
+# Leaf buffers more than 40 um east or west of their branch driver get a
+# copy of the driver on their side (branch_split.tcl). Release 1.6's first partition
+# had one BUFx8 drive 17 leaf buffers over 80 um, which clocked 96 port
+# registers up to 130 ps after the mean at SS (port skew limit 58.8 ps).
+export BRANCH_SPLIT           = 1
+export BRANCH_SPLIT_ACROSS_UM = 40
+
 # Scan chains are regrouped by clock leaf after the tree (scan_restitch.tcl),
 # and early leaves are delayed to the mean (leaf_balance.tcl)
 export SCAN_RESTITCH          = 1

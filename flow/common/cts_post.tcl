@@ -16,6 +16,9 @@ source $::env(FLOW_COMMON)/repair_limits.tcl
 if {[info exists ::env(LEAF_SPLIT)] && $::env(LEAF_SPLIT)} {
   source $::env(FLOW_COMMON)/leaf_split.tcl
 }
+if {[info exists ::env(BRANCH_SPLIT)] && $::env(BRANCH_SPLIT)} {
+  source $::env(FLOW_COMMON)/branch_split.tcl
+}
 
 set restitch_late [expr {[info exists ::env(SCAN_ORDER_BY_ARRIVAL)] && $::env(SCAN_ORDER_BY_ARRIVAL)}]
 if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH) && !$restitch_late} {
