@@ -556,6 +556,15 @@ of the leaf buffer at its centre on the same gate output (``leaf_split.tcl``,
 without the repeaters that the top adds). In run bank-final-11 this split 67
 leaves, and no clock pin was over the limit.
 
+The tree builder can also hang leaf buffers on a branch driver across an
+SRAM column from them. In release 1.6's first partition one BUFx8 at the
+west side drove 17 leaf buffers, five of them 42 to 54 um east of it, which
+reached 391 ps of slew at SS and clocked 96 port registers up to 130 ps
+after the mean. On a branch net of clock buffers alone, the loads more than
+40 um east or west of the driver therefore go to one copy of it on the same
+input net, at their centre (``branch_split.tcl``), where two or more such
+loads exist.
+
 The SRAMs' clock pins are taken off the tree builder's nets and tapped from
 the built tree, each through a buffer of its own at the tap and repeaters
 every 40 um to the clock pin. The tap is chosen so that the SRAM's clock
@@ -1529,10 +1538,16 @@ is gone, since the partition now guarantees 40 ps after its mean (section
 8.3). The AXI registers keep 60 ps in func mode and get 30 ps in shift mode,
 since without them routing took their port inputs' hold below zero in shift
 mode (run top-recovery-4, -3.8 ps at FF). Registers whose scan hop is longer
-than 50 um get 25 ps, and the partitions' ``scan_in`` pins are held 40 ps
-past their budget, because routing moved the clock of long hops and of the
-north copies by tens of ps after this pass (runs top-recovery-3 and
-top-recovery-4). The scan chains, regrouped by leaf after the tree is
+than 50 um get 25 ps, because routing moved the clock of long hops by tens
+of ps after this pass (run top-recovery-3). The partitions' ``scan_in`` pins
+are held 15 ps past their budget, for the 4 to 5 ps by which this pass read
+the north copies' clock early in run release-run-15. The pass also gives
+every partition input a setup check at its late budget less 15 ps, so that
+no hold buffer takes a port past the budget. At 40 ps past the budget, the
+copies clocked 32 ps after the top's registers needed about 90 ps of
+minimum delay at FF on the paths from the top's ``scan_in[8]`` to
+``scan_in[15]``, and those cells took the same paths up to 40.4 ps past the
+late budget at SS (run release-run-15). The scan chains, regrouped by leaf after the tree is
 complete, run through the leaves in 3 ps bins of clock arrival at FF,
 latest first, each bin by a walk of the clock tree, so that no hop goes to
 a later leaf by more than a bin; the hold buffers on scan hops fell from
@@ -1567,7 +1582,8 @@ fastest. The ECO extracts the database and judges it one corner and one
 mode a session, in the four views of the threshold-voltage ECO below. A
 register input under the hold target gets delay cells ahead of it, one for
 each 10 ps it lacks and at most three, if its setup slack at SS leaves the
-guard for each cell. Otherwise it is left and listed. A net that has a
+guard for each cell. Where the guard pays for fewer cells and those still
+bring the input to zero, it gets those. Otherwise it is left and listed. A net that has a
 standard-cell pin over the slew limit gets a buffer for the farther half of
 its loads, on the straight line from the driver to their centre and no
 further out than the nearest of them, and a net with one load gets one
