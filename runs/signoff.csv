@@ -37,15 +37,15 @@ bru_bank,bench_bank_ops_per_kcycle,500
 bru_bank,bench_latency_cycles,11
 bru_bank,bench_latency_spread_cycles,0
 bru_bank,bench_spine_ops_per_kcycle,992
-bru_bank,cell_area_um2,5067.29
+bru_bank,cell_area_um2,5085.77
 bru_bank,core_area_um2,24488
 bru_bank,die_area_um2,25132
 bru_bank,excepted_endpoints,0
 bru_bank,exceptions,2
-bru_bank,hold_slack_ns,0.005818
+bru_bank,hold_slack_ns,0.007967
 bru_bank,period_ns,1.176
-bru_bank,power_mw,38.2977
-bru_bank,setup_slack_ns,0.014082
-bru_bank,synth_cells,27391
-bru_bank,timed_endpoints,30338
-bru_bank,wire_length_um,294543
+bru_bank,power_mw,38.3593
+bru_bank,setup_slack_ns,0.013444
+bru_bank,synth_cells,26802
+bru_bank,timed_endpoints,30336
+bru_bank,wire_length_um,303782
