@@ -214,6 +214,9 @@ export SLEW_MARGIN           = 25
 export CAP_MARGIN            = 10
 export SKIP_REPORT_METRICS   = 1
 export PRE_FINAL_REPORT_TCL  = $(BRU_FLOW)/final_pre.tcl
+# Named clock buffers go one flavour faster ahead of the threshold-voltage
+# ECO, where sign-off's port skew missed (flow/bru/clock_swaps.tcl)
+export CLOCK_SWAPS           = 1
 
 # The last ps of hold and the slew of the placement buffers are mended on the
 # routed database by swapping cells between threshold-voltage flavours,
