@@ -242,15 +242,15 @@ specification, section 8.2.
 
 The timing models carry the clock insertion delay from ``clk`` to the earliest
 and the latest register at each corner. The committed models are release
-1.5's, from run release-run-15. The partition follows the clock plan of
+1.6's, from run release-run-16. The partition follows the clock plan of
 BRU specification, section 7.1, which aims at a mean insertion delay of 270
-to 350 ps at SS. The routed partition's registers have a mean of 325.2 ps
-at SS and 204.4 ps at FF from its clock pin. The top delays each copy's
+to 350 ps at SS. The routed partition's registers have a mean of 333.0 ps
+at SS and 197.9 ps at FF from its clock pin. The top delays each copy's
 clock pin so that the copies' registers are clocked with the top's own (BRU
-specification, section 7.2). In the flat timing of release-run-15 the top's
-registers have a mean of 584.1 ps at SS and 374.0 ps at FF from ``clk``, and
-the copies' means lie from 17.3 ps before to 33.3 ps after it at SS and from
-18.6 ps before to 32.9 ps after it at FF. The committed models give the
+specification, section 7.2). In the flat timing of release-run-16 the top's
+registers have a mean of 574.3 ps at SS and 355.1 ps at FF from ``clk``, and
+the copies' means lie from 6.7 to 2.4 ps before it at SS and from 5.6 ps
+before to 17.8 ps after it at FF. The committed models give the
 delays below, for the rising edge.
 
 .. list-table::
@@ -263,15 +263,15 @@ delays below, for the rising edge.
      - FF earliest (ps)
      - FF latest (ps)
    * - ``bru_bank``
-     - 141.5
-     - 352.9
-     - 102.1
-     - 225.7
+     - 139.2
+     - 349.3
+     - 98.8
+     - 230.7
    * - ``bru``
-     - 369.2
-     - 638.0
-     - 246.7
-     - 425.9
+     - 395.0
+     - 630.1
+     - 256.5
+     - 415.7
 
 7 Resets
 ========
@@ -443,11 +443,10 @@ The earliest clock-to-output of each output is shown beside the latest but
 not judged, because the model holds one clock-to-output per edge, the latest.
 The model's earliest clock-to-output therefore equals its latest, so a hold
 check against the model at the outputs is optimistic by the spread between
-them. The committed views are those of run release-run-15, on the
+them. The committed views are those of run release-run-16, on the
 partition of 109.08 x 230.40 um with the north partitions at y = 253.44 um,
-and they pass the check: the partition's at SS and FF, since the output
-port buffers sit at their pins, and the top's at SS and FF on all 2,386
-arcs and edges. The models of release 1.0, whose buffers lay up to 103 um from
+and they pass the check at both levels and corners (``make check-model``).
+The models of release 1.0, whose buffers lay up to 103 um from
 their pins, missed it.
 
 11 Estimates and status
@@ -464,11 +463,12 @@ are estimates:
   timing model, except flat timing, which reads both levels' netlists and
   parasitics.
 
-Release 1.5 is signed off at both levels in run release-run-15, a ``make
-signoff`` whose partition was seeded from earlier runs of the same flow
-(runs/release-run-15.rst): SIGNOFF PASS for ``bru_bank`` and for ``bru``.
-Flat timing meets setup, hold and the clock goals, and misses the partition
-budget of the north copies' ``scan_in`` ports at SS by up to 40.4 ps.
+Release 1.6 is signed off at both levels in run release-run-16
+(runs/release-run-16.rst): SIGNOFF PASS for ``bru_bank`` and for ``bru``.
+Flat timing meets setup, hold, the partition budgets and the clock goals
+in func and shift mode. The run was not a ``make signoff`` from a clean
+checkout, and its top was laid out on the views of an earlier try of the
+partition, which differs from the signed-off one in its clock tree only.
 Every figure in these notes names its run. The open misses
 stand in the sign-off pending list, and the README's table sets every
 target against its last measured figure.
@@ -589,3 +589,19 @@ timing models and the top's views are from run release-run-15. The routed
 partition's registers have a mean clock latency of 325.2 ps at SS and
 204.4 ps at FF from its clock pin (release 1.4: 331.6 and 203.9 ps).
 Release 1.4 stays buildable from ``a13705e``.
+
+16 Release 1.6
+==============
+
+Release 1.6 keeps release 1.5's ports, register map, latency and
+throughput. An ADD that takes its own order's marked TOMB writes SEEN, so
+the mark stays with the order's way as section 15 states. The partition
+keeps its outline and its LEF. Its tree gives leaf buffers more than 40 um
+east or west of their branch driver a copy of that driver (BRU
+specification, section 7.1), and its registers have a mean clock latency of
+333.0 ps at SS and 197.9 ps at FF from its clock pin. The top's hold pass
+holds every partition input to its late budget, so the north copies'
+``scan_in`` pins now arrive within their budget in flat timing (BRU
+specification, section 10). The committed views are from run
+release-run-16.
+
