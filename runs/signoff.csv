@@ -3,19 +3,19 @@ bru,bench_bank_ops_per_kcycle,500
 bru,bench_latency_cycles,11
 bru,bench_latency_spread_cycles,0
 bru,bench_spine_ops_per_kcycle,992
-bru,cell_area_um2,4365.6
+bru,cell_area_um2,4321.86
 bru,core_area_um2,126699
 bru,die_area_um2,127298
 bru,excepted_endpoints,18
 bru,exceptions,7
-bru,hold_slack_ns,0.008039
+bru,hold_slack_ns,0.008233
 bru,max_delays_ns,15.88
 bru,period_ns,1.176
-bru,power_mw,163.622
-bru,setup_slack_ns,0.041837
+bru,power_mw,163.671
+bru,setup_slack_ns,0.034594
 bru,synth_cells,20598
 bru,timed_endpoints,25080
-bru,wire_length_um,385190
+bru,wire_length_um,380513
 bru-eco1,bench_bank_ops_per_kcycle,500
 bru-eco1,bench_latency_cycles,11
 bru-eco1,bench_latency_spread_cycles,0
