@@ -604,6 +604,16 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 0
      - 5,067.3 (partition), 4,365.6 (top)
+   * - release-run-16
+     - b147d9b (partition), de528fe (top, final stage at d632d3d)
+     - both
+     - GDS, sign-off at both levels, flat timing and own checks (release 1.6); the partition in three tries, the top on the second try's views
+     - +13.4 (partition), +34.6 (top)
+     - 0
+     - +8.0 (partition, FF), +8.2 (top, FF)
+     - 0
+     - 0
+     - 5,085.8 (partition), 4,321.9 (top)
 
 The runs without layout are these.
 
@@ -674,3 +684,7 @@ The release records are these.
      - 72f25c8 (flow), 7eb3df6 and 78f9e2a (views)
      - release-1.5.rst, on run release-run-15; release-run-14, bank-final-11, bank-final-10, top-final-10, release-run-13, bank-final-9, bank-eco-2, top-trunk-1, top-final-9
      - signed off at both levels (SIGNOFF PASS); flat timing misses the north copies' ``scan_in`` budgets at SS, and the top's hold buffers miss their own target
+   * - 1.6
+     - b147d9b (partition flow), d632d3d (top's final stage), 07f261d and 8cd8ae1 (views)
+     - release-run-16.rst
+     - signed off at both levels (SIGNOFF PASS); flat timing met; the top's hold buffers miss their own target; no ``make signoff`` from a clean checkout
