@@ -605,7 +605,7 @@ and FF for hold. Overflow and DRC counts come with routing.
      - 0
      - 5,067.3 (partition), 4,365.6 (top)
    * - release-run-16
-     - b147d9b (partition), de528fe (top, final stage at d632d3d)
+     - b147d9b (partition), dd9ae50 (top, final stage at d632d3d)
      - both
      - GDS, sign-off at both levels, flat timing and own checks (release 1.6); the partition in three tries, the top on the second try's views
      - +13.4 (partition), +34.6 (top)

@@ -34,7 +34,7 @@ The partition took three tries:
      - clock tree
      - SIGNOFF PASS
 
-The top was laid out from synthesis at ``de528fe`` on the views of the
+The top was laid out from synthesis at ``dd9ae50`` (the hold pass of ``de528fe`` with its log naming each copy's worst input) on the views of the
 partition's second try, while its third ran. Its first sign-off, on the
 third try's views, failed on port skew alone (59.4 ps at SS against
 58.8 ps, ``u_decode.spine_data[22]``), so its final stage ran again at

@@ -25,7 +25,7 @@ with 5% OCV, 10% on the macros, 28 ps of setup uncertainty, extracted
 parasitics and built clock trees. Release 1.3's column gives run
 release-run-11 (`9b175f6`), release 1.5's run release-run-15 (`b0ed910`,
 brought forward to `e09e1ac`), and release 1.6's run release-run-16
-(partition at `b147d9b`, top at `de528fe` with its final stage at
+(partition at `b147d9b`, top at `dd9ae50` with its final stage at
 `d632d3d`, views and records at `07f261d` and `8cd8ae1`; section "Release
 status"). The partition is 109.08 x 230.40 um,
 and the top keeps 252.288 x 504.576 um. Figures that rest on the SRAM
