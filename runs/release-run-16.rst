@@ -132,7 +132,7 @@ the release's top.
    * - Model check, four-state reset check
      - MODEL CHECK PASS at both levels and corners (2,386 arcs and edges of the top at SS); XCHECK PASS at both levels
    * - Scan shift
-     - SCAN SHIFT PASSED: ``bru_bank``, 4 chains, 6,991 flops, 3,560 cycles; ``bru``: not ended when this record was written
+     - SCAN SHIFT PASSED: ``bru_bank``, 4 chains, 6,991 flops; ``bru``, 20 chains, 33,711 flops; 3,560 cycles each
    * - Hold buffers at the top
      - 3,192 (1,905 from the tree step, 1,139 from the hold pass, 125 after global routing, 23 from the buffer ECO), missed against 2,000 and on the pending list (release-run-15: 3,531)
    * - IR sum, clock and hold power
