@@ -122,7 +122,7 @@ the release's top.
    * - ``bru_bank`` sign-off
      - SIGNOFF PASS, 29 passed with ``--record``, and 30 passed at ``07f261d`` with the record judged: setup +13.4 ps at SS, hold +8.0 ps at FF, cell area 5,085.8 um2, 38.36 mW, port skew 47.0 ps, clock-pin slew 39.3 ps at TT, IR drop 0.22%
    * - ``bru`` sign-off
-     - SIGNOFF PASS, 30 passed with ``--record``: setup +34.6 ps at SS, hold +8.2 ps at FF and +28.9 ps at SS, port skew 52.3 ps, clock-pin slew 36.2 ps at TT, top cell area 4,321.9 um2, unit power 163.67 mW, IR drop 1.18%; 31 passed with the record judged, at ``2b448c2``. Before the clock buffer swap the same top failed on port skew alone (30 passed)
+     - SIGNOFF PASS, 30 passed with ``--record``: setup +34.6 ps at SS, hold +8.2 ps at FF and +28.9 ps at SS, port skew 52.3 ps, clock-pin slew 36.2 ps at TT, top cell area 4,321.9 um2, unit power 163.67 mW, IR drop 1.18%; 31 passed with the record judged, at ``8cd8ae1``. Before the clock buffer swap the same top failed on port skew alone (30 passed)
    * - Flat timing
      - met in func and shift mode at SS and FF: no partition port over its budget (most used late 826.1 ps of 860 ps in func mode and 4,241.0 ps of 4,300 ps in shift mode, both at ``u_bank3``); setup +17.2 ps at SS; hold +16.5 ps at SS and +8.1 ps at FF; the top's registers at 574.3 ps at SS; copies -6.7 to -2.4 ps at SS and -5.6 to +17.8 ps at FF, weighted -4.4 and +6.3 ps
    * - Bench (``make sim``)

@@ -73,7 +73,7 @@ top-recovery-0) still stand:
   budgets, and the north copies' `scan_in` budgets met in flat timing) is
   **signed off at both levels** in run release-run-16: SIGNOFF PASS for
   `bru_bank` (29 passed with `--record`, 30 with the record judged at
-  `07f261d`) and for `bru` (30 passed with `--record`, 31 with the record judged at `2b448c2`). The
+  `07f261d`) and for `bru` (30 passed with `--record`, 31 with the record judged at `8cd8ae1`). The
   run was made in one working tree, not by `make signoff` from a clean
   checkout. Its top was laid out on the views of the partition's second
   try, which differs from the signed-off partition in one clock branch,
