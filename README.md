@@ -97,10 +97,8 @@ top-recovery-0) still stand:
   threshold-voltage ECO of `flow/common/eco_vt.tcl` and the top's clock
   buffer swap of `flow/bru/clock_swaps.tcl` are steps of the flow, run by
   `make`.
-- CI (`make ci`): passed 8 of 8 for `cde287b` on this machine (clone ci40,
-  1,566 s beside two layout runs). Later commits change the flow's CTS,
-  hold-pass and final-stage hooks, views, records and documents, which
-  `make ci` runs in part (the partition through placement) or not at all.
+- CI (`make ci`): passed 8 of 8 for `8cd8ae1` on this machine (clone ci41,
+  1,568 s); later commits change records and documents only.
 
 Open:
 
